@@ -21,9 +21,13 @@ PLACE_DB = $(BUILD_DIR)/place/$(DESIGN).odb
 SCAN_DB = $(BUILD_DIR)/scan/$(DESIGN).odb
 CTS_DB = $(BUILD_DIR)/cts/$(DESIGN).odb
 GROUTE_DB = $(BUILD_DIR)/groute/$(DESIGN).odb
+DROUTE_DB = $(BUILD_DIR)/droute/$(DESIGN).odb
+ECO_DB = $(BUILD_DIR)/eco/$(DESIGN).odb
+FINAL_DB = $(BUILD_DIR)/final/$(DESIGN).odb
+FINAL_GDS = $(BUILD_DIR)/final/$(DESIGN).gds
 CI_DB = $(BUILD_DIR)/ci/$(DESIGN).odb
 
-.PHONY: synth floorplan pdn place scan cts groute check-clocks check-scan ci-flow early check-floorplan ci ci-function ci-model clean-flow FORCE
+.PHONY: synth floorplan pdn place scan cts groute droute eco final check-clocks check-scan ci-flow early check-floorplan ci ci-function ci-model clean-flow FORCE
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DB)
@@ -32,6 +36,9 @@ place: $(PLACE_DB)
 scan: $(SCAN_DB)
 cts: $(CTS_DB)
 groute: $(GROUTE_DB)
+droute: $(DROUTE_DB)
+eco: $(ECO_DB)
+final: $(FINAL_GDS)
 
 # each stage reruns when the content of its input files or the values of its
 # settings change: the hash file keeps its old time stamp while the hash is unchanged
@@ -51,12 +58,17 @@ PDN_SETTINGS = $(COMMON_SETTINGS) RAIL_WIDTH M5_STRAP M6_STRAP M7_STRAP M8_STRAP
 PLACE_SETTINGS = $(COMMON_SETTINGS) DONT_USE_CELLS TIE_LOW MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY PLACE_PAD \
   GPL_MAX_PHI_COEF GPL_TIMING_DRIVEN GPL_REWEIGHT_OVERFLOW GPL_KEEP_RESIZE_OVERFLOW SETUP_MARGIN_PS REPAIR_TNS_PCT REPORT_CORNER SLVT_MAX_PCT
 SCAN_SETTINGS = $(COMMON_SETTINGS) SCAN_CHAINS SCAN_ROOT_ORDER SCAN_END_EXCLUDE SCAN_BAND_HEIGHT SCAN_LOCKUP_LATCH \
-  SCAN_BUFFER SCAN_ENABLE_FANOUT
+  SCAN_BUFFER SCAN_OUT_GATE SCAN_OUT_GATE_DATA SCAN_OUT_GATE_ENABLE SCAN_ENABLE_FANOUT
 CTS_SETTINGS = $(COMMON_SETTINGS) DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER CTS_BUFFERS CTS_ROOT_BUFFER \
   CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_WIRE_LAYER CLOCK_MIN_LAYER CLOCK_MAX_LAYER TRUNK_NDR ACLK_TAP_DEPTH \
   SETUP_MARGIN_PS REPAIR_TNS_PCT HOLD_MARGIN_PS HOLD_MAX_BUFFER_PCT
-GROUTE_SETTINGS = $(COMMON_SETTINGS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER CTS_WIRE_LAYER CLOCK_MIN_LAYER CLOCK_MAX_LAYER \
-  GRT_LAYER_ADJUSTMENT GRT_CONGESTION_ITERATIONS
+GROUTE_SETTINGS = $(COMMON_SETTINGS) DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER CTS_WIRE_LAYER CLOCK_MIN_LAYER \
+  CLOCK_MAX_LAYER GRT_LAYER_ADJUSTMENT GRT_CONGESTION_ITERATIONS ROUTE_SETUP_MARGIN_PS REPAIR_TNS_PCT HOLD_MARGIN_PS \
+  HOLD_MAX_BUFFER_PCT
+DROUTE_SETTINGS = $(COMMON_SETTINGS) MAX_ROUTING_LAYER ROUTE_THREADS DROUTE_END_ITER FILL_CELLS
+ECO_SETTINGS = $(COMMON_SETTINGS) DONT_USE_CELLS MAX_ROUTING_LAYER ROUTE_THREADS DROUTE_END_ITER FILL_CELLS ECO_SETUP_MARGIN_PS \
+  ECO_HOLD_MARGIN_PS REPAIR_TNS_PCT HOLD_MAX_BUFFER_PCT
+FINAL_SETTINGS = $(COMMON_SETTINGS) GDS_ALLOW_EMPTY
 CI_SETTINGS = $(PLACE_SETTINGS)
 
 $(BUILD_DIR)/synth/inputs.sha: STAGE_SETTINGS = $(SYNTH_SETTINGS)
@@ -80,11 +92,23 @@ $(BUILD_DIR)/scan/inputs.sha: $(PLACE_DB) flow/platform.tcl flow/checks.tcl flow
 	$(input_hash)
 
 $(BUILD_DIR)/cts/inputs.sha: STAGE_SETTINGS = $(CTS_SETTINGS)
-$(BUILD_DIR)/cts/inputs.sha: $(PLACE_DB) flow/platform.tcl flow/checks.tcl flow/cts.tcl $(SDC_INPUTS) FORCE
+$(BUILD_DIR)/cts/inputs.sha: $(SCAN_DB) flow/platform.tcl flow/checks.tcl flow/cts.tcl $(SDC_INPUTS) FORCE
 	$(input_hash)
 
 $(BUILD_DIR)/groute/inputs.sha: STAGE_SETTINGS = $(GROUTE_SETTINGS)
 $(BUILD_DIR)/groute/inputs.sha: $(CTS_DB) flow/platform.tcl flow/checks.tcl flow/route.tcl $(SDC_INPUTS) flow/layout_image.py FORCE
+	$(input_hash)
+
+$(BUILD_DIR)/droute/inputs.sha: STAGE_SETTINGS = $(DROUTE_SETTINGS)
+$(BUILD_DIR)/droute/inputs.sha: $(GROUTE_DB) flow/platform.tcl flow/checks.tcl flow/droute.tcl FORCE
+	$(input_hash)
+
+$(BUILD_DIR)/final/inputs.sha: STAGE_SETTINGS = $(FINAL_SETTINGS)
+$(BUILD_DIR)/eco/inputs.sha: STAGE_SETTINGS = $(ECO_SETTINGS)
+$(BUILD_DIR)/eco/inputs.sha: $(DROUTE_DB) flow/platform.tcl flow/checks.tcl flow/eco.tcl $(SDC_INPUTS) FORCE
+	$(input_hash)
+
+$(BUILD_DIR)/final/inputs.sha: $(ECO_DB) flow/platform.tcl flow/checks.tcl flow/final.tcl flow/gds.py FORCE
 	$(input_hash)
 
 $(BUILD_DIR)/ci/inputs.sha: STAGE_SETTINGS = $(CI_SETTINGS)
@@ -129,12 +153,33 @@ $(GROUTE_DB): $(BUILD_DIR)/groute/inputs.sha
 	mkdir -p $(@D)/reports
 	STAGE_DIR=$(@D) $(MEASURE) $(OPENROAD) -log $(@D)/groute.log flow/route.tcl
 
+$(DROUTE_DB): $(BUILD_DIR)/droute/inputs.sha
+	mkdir -p $(@D)/reports
+	STAGE_DIR=$(@D) $(MEASURE) openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit -log $(@D)/droute.log flow/droute.tcl
+
+$(ECO_DB): $(BUILD_DIR)/eco/inputs.sha
+	mkdir -p $(@D)/reports
+	STAGE_DIR=$(@D) $(MEASURE) openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit -log $(@D)/eco.log flow/eco.tcl
+
+# the layout in GDS, with the kit's cell layouts merged in
+GDS_LEFS = $(KIT_LEF_DIR)/asap7_tech_1x_201209.lef $(foreach vt,$(VT_FLAVORS),$(KIT_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,$(MACROS),$(KIT_LEF_DIR)/$(macro).lef)
+GDS_CELLS = $(foreach vt,$(VT_FLAVORS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+$(FINAL_GDS): $(BUILD_DIR)/final/inputs.sha
+	mkdir -p $(@D)/reports
+	STAGE_DIR=$(@D) $(MEASURE) $(OPENROAD) -log $(@D)/final.log flow/final.tcl
+	GDS_DEF=$(@D)/$(DESIGN).def GDS_OUT=$@ GDS_LEFS="$(GDS_LEFS)" GDS_CELLS="$(GDS_CELLS)" \
+	  $(MEASURE) klayout -b -r flow/gds.py >$(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
+	tail -3 $(@D)/gds.log
+	LAYOUT_DEF=$(@D)/$(DESIGN).def LAYOUT_PNG=$(@D)/reports/layout.png $(PYTHON_EXE) flow/layout_image.py
+
 # shift through every chain of the stitched netlist; CHECK_SCAN_NETLIST
 # names another netlist, such as one with a broken chain
 CHECK_SCAN_DIR = $(BUILD_DIR)/check_scan
-check-scan: $(SCAN_DB)
+CHECK_SCAN_DB ?= $(SCAN_DB)
+check-scan: $(CHECK_SCAN_DB)
 	mkdir -p $(CHECK_SCAN_DIR)
-	CHECK_SCAN_DB=$(SCAN_DB) CHECK_SCAN_CHAINS=$(BUILD_DIR)/scan/reports/chains.txt CHECK_SCAN_DIR=$(CHECK_SCAN_DIR) \
+	CHECK_SCAN_DB=$(CHECK_SCAN_DB) CHECK_SCAN_CHAINS=$(BUILD_DIR)/scan/reports/chains.txt CHECK_SCAN_DIR=$(CHECK_SCAN_DIR) \
 	  scripts/scan_shift_sim.sh
 
 # insertion delay and skew in both functional modes, one corner a session;
@@ -142,7 +187,7 @@ check-scan: $(SCAN_DB)
 CHECK_CLOCKS_DB ?= $(CTS_DB)
 check-clocks: $(CHECK_CLOCKS_DB)
 	mkdir -p $(BUILD_DIR)/check_clocks
-	CHECK_CLOCKS_DB=$(CHECK_CLOCKS_DB) CHECK_CLOCKS_DIR=$(BUILD_DIR)/check_clocks \
+	CHECK_CLOCKS_DB=$(CHECK_CLOCKS_DB) CHECK_CLOCKS_SPEF=$(CHECK_CLOCKS_SPEF) CHECK_CLOCKS_DIR=$(BUILD_DIR)/check_clocks \
 	  $(OPENROAD) -log $(BUILD_DIR)/check_clocks/check_clocks.log scripts/check_clocks.tcl
 
 # continuous integration: through global placement, with the flow's checks
@@ -185,3 +230,45 @@ ci:
 clean-flow:
 	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/floorplan $(BUILD_DIR)/pdn $(BUILD_DIR)/place $(BUILD_DIR)/scan $(BUILD_DIR)/cts $(BUILD_DIR)/groute \
 	  $(BUILD_DIR)/check_clocks $(BUILD_DIR)/check_scan $(BUILD_DIR)/ci
+
+# share of SLVT cells; CHECK_SLVT_DB names another database
+CHECK_SLVT_DB ?= $(FINAL_DB)
+check-slvt:
+	CHECK_SLVT_DB=$(CHECK_SLVT_DB) $(OPENROAD) -log $(BUILD_DIR)/check_slvt.log scripts/check_slvt.tcl
+
+# the static drop analysis's feed points, from the power grid
+bumps: $(PDN_DB)
+	BUMPS_DB=$(PDN_DB) BUMPS_OUT=signoff/brora_dpd.bumps.toml $(OPENROAD) -log $(BUILD_DIR)/pdn/bumps.log flow/bumps.tcl
+
+# the whole sign-off: the layout from a clean checkout to GDS, the sign-off
+# run in every mode and corner, and the project's own checks on the final
+# layout. Every step runs; any failure fails the target at the end.
+SIGNOFF_STEPS = final bumps signoff-run check-clocks-final check-scan-final check-four-state check-slvt
+signoff-run: $(FINAL_GDS)
+	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN)
+
+check-clocks-final: $(FINAL_GDS)
+	$(MAKE) --no-print-directory check-clocks CHECK_CLOCKS_DB=$(FINAL_DB) CHECK_CLOCKS_SPEF=$(BUILD_DIR)/final/$(DESIGN).spef
+
+check-scan-final: $(FINAL_GDS)
+	$(MAKE) --no-print-directory check-scan CHECK_SCAN_DB=$(FINAL_DB)
+
+signoff:
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then echo "== $$step: pass"; else echo "== $$step: FAIL"; failed="$$failed $$step"; fi; \
+	done; \
+	echo "== signoff results"; \
+	for step in $(SIGNOFF_STEPS); do \
+	  case " $$failed " in *" $$step "*) echo "  $$step FAIL" ;; *) echo "  $$step pass" ;; esac; \
+	done; \
+	test -z "$$failed"
+
+# four-state simulation from an unknown state through reset; FOUR_STATE_NETLIST
+# names another netlist
+FOUR_STATE_DIR = $(BUILD_DIR)/four_state
+FOUR_STATE_NETLIST ?= $(BUILD_DIR)/final/$(DESIGN).v
+check-four-state: $(FOUR_STATE_NETLIST)
+	mkdir -p $(FOUR_STATE_DIR)
+	FOUR_STATE_NETLIST=$(FOUR_STATE_NETLIST) FOUR_STATE_DIR=$(FOUR_STATE_DIR) scripts/four_state_sim.sh

@@ -102,6 +102,16 @@ set_input_delay {*}$core_outside -min 0 $other_inputs
 set_output_delay {*}$core_outside -max $stream_budget [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
 
+# scan stitching: the layout puts a lockup latch wherever a chain changes
+# clock root, and its output drives only the scan input of the next flop.
+# With scan_en held low every scan flop selects its data input, so these
+# hops carry nothing in operation; the kit's timing arcs for SI ignore the
+# select and would time them as crossings between unrelated roots.
+set lockup_outputs [get_pins -quiet scan_lockup_*/Q]
+if {[llength $lockup_outputs] > 0} {
+  set_false_path -through $lockup_outputs
+}
+
 # crossings
 
 # the reset pins are asynchronous and enter synchronizers in every domain:

@@ -325,7 +325,10 @@ only when the release is low and the acknowledge has fallen. A plain
 cross-coupled interlock failed the unit clock-switch test: a reset asserted in
 mid-switch let the F1 side re-enable while the F2 side enabled on a stale view
 of F1, and gave a 38 ps low phase. The handshake costs four synchronizer flops
-and a longer switch. Both
+and a longer switch. The F1 side also synchronizes the F2 side's reset, and
+drops its release as soon as it sees that reset: the F2 gate is then already
+closed, so this is safe in mid-switch, and it brings the handshake to a known
+state from any power-up state, which the four-state simulation needs. Both
 branches are the same cells (pin, clock gate, OR) and are placed mirrored, so
 that insertion from ``clk_f1`` and from ``clk_f2`` differs by at most 20 ps.
 There is no test mux ahead of the core tree. In test mode the ``clk_f2`` gate
@@ -341,7 +344,9 @@ and never depends on ``core_clk`` for its own reset.
 The divider keeps running through every reset, so that the bus master, which
 is not reset with the block, keeps its clock. It is cleared only by a single
 pulse when the core reset asserts, which skips one rise and gives the divider
-a known value.
+a known value. At power-up that pulse finds its own history unknown, so the
+divider has no reset in four-state simulation. Any starting value is correct
+in silicon, and the simulation is run once for each value.
 
 .. list-table::
    :header-rows: 1
@@ -459,7 +464,17 @@ scan flip-flop (ASAP7 SDFH, which has only an inverted output, so the chains
 invert). The placement stage swaps them and ties their scan inputs until the
 chains are stitched by placement into eight chains, each within one clock root
 or across it through a lockup latch, and never ending on a synchronizer's first
-stage. Clock gates take ``scan_en`` on their test input.
+stage. Clock gates take ``scan_en`` on their test input. Each ``scan_out`` is
+the last flip-flop of its chain through an AND gate with ``scan_en``, so it is
+0 in operation.
+
+The kit's timing arcs for a scan flip-flop's scan input ignore its select, so
+in the functional modes the timer sees the scan hops as paths. Inside one root
+they are short and timed as they are. The hops through the lockup latches join
+roots that are unrelated in operation, and the functional constraints declare
+them false: a latch's output drives only the scan input of the next flip-flop,
+which takes its data input while ``scan_en`` is 0. The scan stage checks that
+structure when it traces the chains.
 
 Timing budgets
 --------------

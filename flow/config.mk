@@ -81,6 +81,9 @@ export SCAN_END_EXCLUDE = *stage_q* *reset_q*
 export SCAN_BAND_HEIGHT = 5.4
 export SCAN_LOCKUP_LATCH = DLLx1_ASAP7_75t_L
 export SCAN_BUFFER = BUFx4_ASAP7_75t_L
+export SCAN_OUT_GATE = AND2x2_ASAP7_75t_L
+export SCAN_OUT_GATE_DATA = A
+export SCAN_OUT_GATE_ENABLE = B
 export SCAN_ENABLE_FANOUT = 24
 
 # cts
@@ -101,3 +104,23 @@ export HOLD_MAX_BUFFER_PCT = 20
 # groute
 export GRT_LAYER_ADJUSTMENT = 0.2
 export GRT_CONGESTION_ITERATIONS = 50
+export ROUTE_SETUP_MARGIN_PS = 10
+
+# droute
+# the detailed router runs on its own pinned thread count
+export ROUTE_THREADS = 8
+export DROUTE_END_ITER = 64
+export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
+  DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L
+
+# final
+export GDS_ALLOW_EMPTY = fake.*
+
+# bumps
+# the transceiver's bump pitch for each rail; the supply straps they land on
+export BUMP_PITCH = 50
+export BUMP_LAYER = M9
+
+# eco
+export ECO_SETUP_MARGIN_PS = 5
+export ECO_HOLD_MARGIN_PS = 5

@@ -32,7 +32,7 @@ proc report_corner_slack {file} {
   close $report
 }
 
-read_db $::env(BUILD_DIR)/place/$design.odb
+read_db $::env(BUILD_DIR)/scan/$design.odb
 read_flow_sdc
 set_flow_parasitics
 set_flow_dont_use
@@ -48,6 +48,14 @@ set block [ord::get_db_block]
 proc pin_net {pin} {
   set inst [[ord::get_db_block] findInst [file dirname $pin]]
   return [[$inst findITerm [file tail $pin]] getNet]
+}
+proc driver_inst {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
 }
 proc pin_location {iterm} {
   set box [$iterm getBBox]
@@ -228,6 +236,27 @@ set tap [nearest_net $taps [pin_location $divider_clock]]
 $divider_clock connect $tap
 utl::info FLW 34 "aclk divider on [$tap getName]"
 
+# the forwarded register clock leaves from the aclk leaf nearest its port,
+# so that the bus master's clock edge arrives with the aclk registers' and
+# the bus inputs keep their hold margin
+set forward_net [[$block findBTerm axi_aclk] getNet]
+set forward_buffer [driver_inst $forward_net]
+if {$forward_buffer eq "NULL" || ![string match BUF* [[$forward_buffer getMaster] getName]]} {
+  utl::error FLW 38 "axi_aclk has no output buffer"
+}
+set leaves {}
+foreach entry [tree_nets [pin_net $aclk_root] 0 0] {
+  set net [lindex $entry 0]
+  if {[drives_registers $net]} {
+    lappend leaves $net
+  }
+}
+set leaf [nearest_net $leaves [pin_location [$forward_buffer findITerm A]] 1]
+set forward_input [$forward_buffer findITerm A]
+$forward_input disconnect
+$forward_input connect $leaf
+utl::info FLW 39 "axi_aclk forwarded from [$leaf getName]"
+
 # port budgets follow the built tree: the constraints are read again with
 # propagated clocks, so that input and output delays count from the mean
 # register arrival
@@ -239,7 +268,9 @@ tee -quiet -file $reports/skew_before_repair.txt {report_clock_skew -digits 1}
 report_corner_slack $reports/slack_before_repair.txt
 step_done read_constraints
 
-# setup, then hold at both corners with a margin
+# slew, capacitance and fanout first, then setup, then hold at both
+# corners with a margin
+repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns $::env(REPAIR_TNS_PCT)
 set before [llength [$block getInsts]]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PCT)

@@ -48,8 +48,25 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(GRT_LAYER_ADJUSTMENT)
 tee -quiet -file $reports/groute.txt [list global_route -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) \
   -congestion_report_file $reports/congestion.rpt -allow_congestion -verbose]
-write_guides $out/$design.guide
 step_done global_route
+
+# repair with the global routes' parasitics; cells that repair adds or
+# resizes are legalized and their nets routed again
+estimate_parasitics -global_routing
+report_corner_slack $reports/slack_before_repair.txt
+set_flow_dont_use
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN_PS) -repair_tns $::env(REPAIR_TNS_PCT)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PCT)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
+global_connect
+step_done repair
 
 # timing with the global routes' parasitics
 estimate_parasitics -global_routing
@@ -57,8 +74,13 @@ report_corner_slack $reports/slack.txt
 tee -quiet -file $reports/skew.txt {report_clock_skew -digits 1}
 tee -quiet -file $reports/paths.txt {report_checks -path_delay max -scenes ss -group_path_count 10 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1}
 tee -quiet -append -file $reports/paths.txt {report_checks -path_delay min -scenes ff -group_path_count 10 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1}
+tee -quiet -file $reports/electrical.txt {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+tee -quiet -file $reports/area.txt {report_design_area}
+check_placement -verbose
 step_done reports
 
+check_supplies
+write_guides $out/$design.guide
 write_db $out/$design.odb
 write_def $out/$design.def
 step_done write

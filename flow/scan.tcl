@@ -124,12 +124,22 @@ if {[excluded_end [lindex $order end]]} {
   utl::error FLW 43 "the last chain ends on [[lindex $order end] getName]"
 }
 
+# the buffered scan enable
+set enable_source [[$block findBTerm scan_en] getNet]
+foreach iterm [$enable_source getITerms] {
+  set inst [$iterm getInst]
+  if {[string match BUF* [[$inst getMaster] getName]]} {
+    set enable_source [[$inst findITerm Y] getNet]
+  }
+}
+
 # stitching: each flop shifts from the QN of the one before, so a chain of
 # an odd number of flops inverts. Where a chain changes clock root, a lockup
 # latch on the launching clock, open while that clock is low, holds the bit
 # for half a cycle across the skew between the roots.
 set latch_master [$db findMaster $::env(SCAN_LOCKUP_LATCH)]
 set buffer_master [$db findMaster $::env(SCAN_BUFFER)]
+set gate_master [$db findMaster $::env(SCAN_OUT_GATE)]
 set released {}
 set latch_count 0
 set chain_lines {}
@@ -180,11 +190,18 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set previous $inst
   }
 
-  # the port's output buffer takes the last flop in place of the tie cell
+  # the port's output buffer takes the last flop in place of the tie cell,
+  # through a gate that holds scan_out low in operation
   set out_buffer [driver_inst [$port_out getNet]]
   if {$out_buffer eq "NULL" || ![string match BUF* [[$out_buffer getMaster] getName]]} {
     utl::error FLW 44 "scan_out\[$chain\] has no output buffer"
   }
+  set out_gate [odb::dbInst_create $block $gate_master scan_out_gate_$chain]
+  [$out_gate findITerm $::env(SCAN_OUT_GATE_DATA)] connect $net
+  [$out_gate findITerm $::env(SCAN_OUT_GATE_ENABLE)] connect $enable_source
+  set net [odb::dbNet_create $block scan_out_gated_$chain]
+  [$out_gate findITerm Y] connect $net
+  place_at_centroid $out_gate [list $out_buffer]
   set buffer_input [$out_buffer findITerm A]
   lappend released [$buffer_input getNet]
   $buffer_input disconnect
@@ -197,13 +214,6 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 
 # scan enable from the scan_en port buffer through a tree of buffers, each
 # driving SCAN_ENABLE_FANOUT loads that lie together in chain order
-set enable_source [[$block findBTerm scan_en] getNet]
-foreach iterm [$enable_source getITerms] {
-  set inst [$iterm getInst]
-  if {[string match BUF* [[$inst getMaster] getName]]} {
-    set enable_source [[$inst findITerm Y] getNet]
-  }
-}
 set loads {}
 foreach inst $order {
   set enable [$inst findITerm SE]
@@ -271,6 +281,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       set net [[$inst findITerm SI] getNet]
     } elseif {$master eq $::env(SCAN_LOCKUP_LATCH)} {
       set net [[$inst findITerm D] getNet]
+    } elseif {[$inst getName] eq "scan_out_gate_$chain"} {
+      set net [[$inst findITerm $::env(SCAN_OUT_GATE_DATA)] getNet]
     } elseif {[$inst getName] eq "scan_in_buffer_$chain"} {
       break
     } else {
@@ -285,6 +297,18 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 if {$traced != $total} {
   utl::error FLW 49 "chains hold $traced of $total scan flops"
+}
+
+# a lockup latch drives the scan input of one flop and nothing else, which
+# the functional constraints' false path through the latches rests on
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $::env(SCAN_LOCKUP_LATCH)} continue
+  set loads [lmap iterm [[[$inst findITerm Q] getNet] getITerms] {
+    expr {[$iterm isInputSignal] ? "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" : [continue]}
+  }]
+  if {[llength $loads] != 1 || ![string match */SI [lindex $loads 0]]} {
+    utl::error FLW 51 "lockup latch [$inst getName] drives $loads"
+  }
 }
 utl::info FLW 50 "$total scan flops in $chain_count chains, $latch_count lockup latches, $enable_buffers enable buffers, $removed_ties tie cells removed"
 

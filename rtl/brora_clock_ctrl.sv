@@ -71,6 +71,14 @@ module brora_clock_ctrl (
     .q   (f2_ack_at_f1)
   );
 
+  logic rst_f2_at_f1;
+
+  brora_sync u_rst_f2_f1 (
+    .clk (f1_leaf),
+    .d   (rst_f2),
+    .q   (rst_f2_at_f1)
+  );
+
   // clk_f1 side
   // F1 hands the clock over with a four-phase handshake: it raises f1_release
   // only after its own enable is off, and lowers it only after clk_f2 has
@@ -82,15 +90,19 @@ module brora_clock_ctrl (
 
   assign want_f2_at_f1 = sel_f2_at_f1 & ~rst_f1;
 
+  // once F1 sees the F2 side in reset, the F2 gate is already closed, so the
+  // release drops at once; this also clears the handshake from any power-up
+  // state, which the handshake alone never does in four-state simulation
   always_comb begin
-    if (f1_release) begin
+    if (rst_f1 & rst_f2_at_f1) begin
+      release_next = 1'b0;
+    end else if (f1_release) begin
       release_next = want_f2_at_f1 | ~f2_ack_at_f1;
     end else begin
       release_next = want_f2_at_f1 & ~en_f1 & ~f2_ack_at_f1;
     end
   end
 
-  // written so that an unknown power-up state resolves to released low
   always_ff @(posedge f1_leaf) begin
     if (release_next) begin
       f1_release <= 1'b1;

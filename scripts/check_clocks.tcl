@@ -117,7 +117,7 @@ foreach macro $::env(MACROS) {
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
-if {[info exists ::env(CHECK_CLOCKS_SPEF)]} {
+if {[info exists ::env(CHECK_CLOCKS_SPEF)] && $::env(CHECK_CLOCKS_SPEF) ne ""} {
   read_spef $::env(CHECK_CLOCKS_SPEF)
 } else {
   set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)

@@ -1,4 +1,4 @@
-include = "signoff/brora_dpd.limits.toml"
+include = ["signoff/brora_dpd.limits.toml", "signoff/brora_dpd.bumps.toml"]
 design = "design.json"
 patience = 4
 
