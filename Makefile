@@ -27,7 +27,7 @@ FINAL_DB = $(BUILD_DIR)/final/$(DESIGN).odb
 FINAL_GDS = $(BUILD_DIR)/final/$(DESIGN).gds
 CI_DB = $(BUILD_DIR)/ci/$(DESIGN).odb
 
-.PHONY: synth floorplan pdn place scan cts groute droute eco final check-clocks check-scan ci-flow early check-floorplan ci ci-function ci-model clean-flow FORCE
+.PHONY: synth floorplan pdn place scan cts groute droute eco final check-clocks check-scan ci-flow early check-floorplan ci ci-function ci-model clean-flow bumps check-slvt check-four-state check-clocks-final check-scan-final signoff-run signoff handoff FORCE
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DB)
@@ -60,13 +60,13 @@ PLACE_SETTINGS = $(COMMON_SETTINGS) DONT_USE_CELLS TIE_LOW MIN_ROUTING_LAYER MAX
 SCAN_SETTINGS = $(COMMON_SETTINGS) SCAN_CHAINS SCAN_ROOT_ORDER SCAN_END_EXCLUDE SCAN_BAND_HEIGHT SCAN_LOCKUP_LATCH \
   SCAN_BUFFER SCAN_OUT_GATE SCAN_OUT_GATE_DATA SCAN_OUT_GATE_ENABLE SCAN_ENABLE_FANOUT
 CTS_SETTINGS = $(COMMON_SETTINGS) DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER CTS_BUFFERS CTS_ROOT_BUFFER \
-  CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_WIRE_LAYER CLOCK_MIN_LAYER CLOCK_MAX_LAYER TRUNK_NDR ACLK_TAP_DEPTH \
+  CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_WIRE_LAYER CLOCK_MIN_LAYER CLOCK_MAX_LAYER TRUNK_NDR ACLK_TAP_DEPTH ACLK_INVERTER \
   SETUP_MARGIN_PS REPAIR_TNS_PCT HOLD_MARGIN_PS HOLD_MAX_BUFFER_PCT
 GROUTE_SETTINGS = $(COMMON_SETTINGS) DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER CTS_WIRE_LAYER CLOCK_MIN_LAYER \
   CLOCK_MAX_LAYER GRT_LAYER_ADJUSTMENT GRT_CONGESTION_ITERATIONS ROUTE_SETUP_MARGIN_PS REPAIR_TNS_PCT HOLD_MARGIN_PS \
   HOLD_MAX_BUFFER_PCT
-DROUTE_SETTINGS = $(COMMON_SETTINGS) MAX_ROUTING_LAYER ROUTE_THREADS DROUTE_END_ITER FILL_CELLS
-ECO_SETTINGS = $(COMMON_SETTINGS) DONT_USE_CELLS MAX_ROUTING_LAYER ROUTE_THREADS DROUTE_END_ITER FILL_CELLS ECO_SETUP_MARGIN_PS \
+DROUTE_SETTINGS = $(COMMON_SETTINGS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_MIN_LAYER CLOCK_MAX_LAYER ROUTE_THREADS DROUTE_END_ITER FILL_CELLS
+ECO_SETTINGS = $(COMMON_SETTINGS) DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_MIN_LAYER CLOCK_MAX_LAYER ROUTE_THREADS DROUTE_END_ITER FILL_CELLS ECO_SETUP_MARGIN_PS \
   ECO_HOLD_MARGIN_PS REPAIR_TNS_PCT HOLD_MAX_BUFFER_PCT
 FINAL_SETTINGS = $(COMMON_SETTINGS) GDS_ALLOW_EMPTY
 CI_SETTINGS = $(PLACE_SETTINGS)
@@ -92,11 +92,11 @@ $(BUILD_DIR)/scan/inputs.sha: $(PLACE_DB) flow/platform.tcl flow/checks.tcl flow
 	$(input_hash)
 
 $(BUILD_DIR)/cts/inputs.sha: STAGE_SETTINGS = $(CTS_SETTINGS)
-$(BUILD_DIR)/cts/inputs.sha: $(SCAN_DB) flow/platform.tcl flow/checks.tcl flow/cts.tcl $(SDC_INPUTS) FORCE
+$(BUILD_DIR)/cts/inputs.sha: $(SCAN_DB) flow/platform.tcl flow/checks.tcl flow/divided_clocks.tcl flow/cts.tcl $(SDC_INPUTS) FORCE
 	$(input_hash)
 
 $(BUILD_DIR)/groute/inputs.sha: STAGE_SETTINGS = $(GROUTE_SETTINGS)
-$(BUILD_DIR)/groute/inputs.sha: $(CTS_DB) flow/platform.tcl flow/checks.tcl flow/route.tcl $(SDC_INPUTS) flow/layout_image.py FORCE
+$(BUILD_DIR)/groute/inputs.sha: $(CTS_DB) flow/platform.tcl flow/checks.tcl flow/divided_clocks.tcl flow/route.tcl $(SDC_INPUTS) flow/layout_image.py FORCE
 	$(input_hash)
 
 $(BUILD_DIR)/droute/inputs.sha: STAGE_SETTINGS = $(DROUTE_SETTINGS)
@@ -105,7 +105,7 @@ $(BUILD_DIR)/droute/inputs.sha: $(GROUTE_DB) flow/platform.tcl flow/checks.tcl f
 
 $(BUILD_DIR)/final/inputs.sha: STAGE_SETTINGS = $(FINAL_SETTINGS)
 $(BUILD_DIR)/eco/inputs.sha: STAGE_SETTINGS = $(ECO_SETTINGS)
-$(BUILD_DIR)/eco/inputs.sha: $(DROUTE_DB) flow/platform.tcl flow/checks.tcl flow/eco.tcl $(SDC_INPUTS) FORCE
+$(BUILD_DIR)/eco/inputs.sha: $(DROUTE_DB) flow/platform.tcl flow/fast_corner.tcl flow/checks.tcl flow/divided_clocks.tcl flow/eco.tcl $(SDC_INPUTS) FORCE
 	$(input_hash)
 
 $(BUILD_DIR)/final/inputs.sha: $(ECO_DB) flow/platform.tcl flow/checks.tcl flow/final.tcl flow/gds.py FORCE
@@ -159,7 +159,10 @@ $(DROUTE_DB): $(BUILD_DIR)/droute/inputs.sha
 
 $(ECO_DB): $(BUILD_DIR)/eco/inputs.sha
 	mkdir -p $(@D)/reports
-	STAGE_DIR=$(@D) $(MEASURE) openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit -log $(@D)/eco.log flow/eco.tcl
+	for step in setup hold route; do \
+	  ECO_STEP=$$step STAGE_DIR=$(@D) $(MEASURE) openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit \
+	    -log $(@D)/eco_$$step.log flow/eco.tcl || exit 1; \
+	done
 
 # the layout in GDS, with the kit's cell layouts merged in
 GDS_LEFS = $(KIT_LEF_DIR)/asap7_tech_1x_201209.lef $(foreach vt,$(VT_FLAVORS),$(KIT_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -229,7 +232,8 @@ ci:
 
 clean-flow:
 	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/floorplan $(BUILD_DIR)/pdn $(BUILD_DIR)/place $(BUILD_DIR)/scan $(BUILD_DIR)/cts $(BUILD_DIR)/groute \
-	  $(BUILD_DIR)/check_clocks $(BUILD_DIR)/check_scan $(BUILD_DIR)/ci
+	  $(BUILD_DIR)/droute $(BUILD_DIR)/eco $(BUILD_DIR)/final $(BUILD_DIR)/handoff $(BUILD_DIR)/check_clocks $(BUILD_DIR)/check_scan \
+	  $(BUILD_DIR)/four_state $(BUILD_DIR)/ci
 
 # share of SLVT cells; CHECK_SLVT_DB names another database
 CHECK_SLVT_DB ?= $(FINAL_DB)
@@ -272,3 +276,18 @@ FOUR_STATE_NETLIST ?= $(BUILD_DIR)/final/$(DESIGN).v
 check-four-state: $(FOUR_STATE_NETLIST)
 	mkdir -p $(FOUR_STATE_DIR)
 	FOUR_STATE_NETLIST=$(FOUR_STATE_NETLIST) FOUR_STATE_DIR=$(FOUR_STATE_DIR) scripts/four_state_sim.sh
+
+# hand-off views: GDS, abstract, netlists, SPEF, the three mode constraints
+# and a timing model for each functional mode at each corner
+HANDOFF_DIR = $(BUILD_DIR)/handoff
+handoff: $(FINAL_GDS)
+	mkdir -p $(HANDOFF_DIR)
+	for mode in func_f1 func_f2; do \
+	  for corner in ss ff; do \
+	    HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode \
+	      $(OPENROAD) -log $(HANDOFF_DIR)/$$mode.$$corner.log flow/handoff.tcl || exit 1; \
+	  done; \
+	done
+	cp $(FINAL_GDS) $(BUILD_DIR)/final/$(DESIGN).v $(BUILD_DIR)/final/$(DESIGN).pwr.v $(BUILD_DIR)/final/$(DESIGN).spef \
+	  constraints/func_f1.sdc constraints/func_f2.sdc constraints/scan_shift.sdc constraints/functional.tcl \
+	  constraints/clock_pins.tcl $(HANDOFF_DIR)/

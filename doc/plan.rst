@@ -406,11 +406,12 @@ Floorplan
 
 The outline is a rectangle twice as wide as tall, with the long side south,
 sized for 53% utilization of standard cells and macros at the floorplan. The
-synthesized netlist at four lag lanes has 10,504 um2 of cells, and the eleven
-macros 12,078.5 um2 (8 x 16.72 x 84.0 um plus 3 x 8.36 x 33.6 um). At 53% the
-core needs 42,610 um2, which gives a core of 291.6 x 145.8 um and a die of
-296.0 x 148.0 um with the margins for the pins. The floorplan stage derives
-these figures from the netlist and writes them to its report.
+synthesized netlist of the frozen RTL has 12,599.5 um2 of cells, and the
+eleven macros 12,078.5 um2 (8 x 16.72 x 84.0 um plus 3 x 8.36 x 33.6 um). At
+53% the core needs 46,560 um2, which gives a core of 305.134 x 152.580 um at
+(2.160, 1.080) and a die of 309.480 x 154.740 um with the margins for the
+pins (53.01% once the core is on the row and track grid). The floorplan stage
+derives these figures from the netlist and writes them to its report.
 
 .. list-table::
    :header-rows: 1
@@ -455,6 +456,35 @@ between M6 and M7 and between M8 and M9 keep the cut pitches that the kit's
 spacing rules need (0.078 um and 0.114 um). The IR analysis feeds the grid
 at the transceiver's bump sites, 50 um apart for each rail, not along whole
 straps. The static drop must stay within 3% on VDD and on VSS.
+
+Clock trees
+-----------
+
+One tree below the mux's OR clocks every ``core_clk`` register, the banks and
+the register files' read ports. The tree is built from SLVT buffers of 8 to 16
+drive strengths, with its wires estimated on M5, and the trunk nets, which
+drive no register, take a rule of double width and spacing on M6 and M7. The
+three calibration units each have one clock gate at the unit's centre, with a
+tree of its own below it. The macros' clock pins are taken off the tree while
+it is built, because the builder would give them a tree of their own, clocked
+well ahead of the registers. Each then gets a buffer driven from the net one
+level above the leaves that passes nearest, placed by that net's driver.
+
+The ``aclk`` divider is clocked from a shallow tap of the core tree near its
+root, so that ``aclk`` arrives with ``core_clk``. Its test mux and the inverter
+between them stand beside the divider, and the inverter is a clock-strength
+cell, so that the ``aclk`` tree's root buffer drives the wire to the bus slave.
+``axi_aclk`` leaves from the ``aclk`` leaf nearest its pin, so that the bus
+master's edge arrives with the bus slave's registers. Both clock gates of the
+mux stand on their pins after the tree is built, so that the two branches stay
+alike.
+
+The constraints are read again once the tree is built, with propagated
+clocks, so that the port budgets count from the mean arrival at the
+registers. Setup and hold are then repaired at both corners. With both
+corners loaded in one session, OpenSTA gives a divided clock the slow corner's
+latency up to its divider at the fast corner too, so the flow repairs hold on
+``aclk`` paths that the sign-off, one corner at a time, finds met.
 
 Scan
 ----

@@ -98,6 +98,7 @@ export CLOCK_MAX_LAYER = M7
 # layer, width and spacing in um: twice the layer's own on M6 and M7
 export TRUNK_NDR = M6 0.064 0.064 M7 0.064 0.064
 export ACLK_TAP_DEPTH = 2
+export ACLK_INVERTER = INVx4_ASAP7_75t_SL
 export HOLD_MARGIN_PS = 10
 export HOLD_MAX_BUFFER_PCT = 20
 

@@ -1,5 +1,6 @@
 source flow/platform.tcl
 source flow/checks.tcl
+source flow/divided_clocks.tcl
 source constraints/clock_pins.tcl
 set out $::env(STAGE_DIR)
 set design $::env(DESIGN)
@@ -82,6 +83,7 @@ utl::info FLW 30 "[llength $held_macro_pins] macro clock pins held off the tree"
 # the aclk root's functional input, through its inverter
 set net [pin_net [file dirname $aclk_root]/B1]
 set divider NULL
+set between {}
 while {$divider eq "NULL"} {
   set driver NULL
   foreach iterm [$net getITerms] {
@@ -95,9 +97,27 @@ while {$divider eq "NULL"} {
   if {[[$driver getMaster] isSequential]} {
     set divider $driver
   } else {
+    lappend between $driver
     set net [[$driver findITerm A] getNet]
   }
 }
+
+# placement puts the test mux beside the aclk registers and leaves the
+# divider by the core clock's root, with a data-sized inverter driving the
+# wire between them: the mux and the cells between stand beside the divider,
+# and the inverters take a clock cell, so that the aclk tree's root buffer
+# drives that distance instead
+set aclk_mux [[ord::get_db_block] findInst [file dirname $aclk_root]]
+lassign [$divider getLocation] divider_x divider_y
+foreach inst [concat $between [list $aclk_mux]] {
+  $inst setLocation $divider_x $divider_y
+  $inst setPlacementStatus PLACED
+  if {[string match INV* [[$inst getMaster] getName]]} {
+    $inst swapMaster [[ord::get_db] findMaster $::env(ACLK_INVERTER)]
+  }
+}
+utl::info FLW 29 "aclk test mux and [llength $between] cells moved beside the divider"
+
 foreach iterm [$divider getITerms] {
   if {[$iterm isClocked]} {
     set divider_clock $iterm
@@ -273,6 +293,7 @@ step_done read_constraints
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns $::env(REPAIR_TNS_PCT)
 set before [llength [$block getInsts]]
+hold_exempt_divided_clocks
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PCT)
 set hold_buffers [expr {[llength [$block getInsts]] - $before}]
 utl::info FLW 35 "$hold_buffers cells added by hold repair"

@@ -22,9 +22,11 @@ if {![grt::have_routes]} {
 }
 step_done read
 
-# signal and clock nets on M1 to M7, along the global routes
-detailed_route -output_drc $reports/drc.rpt -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1
+# signal nets on M2 to M7 with pin access on M1, clock nets on their own
+# layers, along the global routes
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(CLOCK_MIN_LAYER)-$::env(CLOCK_MAX_LAYER)
+detailed_route -output_drc $reports/drc.rpt -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1
 step_done detailed_route
 
 tee -quiet -file $reports/antennas.txt {check_antennas -verbose}

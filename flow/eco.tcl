@@ -1,25 +1,24 @@
-source flow/platform.tcl
+# the routed database's last setup and hold misses, in three sessions:
+# setup with both corners, hold with the fast corner alone, then routing
+set step $::env(ECO_STEP)
+if {$step eq "hold"} {
+  source flow/fast_corner.tcl
+  set corners {ff}
+} else {
+  source flow/platform.tcl
+  set corners {ss ff}
+}
 source flow/checks.tcl
+source flow/divided_clocks.tcl
 set out $::env(STAGE_DIR)
 set design $::env(DESIGN)
 set reports $out/reports
 
-# run time of each step, and resident memory at its end
-set step_start [clock seconds]
-set steps [open $reports/steps.txt w]
-proc step_done {name} {
-  global step_start steps
-  set now [clock seconds]
-  set rss [lindex [exec ps -o rss= -p [pid]] 0]
-  puts $steps [format "%-24s %6d s %8.1f MB" $name [expr {$now - $step_start}] [expr {$rss / 1024.0}]]
-  flush $steps
-  set step_start $now
-}
-
-# setup and hold, worst and total, at each corner
+# setup and hold, worst and total, at each corner of the session
 proc report_corner_slack {file} {
+  global corners
   set report [open $file w]
-  foreach corner {ss ff} {
+  foreach corner $corners {
     set scene [sta::find_scene $corner]
     foreach {side check} {max setup min hold} {
       set worst [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
@@ -31,90 +30,105 @@ proc report_corner_slack {file} {
   close $report
 }
 
-read_db $::env(BUILD_DIR)/droute/$design.odb
-set ::clock_tree_built 1
-read_flow_sdc
-set_propagated_clock [all_clocks]
-set_flow_parasitics
-set_flow_dont_use
-read_spef -corner ss $::env(BUILD_DIR)/droute/$design.spef
-read_spef -corner ff $::env(BUILD_DIR)/droute/$design.spef
-report_corner_slack $reports/slack_before.txt
-step_done read
-
-# the routed database's last setup and hold misses: cells are added or
-# resized in place, the fill gives way, and only the changed nets are
-# routed again
-set block [ord::get_db_block]
-remove_fillers
-set old_cells [dict create]
-foreach inst [$block getInsts] {
-  dict set old_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-global_route -start_incremental
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns $::env(REPAIR_TNS_PCT)
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PCT)
-
-# only new and resized cells move in legalization
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $old_cells $name] && [lindex [dict get $old_cells $name] 0] eq [[$inst getMaster] getName] \
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+proc read_timing {spef} {
+  global corners
+  set ::clock_tree_built 1
+  read_flow_sdc
+  set_propagated_clock [all_clocks]
+  foreach corner $corners {
+    read_spef -corner $corner $spef
   }
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
 
-# the wires of every net on a new, resized or moved cell are routed again
-set touched {}
-set changed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $old_cells $name] && [dict get $old_cells $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-  incr changed
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && $net ni $touched} {
-      lappend touched $net
+set input [dict get {setup droute/brora_dpd hold eco/setup route eco/hold} $step]
+read_db $::env(BUILD_DIR)/[string map [list brora_dpd $design] $input].odb
+set_dont_use [get_lib_cells $::env(DONT_USE_CELLS)]
+set block [ord::get_db_block]
+
+if {$step in {setup hold}} {
+  read_timing $::env(BUILD_DIR)/droute/$design.spef
+  report_corner_slack $reports/slack_before_$step.txt
+  if {$step eq "setup"} {
+    hold_exempt_divided_clocks
+  }
+
+  # cells are added or resized in place, the fill gives way, and only new
+  # and resized cells move in legalization
+  remove_fillers
+  set old_cells [dict create]
+  foreach inst [$block getInsts] {
+    dict set old_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  global_route -start_incremental
+  if {$step eq "setup"} {
+    # the scan enable tree is a constant in the functional constraints, and
+    # repair leaves its slew alone until the case analysis is lifted
+    unset_case_analysis [get_ports scan_en]
+    repair_design
+    set_case_analysis 0 [get_ports scan_en]
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns $::env(REPAIR_TNS_PCT)
+  } else {
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PCT)
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $old_cells $name] && [lindex [dict get $old_cells $name] 0] eq [[$inst getMaster] getName] \
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
-}
-foreach net $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
+
+  # the wires of every net on a new, resized or moved cell are routed again
+  set touched {}
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $old_cells $name] && [dict get $old_cells $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && $net ni $touched} {
+        lappend touched $net
+      }
+    }
+  }
+  foreach net $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  global_connect
+  set summary [open $reports/$step.txt w]
+  puts $summary "$changed cells new or changed by $step repair, [llength $touched] nets to route again"
+  close $summary
+  write_db $out/$step.odb
+  exit
 }
-global_route -end_incremental
-utl::info FLW 80 "$changed cells new or changed by the ECO, [llength $touched] nets routed again"
-step_done repair
 
-detailed_route -output_drc $reports/drc.rpt -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1
-step_done detailed_route
-
+# routing of the changed nets, fill and the reports
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(CLOCK_MIN_LAYER)-$::env(CLOCK_MAX_LAYER)
+detailed_route -output_drc $reports/drc.rpt -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
-step_done fill
-
 check_supplies
 write_db $out/$design.odb
-step_done write
 
-# timing after the ECO, extracted once the database is written
+# timing after the ECO, extracted once the database is written, because
+# extraction drops the router's patches
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $out/$design.spef
-read_spef -corner ss $out/$design.spef
-read_spef -corner ff $out/$design.spef
+read_timing $out/$design.spef
 report_corner_slack $reports/slack.txt
 tee -quiet -file $reports/paths.txt {report_checks -path_delay max -scenes ss -group_path_count 10 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1}
 tee -quiet -append -file $reports/paths.txt {report_checks -path_delay min -scenes ff -group_path_count 10 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1}
 tee -quiet -file $reports/electrical.txt {report_check_types -max_slew -max_capacitance -max_fanout -violators}
-step_done reports
-close $steps

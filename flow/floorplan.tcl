@@ -85,8 +85,37 @@ set banks [lsort -dictionary [lmap inst [$block getInsts] {
 if {[llength $banks] != 8} {
   utl::error FLW 10 "expected 8 banks, found [llength $banks]"
 }
+# a macro's pins on M4 must lie on the M4 tracks, which meet the row grid
+# every eighth row: the macro moves by rows in the given direction (1 up,
+# -1 down) to the nearest row that puts them there, or the router finds no
+# track through the pins
+proc track_aligned_y {master y direction} {
+  global block dbu row_height
+  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+  lassign [$grid getGridPatternY 0] origin count step
+  set pin_y ""
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {$pin_y eq "" && [[$box getTechLayer] getName] eq "M4"} {
+          set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+      }
+    }
+  }
+  set row [expr {round($row_height * $dbu)}]
+  set y_dbu [expr {round($y * $dbu)}]
+  for {set rows 0} {$rows < 16} {incr rows} {
+    set candidate [expr {$y_dbu + $direction * $rows * $row}]
+    if {($candidate + $pin_y - $origin) % $step == 0} {
+      return [expr {double($candidate) / $dbu}]
+    }
+  }
+  utl::error FLW 12 "no row puts [$master getName]'s M4 pins on the tracks"
+}
+
 set channel $::env(PAIR_CHANNEL)
-set bank_y [expr {$core_top - $bank_height}]
+set bank_y [track_aligned_y $bank [expr {$core_top - $bank_height}] -1]
 
 set x $core_left
 set west_group {}
@@ -121,7 +150,7 @@ if {[llength $regfiles] != 3} {
   utl::error FLW 11 "expected 3 register files, found [llength $regfiles]"
 }
 set x $core_left
-set regfile_y [expr {$core_bottom + $::env(REGFILE_RAISE)}]
+set regfile_y [track_aligned_y $regfile [expr {$core_bottom + $::env(REGFILE_RAISE)}] 1]
 foreach name $regfiles {
   place_macro -macro_name $name -location [list $x $regfile_y] -orientation MY -exact
   set x [snap_up [expr {$x + $regfile_width + $::env(REGFILE_CHANNEL)}] $core_left $site_width]

@@ -1,5 +1,6 @@
 source flow/platform.tcl
 source flow/checks.tcl
+source flow/divided_clocks.tcl
 set out $::env(STAGE_DIR)
 set design $::env(DESIGN)
 set reports $out/reports
@@ -61,6 +62,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN_PS) -repair_tns $::env(REPAIR_TNS_PCT)
+hold_exempt_divided_clocks
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PCT)
 global_route -start_incremental
 detailed_placement

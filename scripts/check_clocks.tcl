@@ -1,6 +1,8 @@
 # clock insertion delay, the difference between the modes, and skew per
 # domain against the specification's limits; without CHECK_CLOCKS_MODE the
-# script runs itself once for each functional mode and corner and judges
+# script runs itself once for each mode and corner and judges. The insertion
+# limits hold in operation; in scan shift every root takes clk_f2 through its
+# test mux, and only the skew limits apply.
 
 set limits {
   core_clk_insertion_ps 350
@@ -10,7 +12,7 @@ set limits {
   aclk_skew_ps 80
   orx_clk_skew_ps 80
 }
-set modes {func_f1 clk_f1 func_f2 clk_f2}
+set modes {func_f1 clk_f1 func_f2 clk_f2 scan_shift clk_f2}
 set corners {ss SS ff FF}
 
 if {![info exists ::env(CHECK_CLOCKS_MODE)]} {
@@ -54,6 +56,7 @@ if {![info exists ::env(CHECK_CLOCKS_MODE)]} {
   foreach {mode source} $modes {
     foreach {corner kit_corner} $corners {
       foreach {limit key} $checks {
+        if {$mode eq "scan_shift" && [string match *insertion* $limit]} continue
         if {![dict exists $figures $mode $corner $key]} {
           puts "FAIL $mode $corner $key: not measured"
           incr failures
@@ -208,17 +211,31 @@ foreach clock {core_clk aclk orx_clk} {
   if {[llength $latencies] == 0} {
     fail "no register found on $clock"
   }
+
+  # the macros' clock pins count toward insertion and skew as well
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+      if {[llength $pin] != 1 || ![sta::is_clock $pin]} continue
+      set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+      if {[dict exists $arrival $clock]} {
+        lappend latencies [sta::time_sta_ui [lindex [dict get $arrival $clock] 1]]
+      }
+    }
+  }
   set sorted [lsort -real $latencies]
   set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
-  puts [format "FIGURE %s_registers %d" $clock [llength $latencies]]
+  puts [format "FIGURE %s_sinks %d" $clock [llength $latencies]]
   puts [format "FIGURE %s_min_ps %.2f" $clock [lindex $sorted 0]]
   puts [format "FIGURE %s_max_ps %.2f" $clock [lindex $sorted end]]
   puts [format "FIGURE %s_mean_ps %.2f" $clock $mean]
   puts [format "FIGURE %s_skew_ps %.2f" $clock [expr {[lindex $sorted end] - [lindex $sorted 0]}]]
-  puts [format "INFO %-8s %5d registers, insertion %6.1f to %6.1f ps, mean %6.1f ps" $clock [llength $latencies] \
+  puts [format "INFO %-8s %5d registers and macro pins, insertion %6.1f to %6.1f ps, mean %6.1f ps" $clock [llength $latencies] \
     [lindex $sorted 0] [lindex $sorted end] $mean]
 
-  # clock pin slew and the macros' clock pins, for information
+  # clock pin slew, and each macro's clock pin
   set slew 0.0
   dict for {pin corner_times} $pins {
     set slew [expr {max($slew, [get_property $pin slew_max])}]

@@ -31,3 +31,37 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched in the layout; the RTL ties scan_out low and leaves scan_in unread, and operation holds test_mode and scan_en low"
+
+# crossings
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_calib.obs_req_reg", "u_obs.ack_orx_reg"]
+reason = "update capture request into orx_clk and its acknowledge back into core_clk, a four-phase handshake through two-stage synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.cfg_clk_sel_reg"]
+reason = "clock select from its core_clk register into the synchronizers of both source domains of the clock mux"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clock.f1_release_reg", "u_clock.f2_ack_reg", "u_clock.u_rst_f2.reset_q*"]
+reason = "clock mux handshake between the clk_f1 and clk_f2 sides, and the clk_f2 side's reset seen from the clk_f1 side"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_obs.invalid_reg"]
+to = ["u_calib.obs_invalid_q_reg"]
+reason = "the capture's invalid flag is held from the end of the capture and sampled in core_clk only while the synchronized acknowledge is high"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_axi_n", "rst_orx_n"]
+reason = "asynchronous reset pins, each into reset synchronizers of two asynchronous and two plain stages in every domain that it clears"
+
+[[crossing]]
+scheme = "other"
+from = ["u_axi.*", "u_regs.*"]
+to = ["u_regs.*", "u_axi.*"]
+reason = "not a crossing: aclk is core_clk divided by two on the block, and the paths between the register file and the bus slave are timed as synchronous paths in every mode. The search attributes the aclk registers to the source pin because the divider stands behind the clock mux."
