@@ -109,10 +109,11 @@ export ROUTE_SETUP_MARGIN_PS = 10
 
 # droute
 # the detailed router runs on its own pinned thread count
-export ROUTE_THREADS = 8
+export ROUTE_THREADS = 12
 export DROUTE_END_ITER = 64
-export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
-  DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L
+# fill in every threshold voltage, since the rows' implant follows the cells
+FILL_MASTERS = FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10
+export FILL_CELLS = $(foreach vt,$(VT_FLAVORS),$(foreach cell,$(FILL_MASTERS),$(cell)_ASAP7_75t_$(vt)))
 
 # final
 export GDS_ALLOW_EMPTY = fake.*

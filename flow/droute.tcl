@@ -27,6 +27,7 @@ step_done read
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(CLOCK_MIN_LAYER)-$::env(CLOCK_MAX_LAYER)
 detailed_route -output_drc $reports/drc.rpt -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1
+write_db $out/$design.routed.odb
 step_done detailed_route
 
 tee -quiet -file $reports/antennas.txt {check_antennas -verbose}

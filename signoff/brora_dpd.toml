@@ -65,3 +65,20 @@ scheme = "other"
 from = ["u_axi.*", "u_regs.*"]
 to = ["u_regs.*", "u_axi.*"]
 reason = "not a crossing: aclk is core_clk divided by two on the block, and the paths between the register file and the bus slave are timed as synchronous paths in every mode. The search attributes the aclk registers to the source pin because the divider stands behind the clock mux."
+
+# structure
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain changes clock root, each open while its launching clock is low"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers OKAY or SLVERR only, so bit 0 of every response is 0 (interface, section Register map)"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb"]
+reason = "registers are word-aligned, no register field lies above bit 17, and every write is a whole-word write with the strobes ignored (interface, section Register map)"
