@@ -4,7 +4,7 @@ set out $::env(STAGE_DIR)
 set design $::env(DESIGN)
 set reports $out/reports
 
-read_db $::env(BUILD_DIR)/eco/$design.odb
+read_db $::env(BUILD_DIR)/$::env(FINAL_SOURCE)/$design.odb
 
 # hand-off netlists: one for timing and one with supplies for layout checks
 write_def $out/$design.def

@@ -49,3 +49,30 @@ Runs
      - (placement converged)
      - not run
      - 97,643 placed cells
+   * - r06 first tree and route (earlier RTL)
+     - 449e228 (flow)
+     - detailed route, stopped at 20%
+     - -65.3 (global route)
+     - -1,619.4
+     - -117.9 at FF (flow's view)
+     - 0 (global route)
+     - stopped (DRT-0255)
+     - 26,666 um2, 57%
+   * - r07 frozen RTL, clock fixes
+     - 449e228
+     - clock tree
+     - +10.1
+     - 0
+     - +5.8 at FF, aclk left to the ECO
+     - not run
+     - not run
+     - 3,685 hold cells
+   * - r08 first full pass
+     - c44f71a
+     - GDS, whole sign-off run (no ECO)
+     - -19.3 (sign-off, func_f1 SS)
+     - -213.7
+     - met in func modes; -116.7 in scan_shift
+     - 0 (global route)
+     - 18 (M6.W.3, M7.W.3); router 0
+     - 26,588 um2, 57% (global route)
