@@ -71,6 +71,8 @@ proc macros_of {master_name} {
   return [lmap entry [lsort -integer -index 0 $found] {lindex $entry 1}]
 }
 
+set row_dbu [[lindex [$block getRows] 0] getSite]
+set row_dbu [$row_dbu getHeight]
 set banks [macros_of fakeram_256x128]
 if {[llength $banks] != 8} {
   fault "[llength $banks] banks, not 8"
@@ -82,8 +84,15 @@ foreach bank $banks {
   if {[$bank getOrient] ne $expected} {
     fault "bank [$bank getName] is [$bank getOrient], not $expected"
   }
-  if {[$box yMax] != [$core yMax]} {
-    fault "bank [$bank getName] is not flush with the north edge"
+  # the banks stand against the north edge, moved down by whole rows (at
+  # most one M4 track period of eight rows) so that their M4 pins lie on
+  # the routing tracks
+  set gap [expr {[$core yMax] - [$box yMax]}]
+  if {$gap < 0 || $gap >= 8 * $row_dbu} {
+    fault [format "bank %s is %.3f um below the north edge, not within eight rows" [$bank getName] [expr {double($gap) / $dbu}]]
+  }
+  if {[$box yMax] != [[[lindex $banks 0] getBBox] yMax]} {
+    fault "bank [$bank getName] is not level with the other banks"
   }
   if {$index % 2 == 1} {
     set west [[lindex $banks [expr {$index - 1}]] getBBox]
