@@ -105,11 +105,13 @@ set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
 # scan stitching: the layout puts a lockup latch wherever a chain changes
 # clock root, and its output drives only the scan input of the next flop.
 # With scan_en held low every scan flop selects its data input, so these
-# hops carry nothing in operation; the kit's timing arcs for SI ignore the
-# select and would time them as crossings between unrelated roots.
+# hops carry nothing in operation, but the kit's timing arcs for SI ignore
+# the select and time them between unrelated roots: each hop is bounded
+# like the other crossings, one core period, with no hold check
 set lockup_outputs [get_pins -quiet scan_lockup_*/Q]
 if {[llength $lockup_outputs] > 0} {
-  set_false_path -through $lockup_outputs
+  set_max_delay -ignore_clock_latency $core_period -through $lockup_outputs
+  set_false_path -hold -through $lockup_outputs
 }
 
 # crossings

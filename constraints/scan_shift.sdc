@@ -48,12 +48,33 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $data_inputs
 set_load 5 [get_ports {out_data* out_valid scan_out*}]
 set_load 10 [get_ports {s_axi_* irq axi_aclk}]
 
-# every port at 40% of the shift period from the mean arrival
+# every port at 40% of the shift period from the mean arrival of the
+# registers that it meets: the register bus at the aclk registers, the
+# observation input at the orx_clk registers, the rest at core_clk
 set shift_budget [expr {0.40 * $shift_period}]
 set core_outside [at_mean_arrival core_clk]
-set shift_inputs [concat [get_ports {in_data* in_valid obs_data* obs_valid rst_core_n rst_axi_n rst_orx_n scan_in*}] $bus_inputs]
-set shift_outputs [get_ports {out_data* out_valid s_axi_awready s_axi_wready s_axi_bresp* s_axi_bvalid s_axi_arready s_axi_rdata* s_axi_rresp* s_axi_rvalid irq scan_out*}]
-set_input_delay {*}$core_outside -max $shift_budget $shift_inputs
-set_input_delay {*}$core_outside -min 0 $shift_inputs
-set_output_delay {*}$core_outside -max $shift_budget $shift_outputs
-set_output_delay {*}$core_outside -min 0 $shift_outputs
+set aclk_outside [at_mean_arrival aclk]
+set orx_outside [at_mean_arrival orx_clk]
+set bus_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bresp* s_axi_bvalid s_axi_arready s_axi_rdata* s_axi_rresp* s_axi_rvalid irq}]
+set core_inputs [get_ports {in_data* in_valid scan_in*}]
+set core_outputs [get_ports {out_data* out_valid scan_out*}]
+set obs_inputs [get_ports {obs_data* obs_valid}]
+set_input_delay {*}$core_outside -max $shift_budget $core_inputs
+set_input_delay {*}$core_outside -min 0 $core_inputs
+set_output_delay {*}$core_outside -max $shift_budget $core_outputs
+set_output_delay {*}$core_outside -min 0 $core_outputs
+set_input_delay {*}$aclk_outside -max $shift_budget $bus_inputs
+set_input_delay {*}$aclk_outside -min 0 $bus_inputs
+set_output_delay {*}$aclk_outside -max $shift_budget $bus_outputs
+set_output_delay {*}$aclk_outside -min 0 $bus_outputs
+set_input_delay {*}$orx_outside -max $shift_budget $obs_inputs
+set_input_delay {*}$orx_outside -min 0 $obs_inputs
+
+# the reset pins are asynchronous and held released through shift; they
+# enter synchronizers in every domain, so the path to the first stage is
+# bounded as in operation, with no hold or removal check
+set reset_inputs [get_ports {rst_core_n rst_axi_n rst_orx_n}]
+set_input_delay {*}$core_outside -max $shift_budget $reset_inputs
+set_input_delay {*}$core_outside -min 0 $reset_inputs
+set_max_delay -ignore_clock_latency $shift_budget -from $reset_inputs
+set_false_path -hold -from $reset_inputs

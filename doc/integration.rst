@@ -66,10 +66,14 @@ register runs from ``clk_f2`` at up to 100 MHz, and eight scan chains run from
 Power
 -----
 
-The block's supply pins are its M9 straps. The transceiver feeds them from its
-bump array, with each rail's bumps 50 um apart. The static drop inside the
-block is held to 3% of the supply on each rail at those feed points; the share
-of the drop above the block belongs to the transceiver's own budget.
+The block's supply pins are its M9 straps, 1.8 um wide, with VDD and VSS
+alternating every 2.8 um. The transceiver feeds them from its bump array, with
+each rail's bumps 50 um apart, the two rails offset by 25 um in each direction
+and the array centred on the block (the sites are listed in
+``signoff/brora_dpd.bumps.toml``). The static drop inside the block is held to
+3% of the supply on each rail with those sites as sources, each a 16 um pad on
+the M9 straps of its net; the share of the drop above the block belongs to the
+transceiver's own budget.
 
 Hand-off views
 --------------

@@ -449,26 +449,39 @@ Power grid
 ----------
 
 M1 and M2 rails follow the rows. M5 and M6 straps (5.4 um pitch) run over cells
-and macros, and the macros' M4 supply bars join M5 in a macro grid. M7 (0.544 um
-at 10.8 um), M8 (1.6 um at 21.6 um) and M9 (1.6 um at 25 um) straps carry the
-current down from the block's supply pins, which are its M9 straps. Vias
-between M6 and M7 and between M8 and M9 keep the cut pitches that the kit's
-spacing rules need (0.078 um and 0.114 um). The IR analysis feeds the grid
-at the transceiver's bump sites, 50 um apart for each rail, not along whole
-straps. The static drop must stay within 3% on VDD and on VSS.
+and macros, and the macros' M4 supply bars join M5 in a macro grid. M7 straps
+(0.544 um at 10.8 um) and M8 and M9 straps (1.8 um at 5.6 um, each rail every
+5.6 um) carry the current down from the block's supply pins, which are its M9
+straps. Signals stop at M7, so M8 and M9 carry supply only, at close to the
+deck's largest width (2 um) and its 1 um spacing for wide metal: the first
+routed layout had 1.6 um straps at 21.6 um and 25 um and dropped 8.7% on VDD
+and 11.0% on VSS, most of it along the M9 straps between bumps. Vias between M6
+and M7 and between M8 and M9 keep the cut pitches that the kit's spacing rules
+need (0.078 um and 0.114 um).
+
+The IR analysis feeds the grid at the transceiver's bump sites, not along whole
+straps. Each rail's bumps stand 50 um apart on a square grid, the two rails
+offset by half a pitch in each direction and the array centred on the block, so
+that every edge has bumps of both rails within 42 um. Each bump's 16 um pad
+lands on the two or three M9 straps of its net beneath it, fed at points 4 um
+apart along each. The static drop must stay within 3% on VDD and on VSS.
 
 Clock trees
 -----------
 
 One tree below the mux's OR clocks every ``core_clk`` register, the banks and
 the register files' read ports. The tree is built from SLVT buffers of 8 to 16
-drive strengths, with its wires estimated on M5, and the trunk nets, which
-drive no register, take a rule of double width and spacing on M6 and M7. The
-three calibration units each have one clock gate at the unit's centre, with a
-tree of its own below it. The macros' clock pins are taken off the tree while
-it is built, because the builder would give them a tree of their own, clocked
-well ahead of the registers. Each then gets a buffer driven from the net one
-level above the leaves that passes nearest, placed by that net's driver.
+drive strengths, with its wires estimated on M5, and leaf clusters of at most
+20 sinks within 30 um. The trunk nets, which drive no register, take a rule of
+three times the width and twice the spacing on M6 and M7, since the deck
+refuses widths that are even multiples of the minimum. The three calibration
+units each have one clock gate at the unit's centre, with a tree of its own
+below it. The macros' clock pins are taken off the tree while it is built,
+because the builder would give them a tree of their own, clocked well ahead of
+the registers. Each then gets a buffer beside its pin, driven from the parent
+of the leaf buffer nearest the pin, so that it arrives with that leaf's
+registers. The banks' clock pins lie at the north end of their pin edges, far
+from most leaves.
 
 The ``aclk`` divider is clocked from a shallow tap of the core tree near its
 root, so that ``aclk`` arrives with ``core_clk``. Its test mux and the inverter

@@ -1,13 +1,17 @@
 # feed points for the static drop analysis: the transceiver's bumps stand
 # on a square grid, BUMP_PITCH apart for each rail, the two rails offset by
-# half a pitch in both directions. Each bump lands on the nearest M9 strap
-# of its own net, moved across the strap's direction only.
+# half a pitch in both directions and the whole array centred on the block.
+# Each bump's pad, BUMP_PAD wide, lands on every strap of its own net that
+# it covers, and each such strap is fed at points BUMP_POINT_STEP apart
+# under the pad.
 
 read_db $::env(BUMPS_DB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set pitch [expr {round($::env(BUMP_PITCH) * $dbu)}]
+set half_pad [expr {round($::env(BUMP_PAD) * $dbu / 2)}]
+set step [expr {round($::env(BUMP_POINT_STEP) * $dbu)}]
 set layer $::env(BUMP_LAYER)
 
 proc strap_boxes {net_name layer} {
@@ -23,44 +27,55 @@ proc strap_boxes {net_name layer} {
 }
 
 set lines {}
-foreach {net offset} {VDD 0.5 VSS 1.0} {
+set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
+set centre_y [expr {([$die yMin] + [$die yMax]) / 2}]
+foreach {net offset} {VDD -0.25 VSS 0.25} {
   set boxes [strap_boxes $net $layer]
   if {[llength $boxes] == 0} {
     utl::error FLW 70 "$net has no $layer strap"
   }
   set points {}
-  for {set x [expr {[$die xMin] + round($offset * $pitch)}]} {$x < [$die xMax]} {incr x $pitch} {
-    for {set y [expr {[$die yMin] + round($offset * $pitch)}]} {$y < [$die yMax]} {incr y $pitch} {
-      set best {}
-      set best_distance 0
+  set bumps 0
+  set first_x [expr {$centre_x + round($offset * $pitch)}]
+  set first_y [expr {$centre_y + round($offset * $pitch)}]
+  set first_x [expr {$first_x - (($first_x - [$die xMin]) / $pitch) * $pitch}]
+  set first_y [expr {$first_y - (($first_y - [$die yMin]) / $pitch) * $pitch}]
+  for {set x $first_x} {$x < [$die xMax]} {incr x $pitch} {
+    for {set y $first_y} {$y < [$die yMax]} {incr y $pitch} {
+      set found 0
       foreach box $boxes {
         lassign $box x0 y0 x1 y1
         if {$y1 - $y0 > $x1 - $x0} {
-          if {$y < $y0 || $y > $y1} continue
-          set point [list [expr {($x0 + $x1) / 2}] $y]
+          set centre [expr {($x0 + $x1) / 2}]
+          if {abs($centre - $x) > $half_pad} continue
+          for {set along [expr {$y - $half_pad + $step / 2}]} {$along < $y + $half_pad} {incr along $step} {
+            if {$along >= $y0 && $along <= $y1} {
+              lappend points [list $centre $along]
+              incr found
+            }
+          }
         } else {
-          if {$x < $x0 || $x > $x1} continue
-          set point [list $x [expr {($y0 + $y1) / 2}]]
+          set centre [expr {($y0 + $y1) / 2}]
+          if {abs($centre - $y) > $half_pad} continue
+          for {set along [expr {$x - $half_pad + $step / 2}]} {$along < $x + $half_pad} {incr along $step} {
+            if {$along >= $x0 && $along <= $x1} {
+              lappend points [list $along $centre]
+              incr found
+            }
+          }
         }
-        set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
-        if {$best eq "" || $distance < $best_distance} {
-          set best $point
-          set best_distance $distance
-        }
       }
-      if {$best eq ""} {
-        utl::error FLW 71 "no $net strap on $layer reaches the bump at [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] um"
+      if {$found == 0} {
+        utl::error FLW 71 "no $net strap on $layer under the bump at [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] um"
       }
-      if {$best ni $points} {
-        lappend points $best
-      }
+      incr bumps
     }
   }
-  set entries [lmap point $points {
+  set entries [lmap point [lsort -unique $points] {
     format {["%s", %.3f, %.3f]} $layer [expr {[lindex $point 0] / double($dbu)}] [expr {[lindex $point 1] / double($dbu)}]
   }]
   lappend lines "sources.$net = \[\n  [join $entries ",\n  "],\n\]"
-  utl::info FLW 72 "$net: [llength $points] bumps"
+  utl::info FLW 72 "$net: $bumps bumps, [llength $entries] feed points"
 }
 
 set file [open $::env(BUMPS_OUT) w]

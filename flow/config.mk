@@ -49,8 +49,8 @@ export RAIL_WIDTH = 0.018
 export M5_STRAP = 0.12 5.4
 export M6_STRAP = 0.288 5.4
 export M7_STRAP = 0.544 10.8
-export M8_STRAP = 1.6 21.6
-export M9_STRAP = 1.6 25.0
+export M8_STRAP = 1.8 5.6
+export M9_STRAP = 1.8 5.6
 export V6_CUT_PITCH = 0.078
 export V8_CUT_PITCH = 0.114
 
@@ -90,13 +90,14 @@ export SCAN_ENABLE_FANOUT = 24
 # clock cells SLVT; the root buffer drives the trunk from the mux
 export CTS_BUFFERS = BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
 export CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_SL
-export CTS_CLUSTER_SIZE = 30
-export CTS_CLUSTER_DIAMETER = 50
+export CTS_CLUSTER_SIZE = 20
+export CTS_CLUSTER_DIAMETER = 30
 export CTS_WIRE_LAYER = M5
 export CLOCK_MIN_LAYER = M5
 export CLOCK_MAX_LAYER = M7
-# layer, width and spacing in um: twice the layer's own on M6 and M7
-export TRUNK_NDR = M6 0.064 0.064 M7 0.064 0.064
+# layer, width and spacing in um: three times the layer's width, since the
+# deck refuses even multiples (M6.W.3, M7.W.3), and twice its spacing
+export TRUNK_NDR = M6 0.096 0.064 M7 0.096 0.064
 export ACLK_TAP_DEPTH = 2
 export ACLK_INVERTER = INVx4_ASAP7_75t_SL
 export HOLD_MARGIN_PS = 10
@@ -119,9 +120,12 @@ export FILL_CELLS = $(foreach vt,$(VT_FLAVORS),$(foreach cell,$(FILL_MASTERS),$(
 export GDS_ALLOW_EMPTY = fake.*
 
 # bumps
-# the transceiver's bump pitch for each rail; the supply straps they land on
+# the transceiver's bump pitch for each rail, its pad width, the supply
+# straps that the pads land on, and the spacing of feed points on a strap
 export BUMP_PITCH = 50
+export BUMP_PAD = 16
 export BUMP_LAYER = M9
+export BUMP_POINT_STEP = 4
 
 # eco
 export ECO_SETUP_MARGIN_PS = 5

@@ -207,31 +207,31 @@ foreach {source enable} [array get gate_enable] {
   utl::info FLW 37 "[file dirname $enable] on the $source pin, $removed buffers removed"
 }
 
-# each macro clock pin gets a buffer of its own, driven from the free net
-# one level above the leaves that passes nearest, so that it arrives with
-# the registers' leaves
+# each macro clock pin gets a buffer of its own beside the pin, driven from
+# the parent of the leaf buffer that stands nearest the pin, so that it
+# arrives with that leaf's registers. The banks' clock pins lie at the top
+# of their pin edges, 90 um north of most leaves: a pin hung on the net that
+# merely passes nearest, with its neighbours on the same net, arrived 50 to
+# 80 ps after the registers once routed.
 set macro_buffer [[ord::get_db] findMaster [lindex $::env(CTS_BUFFERS) end]]
 set count 0
 foreach held $held_macro_pins {
   lassign $held iterm root
-  set parents {}
+  set leaves {}
   foreach entry [tree_nets [pin_net $root] 0 0] {
     lassign $entry net depth gated
     if {$gated || ![drives_registers $net]} continue
-    set parent $net
-    foreach driver [$net getITerms] {
-      if {[$driver isOutputSignal]} {
-        set parent [[[$driver getInst] findITerm A] getNet]
-      }
-    }
-    if {$parent ni $parents} {
-      lappend parents $parent
+    set driver [driver_inst $net]
+    if {$driver ne "NULL" && [[$driver getMaster] getName] in $tree_buffers} {
+      lappend leaves $net
     }
   }
-  if {[llength $parents] == 0} {
-    lappend parents [pin_net $root]
+  if {[llength $leaves] == 0} {
+    set parent [pin_net $root]
+  } else {
+    set leaf [nearest_net $leaves [pin_location $iterm]]
+    set parent [[[driver_inst $leaf] findITerm A] getNet]
   }
-  set parent [nearest_net $parents [pin_location $iterm] 1]
   set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_$count]
   set net [odb::dbNet_create $block clknet_macro_$count]
   $net setSigType CLOCK
@@ -284,6 +284,7 @@ set ::clock_tree_built 1
 read_flow_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
 tee -quiet -file $reports/skew_before_repair.txt {report_clock_skew -digits 1}
 report_corner_slack $reports/slack_before_repair.txt
 step_done read_constraints
@@ -307,7 +308,7 @@ check_macros
 estimate_parasitics -placement
 step_done detailed_placement
 
-# double width and spacing on M6 and M7 for every tree net that drives no
+# triple width and double spacing on M6 and M7 for every tree net that drives no
 # register; applied last, because repair stops on nets with a rule (ODB-0445)
 set rule {}
 foreach {layer width spacing} $::env(TRUNK_NDR) {

@@ -1,5 +1,6 @@
-# the routed database's last setup and hold misses, in three sessions:
-# setup with both corners, hold with the fast corner alone, then routing
+# the routed database's last setup and hold misses, in four sessions:
+# setup with both corners, functional hold with the fast corner alone, shift
+# hold with both corners, then routing
 set step $::env(ECO_STEP)
 if {$step eq "hold"} {
   source flow/fast_corner.tcl
@@ -7,6 +8,12 @@ if {$step eq "hold"} {
 } else {
   source flow/platform.tcl
   set corners {ss ff}
+}
+
+# shift clocks every root from the clk_f2 pin through its test mux, with
+# no divider, so both corners can share one session
+if {$step eq "shift_hold"} {
+  set ::env(FLOW_SDC) constraints/scan_shift.sdc
 }
 source flow/checks.tcl
 source flow/divided_clocks.tcl
@@ -40,12 +47,12 @@ proc read_timing {spef} {
   }
 }
 
-set input [dict get {setup droute/brora_dpd hold eco/setup route eco/hold} $step]
+set input [dict get {setup droute/brora_dpd hold eco/setup shift_hold eco/hold route eco/shift_hold} $step]
 read_db $::env(BUILD_DIR)/[string map [list brora_dpd $design] $input].odb
 set_dont_use [get_lib_cells $::env(DONT_USE_CELLS)]
 set block [ord::get_db_block]
 
-if {$step in {setup hold}} {
+if {$step in {setup hold shift_hold}} {
   read_timing $::env(BUILD_DIR)/droute/$design.spef
   report_corner_slack $reports/slack_before_$step.txt
   if {$step eq "setup"} {

@@ -300,7 +300,7 @@ if {$traced != $total} {
 }
 
 # a lockup latch drives the scan input of one flop and nothing else, which
-# the functional constraints' false path through the latches rests on
+# the functional constraints' bound through the latches rests on
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $::env(SCAN_LOCKUP_LATCH)} continue
   set loads [lmap iterm [[[$inst findITerm Q] getNet] getITerms] {
@@ -311,6 +311,17 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 50 "$total scan flops in $chain_count chains, $latch_count lockup latches, $enable_buffers enable buffers, $removed_ties tie cells removed"
+
+# the enable tree is a constant in the functional constraints, and repair
+# sees its slew only with the case analysis lifted
+read_flow_sdc
+set_flow_parasitics
+set_flow_dont_use
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+set before [llength [$block getInsts]]
+repair_design
+utl::info FLW 52 "[expr {[llength [$block getInsts]] - $before}] cells added by repair after stitching"
 
 # legal placement of the new cells
 global_connect
