@@ -249,7 +249,7 @@ bumps: $(PDN_DB)
 # the whole sign-off: the layout from a clean checkout to GDS, the sign-off
 # run in every mode and corner, and the project's own checks on the final
 # layout. Every step runs; any failure fails the target at the end.
-SIGNOFF_STEPS = final bumps signoff-run check-clocks-final check-scan-final check-four-state check-slvt
+SIGNOFF_STEPS = final bumps signoff-run check-clocks-final check-scan-final check-four-state check-slvt handoff
 signoff-run: $(FINAL_GDS)
 	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN)
 

@@ -20,6 +20,10 @@ if {$corner eq "ss" && $mode eq "func_f1"} {
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
+
+# the model would count the clock pins' driving cell into every arc, which
+# the transceiver's own tree replaces
+set_drive 0 [get_ports {clk_f1 clk_f2 orx_clk}]
 read_spef -corner $corner $::env(BUILD_DIR)/final/$design.spef
 write_timing_model -scene $corner -library_name ${design}_${mode}_$corner -cell_name $design \
   $out/${design}_${mode}_$corner.lib
