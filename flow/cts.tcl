@@ -207,11 +207,12 @@ foreach {source enable} [array get gate_enable] {
   utl::info FLW 37 "[file dirname $enable] on the $source pin, $removed buffers removed"
 }
 
-# each macro clock pin gets a buffer of its own beside the pin, driven from
-# the parent of the leaf buffer that stands nearest the pin, so that it
-# arrives with that leaf's registers. The banks' clock pins lie at the top
-# of their pin edges, 90 um north of most leaves: a pin hung on the net that
-# merely passes nearest, with its neighbours on the same net, arrived 50 to
+# each macro clock pin gets a buffer of its own, a twin of the leaf buffer
+# that stands nearest the pin: it sits beside that leaf, on the same parent
+# net, and drives the wire to the pin, so that the pin arrives with that
+# leaf's registers. The banks' clock pins lie at the top of their pin edges,
+# 90 um north of most leaves: a buffer at the pin, hung on a net that merely
+# passes nearby, stretched that net to the pin, and the banks arrived 50 to
 # 80 ps after the registers once routed.
 set macro_buffer [[ord::get_db] findMaster [lindex $::env(CTS_BUFFERS) end]]
 set count 0
@@ -226,11 +227,13 @@ foreach held $held_macro_pins {
       lappend leaves $net
     }
   }
+  set location [pin_location $iterm]
   if {[llength $leaves] == 0} {
     set parent [pin_net $root]
   } else {
-    set leaf [nearest_net $leaves [pin_location $iterm]]
-    set parent [[[driver_inst $leaf] findITerm A] getNet]
+    set leaf_buffer [driver_inst [nearest_net $leaves $location]]
+    set parent [[$leaf_buffer findITerm A] getNet]
+    set location [$leaf_buffer getLocation]
   }
   set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_$count]
   set net [odb::dbNet_create $block clknet_macro_$count]
@@ -238,7 +241,7 @@ foreach held $held_macro_pins {
   [$buffer findITerm A] connect $parent
   [$buffer findITerm Y] connect $net
   $iterm connect $net
-  $buffer setLocation {*}[pin_location $iterm]
+  $buffer setLocation {*}$location
   $buffer setPlacementStatus PLACED
   incr count
   utl::info FLW 33 "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] by [$buffer getName] on [$parent getName]"
