@@ -9,6 +9,8 @@ export SYNTH_FILES := $(shell jq -r '.files[]' design.json)
 export FLOW_SDC := $(shell jq -r '.flow.sdc[0]' design.json)
 DESIGN_SOURCES := $(shell jq -c '{top, files, inc}' design.json)
 SDC_INPUTS = $(wildcard constraints/*.sdc constraints/*.tcl)
+# the stages before the ECO read the flow's mode alone
+FLOW_SDC_INPUTS = $(FLOW_SDC) constraints/functional.tcl constraints/clock_pins.tcl
 
 YOSYS = yosys -q
 OPENROAD = openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
@@ -66,7 +68,7 @@ GROUTE_SETTINGS = $(COMMON_SETTINGS) DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTIN
   CLOCK_MAX_LAYER GRT_LAYER_ADJUSTMENT GRT_CONGESTION_ITERATIONS ROUTE_SETUP_MARGIN_PS REPAIR_TNS_PCT HOLD_MARGIN_PS \
   HOLD_MAX_BUFFER_PCT
 DROUTE_SETTINGS = $(COMMON_SETTINGS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_MIN_LAYER CLOCK_MAX_LAYER ROUTE_THREADS DROUTE_END_ITER FILL_CELLS
-ECO_SETTINGS = $(COMMON_SETTINGS) DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_MIN_LAYER CLOCK_MAX_LAYER ROUTE_THREADS DROUTE_END_ITER FILL_CELLS ECO_SETUP_MARGIN_PS \
+ECO_SETTINGS = $(COMMON_SETTINGS) DONT_USE_CELLS CTS_WIRE_LAYER MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_MIN_LAYER CLOCK_MAX_LAYER ROUTE_THREADS DROUTE_END_ITER FILL_CELLS ECO_SETUP_MARGIN_PS \
   ECO_HOLD_MARGIN_PS REPAIR_TNS_PCT HOLD_MAX_BUFFER_PCT
 FINAL_SETTINGS = $(COMMON_SETTINGS) GDS_ALLOW_EMPTY FINAL_SOURCE
 CI_SETTINGS = $(PLACE_SETTINGS)
@@ -76,7 +78,7 @@ $(BUILD_DIR)/synth/inputs.sha: flow/synth.tcl $(SYNTH_FILES) FORCE
 	$(input_hash)
 
 $(BUILD_DIR)/floorplan/inputs.sha: STAGE_SETTINGS = $(FLOORPLAN_SETTINGS)
-$(BUILD_DIR)/floorplan/inputs.sha: $(SYNTH_NETLIST) flow/platform.tcl flow/checks.tcl flow/units.tcl flow/floorplan.tcl $(SDC_INPUTS) FORCE
+$(BUILD_DIR)/floorplan/inputs.sha: $(SYNTH_NETLIST) flow/platform.tcl flow/checks.tcl flow/units.tcl flow/floorplan.tcl $(FLOW_SDC_INPUTS) FORCE
 	$(input_hash)
 
 $(BUILD_DIR)/pdn/inputs.sha: STAGE_SETTINGS = $(PDN_SETTINGS)
@@ -84,19 +86,19 @@ $(BUILD_DIR)/pdn/inputs.sha: $(FLOORPLAN_DB) flow/platform.tcl flow/checks.tcl f
 	$(input_hash)
 
 $(BUILD_DIR)/place/inputs.sha: STAGE_SETTINGS = $(PLACE_SETTINGS)
-$(BUILD_DIR)/place/inputs.sha: $(PDN_DB) flow/platform.tcl flow/checks.tcl flow/units.tcl flow/place.tcl $(SDC_INPUTS) flow/layout_image.py FORCE
+$(BUILD_DIR)/place/inputs.sha: $(PDN_DB) flow/platform.tcl flow/checks.tcl flow/units.tcl flow/place.tcl $(FLOW_SDC_INPUTS) flow/layout_image.py FORCE
 	$(input_hash)
 
 $(BUILD_DIR)/scan/inputs.sha: STAGE_SETTINGS = $(SCAN_SETTINGS)
-$(BUILD_DIR)/scan/inputs.sha: $(PLACE_DB) flow/platform.tcl flow/checks.tcl flow/scan.tcl $(SDC_INPUTS) FORCE
+$(BUILD_DIR)/scan/inputs.sha: $(PLACE_DB) flow/platform.tcl flow/checks.tcl flow/scan.tcl $(FLOW_SDC_INPUTS) FORCE
 	$(input_hash)
 
 $(BUILD_DIR)/cts/inputs.sha: STAGE_SETTINGS = $(CTS_SETTINGS)
-$(BUILD_DIR)/cts/inputs.sha: $(SCAN_DB) flow/platform.tcl flow/checks.tcl flow/divided_clocks.tcl flow/cts.tcl $(SDC_INPUTS) FORCE
+$(BUILD_DIR)/cts/inputs.sha: $(SCAN_DB) flow/platform.tcl flow/checks.tcl flow/divided_clocks.tcl flow/cts.tcl $(FLOW_SDC_INPUTS) FORCE
 	$(input_hash)
 
 $(BUILD_DIR)/groute/inputs.sha: STAGE_SETTINGS = $(GROUTE_SETTINGS)
-$(BUILD_DIR)/groute/inputs.sha: $(CTS_DB) flow/platform.tcl flow/checks.tcl flow/divided_clocks.tcl flow/route.tcl $(SDC_INPUTS) flow/layout_image.py FORCE
+$(BUILD_DIR)/groute/inputs.sha: $(CTS_DB) flow/platform.tcl flow/checks.tcl flow/divided_clocks.tcl flow/route.tcl $(FLOW_SDC_INPUTS) flow/layout_image.py FORCE
 	$(input_hash)
 
 $(BUILD_DIR)/droute/inputs.sha: STAGE_SETTINGS = $(DROUTE_SETTINGS)
@@ -105,7 +107,7 @@ $(BUILD_DIR)/droute/inputs.sha: $(GROUTE_DB) flow/platform.tcl flow/checks.tcl f
 
 $(BUILD_DIR)/final/inputs.sha: STAGE_SETTINGS = $(FINAL_SETTINGS)
 $(BUILD_DIR)/eco/inputs.sha: STAGE_SETTINGS = $(ECO_SETTINGS)
-$(BUILD_DIR)/eco/inputs.sha: $(DROUTE_DB) flow/platform.tcl flow/fast_corner.tcl flow/checks.tcl flow/divided_clocks.tcl flow/eco.tcl $(SDC_INPUTS) FORCE
+$(BUILD_DIR)/eco/inputs.sha: $(DROUTE_DB) flow/platform.tcl flow/one_corner.tcl flow/checks.tcl flow/divided_clocks.tcl flow/eco.tcl $(SDC_INPUTS) FORCE
 	$(input_hash)
 
 # FINAL_SOURCE=droute takes the routed database without the ECO stage
@@ -114,7 +116,7 @@ $(BUILD_DIR)/final/inputs.sha: $(BUILD_DIR)/$(FINAL_SOURCE)/$(DESIGN).odb flow/p
 	$(input_hash)
 
 $(BUILD_DIR)/ci/inputs.sha: STAGE_SETTINGS = $(CI_SETTINGS)
-$(BUILD_DIR)/ci/inputs.sha: $(PDN_DB) flow/platform.tcl flow/checks.tcl flow/units.tcl flow/place.tcl $(SDC_INPUTS) FORCE
+$(BUILD_DIR)/ci/inputs.sha: $(PDN_DB) flow/platform.tcl flow/checks.tcl flow/units.tcl flow/place.tcl $(FLOW_SDC_INPUTS) FORCE
 	$(input_hash)
 
 # run-time copy of the slow Liberty files, which ABC reads uncompressed
@@ -161,7 +163,7 @@ $(DROUTE_DB): $(BUILD_DIR)/droute/inputs.sha
 
 $(ECO_DB): $(BUILD_DIR)/eco/inputs.sha
 	mkdir -p $(@D)/reports
-	for step in setup hold shift_hold route; do \
+	for step in setup hold shift_hold_ff shift_hold_ss route; do \
 	  ECO_STEP=$$step STAGE_DIR=$(@D) $(MEASURE) openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit \
 	    -log $(@D)/eco_$$step.log flow/eco.tcl || exit 1; \
 	done

@@ -72,9 +72,9 @@ set_input_delay {*}$orx_outside -min 0 $obs_inputs
 
 # the reset pins are asynchronous and held released through shift; they
 # enter synchronizers in every domain, so the path to the first stage is
-# bounded as in operation, with no hold or removal check
+# bounded by one shift period as in operation, with no hold or removal check
 set reset_inputs [get_ports {rst_core_n rst_axi_n rst_orx_n}]
 set_input_delay {*}$core_outside -max $shift_budget $reset_inputs
 set_input_delay {*}$core_outside -min 0 $reset_inputs
-set_max_delay -ignore_clock_latency $shift_budget -from $reset_inputs
+set_max_delay -ignore_clock_latency $shift_period -from $reset_inputs
 set_false_path -hold -from $reset_inputs

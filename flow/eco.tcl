@@ -1,20 +1,24 @@
-# the routed database's last setup and hold misses, in four sessions:
-# setup with both corners, functional hold with the fast corner alone, shift
-# hold with both corners, then routing
+# the routed database's last setup and hold misses, in five sessions:
+# setup with both corners, then hold with one corner a session (functional
+# at the fast corner, shift at the fast and at the slow corner), then routing
 set step $::env(ECO_STEP)
-if {$step eq "hold"} {
-  source flow/fast_corner.tcl
-  set corners {ff}
-} else {
+set sessions {
+  setup {corner both mode func_f1 input droute/brora_dpd}
+  hold {corner ff mode func_f1 input eco/setup}
+  shift_hold_ff {corner ff mode scan_shift input eco/hold}
+  shift_hold_ss {corner ss mode scan_shift input eco/shift_hold_ff}
+  route {corner both mode func_f1 input eco/shift_hold_ss}
+}
+set session [dict get $sessions $step]
+if {[dict get $session corner] eq "both"} {
   source flow/platform.tcl
   set corners {ss ff}
+} else {
+  set session_corner [dict get $session corner]
+  source flow/one_corner.tcl
+  set corners [list $session_corner]
 }
-
-# shift clocks every root from the clk_f2 pin through its test mux, with
-# no divider, so both corners can share one session
-if {$step eq "shift_hold"} {
-  set ::env(FLOW_SDC) constraints/scan_shift.sdc
-}
+set ::env(FLOW_SDC) constraints/[dict get $session mode].sdc
 source flow/checks.tcl
 source flow/divided_clocks.tcl
 set out $::env(STAGE_DIR)
@@ -47,12 +51,16 @@ proc read_timing {spef} {
   }
 }
 
-set input [dict get {setup droute/brora_dpd hold eco/setup shift_hold eco/hold route eco/shift_hold} $step]
+set input [dict get $session input]
 read_db $::env(BUILD_DIR)/[string map [list brora_dpd $design] $input].odb
 set_dont_use [get_lib_cells $::env(DONT_USE_CELLS)]
 set block [ord::get_db_block]
 
-if {$step in {setup hold shift_hold}} {
+# repair estimates the wires of the buffers it adds; the rest is extracted
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+
+if {$step ne "route"} {
   read_timing $::env(BUILD_DIR)/droute/$design.spef
   report_corner_slack $reports/slack_before_$step.txt
   if {$step eq "setup"} {
