@@ -478,10 +478,10 @@ refuses widths that are even multiples of the minimum. The three calibration
 units each have one clock gate at the unit's centre, with a tree of its own
 below it. The macros' clock pins are taken off the tree while it is built,
 because the builder would give them a tree of their own, clocked well ahead of
-the registers. Each then gets a buffer of its own beside the leaf buffer nearest
-the pin, on that leaf's parent net, which drives the wire to the pin, so that
-the pin arrives with that leaf's registers. The banks' clock pins lie at the
-north end of their pin edges, far from most leaves.
+the registers. Each then gets a buffer of its own beside its pin, driven from the
+net one level above the leaves whose leaf buffers stand nearest the pin. The
+banks' clock pins lie at the north end of their pin edges, far from most
+leaves, so the banks arrive after the registers (runs r08 and r09).
 
 The ``aclk`` divider is clocked from a shallow tap of the core tree near its
 root, so that ``aclk`` arrives with ``core_clk``. Its test mux and the inverter

@@ -207,33 +207,31 @@ foreach {source enable} [array get gate_enable] {
   utl::info FLW 37 "[file dirname $enable] on the $source pin, $removed buffers removed"
 }
 
-# each macro clock pin gets a buffer of its own, a twin of the leaf buffer
-# that stands nearest the pin: it sits beside that leaf, on the same parent
-# net, and drives the wire to the pin, so that the pin arrives with that
-# leaf's registers. The banks' clock pins lie at the top of their pin edges,
-# 90 um north of most leaves: a buffer at the pin, hung on a net that merely
-# passes nearby, stretched that net to the pin, and the banks arrived 50 to
-# 80 ps after the registers once routed.
+# each macro clock pin gets a buffer of its own beside the pin, driven from
+# the net one level above the leaves whose leaf buffers stand nearest the
+# pin, so that it arrives with the registers' leaves. Other macro buffers
+# do not count toward that distance: the first routed layout hung each group
+# of four banks on one such net by way of its neighbours' buffers. A buffer
+# beside the leaf instead, driving the wire to the pin, arrived 220 ps after
+# the registers at global route.
 set macro_buffer [[ord::get_db] findMaster [lindex $::env(CTS_BUFFERS) end]]
 set count 0
 foreach held $held_macro_pins {
   lassign $held iterm root
-  set leaves {}
+  lassign [pin_location $iterm] pin_x pin_y
+  set parent [pin_net $root]
+  set best_distance ""
   foreach entry [tree_nets [pin_net $root] 0 0] {
     lassign $entry net depth gated
     if {$gated || ![drives_registers $net]} continue
-    set driver [driver_inst $net]
-    if {$driver ne "NULL" && [[$driver getMaster] getName] in $tree_buffers} {
-      lappend leaves $net
+    set leaf_buffer [driver_inst $net]
+    if {$leaf_buffer eq "NULL" || [[$leaf_buffer getMaster] getName] ni $tree_buffers} continue
+    lassign [pin_location [$leaf_buffer findITerm A]] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best_distance eq "" || $distance < $best_distance} {
+      set parent [[$leaf_buffer findITerm A] getNet]
+      set best_distance $distance
     }
-  }
-  set location [pin_location $iterm]
-  if {[llength $leaves] == 0} {
-    set parent [pin_net $root]
-  } else {
-    set leaf_buffer [driver_inst [nearest_net $leaves $location]]
-    set parent [[$leaf_buffer findITerm A] getNet]
-    set location [$leaf_buffer getLocation]
   }
   set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_$count]
   set net [odb::dbNet_create $block clknet_macro_$count]
@@ -241,7 +239,7 @@ foreach held $held_macro_pins {
   [$buffer findITerm A] connect $parent
   [$buffer findITerm Y] connect $net
   $iterm connect $net
-  $buffer setLocation {*}$location
+  $buffer setLocation $pin_x $pin_y
   $buffer setPlacementStatus PLACED
   incr count
   utl::info FLW 33 "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] by [$buffer getName] on [$parent getName]"
