@@ -76,3 +76,12 @@ Runs
      - 0 (global route)
      - 18 (M6.W.3, M7.W.3); router 0
      - 26,588 um2, 57% (global route)
+   * - r09 second full pass, with the ECO
+     - 2aa489d
+     - GDS after the ECO, whole sign-off run
+     - +4.3 (sign-off, func_f1 SS)
+     - 0
+     - -9.4 at FF (func), -11.3 (scan_shift)
+     - 0 (global route)
+     - 0 (deck); 17 M6 spacing (sign-off's router check)
+     - 14,490 um2 cells, 103,429 placed cells

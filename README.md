@@ -12,9 +12,9 @@ coefficients. The block is one flat ASAP7 level, `brora_dpd`, with eight
 
 ![layout](runs/layout.png)
 
-The picture is the routed and filled layout of run r08 (`runs/r08_first_full_pass.rst`): banks along the north edge in two groups of facing pairs, register files in the south-west corner, logic in the middle and south bands.
+The picture is the routed and filled layout of run r09 (`runs/r09_second_full_pass.rst`): banks along the north edge in two groups of facing pairs, register files in the south-west corner, logic in the middle and south bands.
 
-**Status: not signed off.** One routed database of the full-size design (run r08) has been through the whole sign-off run in func_f1, func_f2 and scan_shift at SS, TT and FF: `SIGNOFF FAIL`. Function, equivalence, crossings, structure, placement, macros, grid, routing (no router violations), antennas, LVS, power, sdc and exceptions pass; setup in func_f1 (-19.3 ps), hold and removal in scan_shift, slew on the scan enable tree, clock-pin slew, static IR drop (8.7% and 11.0%), 18 DRC markers on M6 and M7, and the scan hops' bounds in the functional modes miss. The ECO stage is written but did not run on this database. Every miss stands in `signoff/pending` with its figure.
+**Status: not signed off.** One routed database of the full-size design (run r09, through the ECO stage) has been through the whole sign-off run in func_f1, func_f2 and scan_shift at SS, TT and FF: `SIGNOFF FAIL`. Setup passes in every mode and corner (+4.3 ps in func_f1 at SS), and so do function, equivalence, crossings and bounds, structure, placement, macros, grid, static IR drop (2.42% and 1.64%), DRC, LVS, power, sdc and exceptions. Still missing: hold by 5 to 11 ps at three endpoints, 17 M6 spacing markers beside the clock trunk, and clock slew and core_clk insertion and skew at the banks' clock pins. Every miss stands in `signoff/pending` with its figure.
 
 ## RTL freeze
 
@@ -28,7 +28,7 @@ failing test.
 
 ## Targets
 
-Figures from run r08 (commit c44f71a) unless a row says otherwise.
+Figures from run r09 (commit 2aa489d) unless a row says otherwise.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -36,24 +36,26 @@ Figures from run r08 (commit c44f71a) unless a row says otherwise.
 | latency, input pin to output pin | at most 10 core cycles | 10 | every bench run |
 | update length | 6,000 + 96,000 / lanes (30,000 at 4 lanes) | 22,846 in `test=workload` | bench |
 | lag lanes | 4 to 16 | 4 | r01 |
-| cells | about 50,000 (estimate) | 95,895 synthesized, 97,931 placed | r08 |
-| placed setup slack at SS, func_f1 | -45 ps or better | +23.9 ps (ideal clocks) | r08 |
-| setup and hold at global route, SS and FF | met | +10.2 ps setup, +5.8 ps hold (flow's view) | r08 |
-| SLVT share | at most 35% of cells | 8.39% (8,567 of 102,143 cells) on the final layout | `make check-slvt` |
-| starting utilization | 53% | 53.01% at the floorplan | r08 |
-| outline | twice as wide as tall, long side south | 309.48 x 154.74 um die | r08 |
-| signal routing | M1 to M7 | M2 to M7, pins on M1; 0 global-route overflow, 0 detailed-route violations | r08 |
-| core_clk insertion from either pin | at most 350 ps | 273 to 386 ps at SS, registers and macro clock pins; the banks' pins 350 to 386 ps (miss) | r08 tree, placement parasitics |
-| insertion from clk_f1 and clk_f2 | within 20 ps | 0.5 ps at SS | r08 tree |
-| skew per domain | at most 80 ps | core_clk 113 ps with the banks (miss), aclk 37 ps, orx_clk 22 ps | r08 tree |
-| aclk insertion | at most 420 ps | 399 to 435 ps at SS (miss) | r08 tree |
-| static IR drop | at most 3% per rail | 8.72% on VDD, 11.02% on VSS (miss) | sign-off |
+| cells | about 50,000 (estimate) | 95,895 synthesized, 103,429 placed on the final layout | r09 |
+| setup at SS, all modes | met | +4.3 ps func_f1, +254.9 ps func_f2, +4,325 ps scan_shift | sign-off |
+| hold at FF (and TT, SS), all modes | met | -9.4 ps func_f1 and func_f2 at FF (1 endpoint), -11.3 ps scan_shift at FF (2 endpoints) (miss) | sign-off |
+| SLVT share | at most 35% of cells | 8.72% (9,014 of 103,429 cells) on the final layout | `make check-slvt` |
+| starting utilization | 53% | 53.01% at the floorplan | r09 |
+| outline | twice as wide as tall, long side south | 309.48 x 154.74 um die | r09 |
+| signal routing | M1 to M7 | M2 to M7, pins on M1; 0 global-route overflow, 0 detailed-route violations, 17 M6 spacing markers in the sign-off's router check (miss) | r09 |
+| core_clk insertion from either pin | at most 350 ps | registers from 254.6 ps; the banks' pins 342.3 to 380.8 ps at SS (miss) | `make check-clocks-final` |
+| insertion from clk_f1 and clk_f2 | within 20 ps | 8.5 ps at SS, 4.2 ps at FF | `make check-clocks-final` |
+| skew per domain | at most 80 ps | core_clk 117.7 ps with the banks (miss), aclk 34.6 ps, orx_clk 16.9 ps | `make check-clocks-final` |
+| aclk insertion | at most 420 ps | 416.4 ps at SS (F2) | `make check-clocks-final` |
+| clock-pin slew at TT | at most 60 ps | 263.3 ps at 2 of 12,161 pins (miss) | sign-off |
+| static IR drop | at most 3% per rail | 2.42% on VDD, 1.64% on VSS | sign-off |
 | clock switch, shortest phase | at least 452 ps | 904 ps on `axi_aclk` | bench `test=switch` |
-| scan chains | every flop but the reset synchronizers' first stages | 8 chains of 1,517 or 1,518 flops, 7 lockup latches | r08 scan stage |
+| scan chains | every flop but the reset synchronizers' first stages | 8 chains of 1,517 or 1,518 flops, 7 lockup latches | r09 scan stage |
+| scan shift through every chain | passes | SCAN SHIFT PASS on the final netlist | `make check-scan-final` |
 | four-state control outputs after reset | none unknown | none, divider starting at 0 and at 1 | `make check-four-state` |
 | bench coverage | 90% of lines and branches | 97.7% | CI |
 | mutants caught | 85% of all, 70% of control | 96.7% and 95% | CI |
-| sign-off in func_f1, func_f2, scan_shift at SS and FF | SIGNOFF PASS | SIGNOFF FAIL; misses listed in `signoff/pending` | `make signoff` |
+| sign-off in func_f1, func_f2, scan_shift at SS and FF | SIGNOFF PASS | SIGNOFF FAIL; misses listed in `signoff/pending` | r09 |
 
 ## What is closed and what is open
 
@@ -63,22 +65,24 @@ Closed:
   tests and the self-checking testbench, with coverage and mutants in CI;
 - the flow from synthesis to GDS on one database: scan chains before the
   tree, clock tree, global route with repair, detailed route with no router
-  violations, fill, GDS, netlists and SPEF (r08); the ECO and hand-off
-  scripts;
-- the project's checks on the final layout: scan shift through all eight
-  chains passes, the four-state simulation passes, SLVT 8.39%.
+  violations, the ECO stage (setup, then hold one corner a session in the
+  functional and shift modes, then routing), fill, GDS, netlists and SPEF,
+  and the hand-off views (r09);
+- setup in every mode and corner, static IR drop on both rails, DRC, the
+  bounds of every crossing, and the project's checks on the final layout
+  (scan shift, four-state, SLVT).
 
 Open (each in `signoff/pending`):
-- func_f1 setup at SS (-19.3 ps) and scan_shift hold and removal; the ECO
-  stage has not run, and it repairs func_f1 only;
-- core_clk insertion and skew with the banks' clock pins (up to 364.7 ps and
-  96.8 ps), clock-pin slew at TT (68.2 ps), scan enable tree slew;
-- static IR drop, 8.7% on VDD and 11.0% on VSS, worst in the register-file
-  corner;
-- 18 DRC markers (M6.W.3, M7.W.3), the scan hops across roots without a
-  lockup latch, which have no bound in the functional modes;
-- the cell count is 1.9 times the estimate; the lag ranking keeps up with 4
-  and 8 lag lanes only.
+- hold at three endpoints by 5 to 11 ps (a second hold round with a larger
+  margin has not run);
+- the banks' clock pins: core_clk insertion up to 380.8 ps and skew 117.7 ps,
+  with 263 ps of clock slew at two register pins and 336 ps of slew at the
+  banks' buffers, all from one tree net stretched to the banks' north ends;
+- 17 M6 spacing markers beside the clock trunk's wide wires;
+- shift-mode skew is not measured (OpenSTA passes no clock through a clock
+  gate whose test input is held at 1);
+- `make signoff` has not run from a clean checkout; the cell count is 1.9
+  times the estimate; the lag ranking keeps up with 4 and 8 lag lanes only.
 
 ## Use
 
@@ -91,7 +95,7 @@ make scan           # eight scan chains by placement
 make cts            # clock tree, constraints again, repair
 make groute         # global route with repair
 make droute         # detailed route and fill
-make eco            # setup, then hold at the fast corner alone, then routing
+make eco            # setup, then hold one corner a session, then routing
 make final          # GDS, netlists, SPEF and the layout picture
 make handoff        # abstract, timing models per mode and corner, constraints
 make signoff        # all of the above from a clean checkout, the sign-off run
@@ -107,7 +111,8 @@ and scan targets, in CI). Each stage keeps a checkpoint under
 `build/brora_dpd/<stage>/` and reruns when the content of its inputs changes.
 `build/` may be a link to a folder elsewhere. The SDC sets no clock-path
 transition limit, so there is no clock-path slew script; the sign-off checks
-clock-pin slew at the typical corner.
+clock-pin slew at the typical corner. `runs/signoff.csv` holds the figures of
+the r09 sign-off run, written by `signoff run --record`.
 
 ## Tools
 
