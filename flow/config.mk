@@ -96,8 +96,13 @@ export CTS_WIRE_LAYER = M5
 export CLOCK_MIN_LAYER = M5
 export CLOCK_MAX_LAYER = M7
 # layer, width and spacing in um: three times the layer's width, since the
-# deck refuses even multiples (M6.W.3, M7.W.3), and twice its spacing
-export TRUNK_NDR = M6 0.096 0.064 M7 0.096 0.064
+# deck refuses even multiples (M6.W.3, M7.W.3), and the spacing that the
+# layer's table asks beside any wire wider than 33 nm
+export TRUNK_NDR = M6 0.096 0.072 M7 0.096 0.072
+# banks whose clock pins take a branch of their own, one per channel of
+# facing pins
+export BRANCH_MACROS = fakeram_256x128
+export BRANCH_CHANNEL_WIDTH = 20
 export ACLK_TAP_DEPTH = 2
 export ACLK_INVERTER = INVx4_ASAP7_75t_SL
 export HOLD_MARGIN_PS = 10
@@ -129,4 +134,6 @@ export BUMP_POINT_STEP = 4
 
 # eco
 export ECO_SETUP_MARGIN_PS = 5
-export ECO_HOLD_MARGIN_PS = 5
+# the hold margin covers the wires of the new buffers, which the ECO
+# estimates until they are routed
+export ECO_HOLD_MARGIN_PS = 15

@@ -207,76 +207,181 @@ foreach {source enable} [array get gate_enable] {
   utl::info FLW 37 "[file dirname $enable] on the $source pin, $removed buffers removed"
 }
 
-# each macro clock pin gets a buffer of its own beside the pin, driven from
-# the net one level above the leaves whose leaf buffers stand nearest the
-# pin, so that it arrives with the registers' leaves. Other macro buffers
-# do not count toward that distance: the first routed layout hung each group
-# of four banks on one such net by way of its neighbours' buffers. A buffer
-# beside the leaf instead, driving the wire to the pin, arrived 220 ps after
-# the registers at global route.
-set macro_buffer [[ord::get_db] findMaster [lindex $::env(CTS_BUFFERS) end]]
-set count 0
-foreach held $held_macro_pins {
-  lassign $held iterm root
-  lassign [pin_location $iterm] pin_x pin_y
-  set parent [pin_net $root]
+# the nearest leaf buffer of the registers to a location
+proc nearest_leaf {root location} {
+  global tree_buffers
+  lassign $location pin_x pin_y
+  set best NULL
   set best_distance ""
   foreach entry [tree_nets [pin_net $root] 0 0] {
     lassign $entry net depth gated
     if {$gated || ![drives_registers $net]} continue
     set leaf_buffer [driver_inst $net]
     if {$leaf_buffer eq "NULL" || [[$leaf_buffer getMaster] getName] ni $tree_buffers} continue
+    if {[string match clkbuf_macro_* [$leaf_buffer getName]] || [string match clkbuf_branch_* [$leaf_buffer getName]]} continue
     lassign [pin_location [$leaf_buffer findITerm A]] x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$best_distance eq "" || $distance < $best_distance} {
-      set parent [[$leaf_buffer findITerm A] getNet]
+      set best $leaf_buffer
       set best_distance $distance
     }
   }
-  set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_$count]
-  set net [odb::dbNet_create $block clknet_macro_$count]
+  return $best
+}
+
+proc add_clock_buffer {name input location} {
+  global block macro_buffer
+  set buffer [odb::dbInst_create $block $macro_buffer $name]
+  set net [odb::dbNet_create $block [string map {clkbuf clknet} $name]]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect $parent
+  [$buffer findITerm A] connect $input
   [$buffer findITerm Y] connect $net
-  $iterm connect $net
-  $buffer setLocation $pin_x $pin_y
+  $buffer setLocation {*}$location
   $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# the banks' clock pins stand at the north end of their 84 um pin edges,
+# far from any leaf, and the two banks that face each other across a
+# channel have theirs within about 16 um: each channel gets a branch of
+# two buffers, one beside the pins and one beside a tree buffer above the
+# nearest leaf, so that no tree net is stretched to the banks. Every other macro clock pin gets a buffer of its own beside the
+# pin, on the net that feeds the nearest leaf.
+set macro_buffer [[ord::get_db] findMaster [lindex $::env(CTS_BUFFERS) end]]
+set channels {}
+set count 0
+foreach held $held_macro_pins {
+  lassign $held iterm root
+  set location [pin_location $iterm]
+  if {[[[$iterm getInst] getMaster] getName] in $::env(BRANCH_MACROS)} {
+    set joined 0
+    foreach index [lsearch -all -exact [lmap channel $channels {lindex $channel 0}] $root] {
+      lassign [lindex $channels $index] channel_root channel_pins
+      lassign [pin_location [lindex $channel_pins 0]] x y
+      if {abs($x - [lindex $location 0]) + abs($y - [lindex $location 1]) <= $::env(BRANCH_CHANNEL_WIDTH) * [$block getDbUnitsPerMicron]} {
+        lset channels $index 1 [concat $channel_pins [list $iterm]]
+        set joined 1
+        break
+      }
+    }
+    if {!$joined} {
+      lappend channels [list $root [list $iterm]]
+    }
+    continue
+  }
+  set leaf_buffer [nearest_leaf $root $location]
+  set parent [expr {$leaf_buffer eq "NULL" ? [pin_net $root] : [[$leaf_buffer findITerm A] getNet]}]
+  set buffer [add_clock_buffer clkbuf_macro_$count $parent $location]
+  $iterm connect [[$buffer findITerm Y] getNet]
   incr count
   utl::info FLW 33 "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] by [$buffer getName] on [$parent getName]"
 }
 
-# the divider on the nearest free tree net at most ACLK_TAP_DEPTH buffers deep
-set taps {}
-foreach entry [tree_nets [pin_net $core_root] 0 0] {
-  lassign $entry net depth gated
-  if {!$gated && $depth <= $::env(ACLK_TAP_DEPTH)} {
-    lappend taps $net
+set branches {}
+set count 0
+foreach channel $channels {
+  lassign $channel root pins
+  set x 0
+  set y 0
+  foreach iterm $pins {
+    lassign [pin_location $iterm] pin_x pin_y
+    incr x $pin_x
+    incr y $pin_y
   }
+  set middle [list [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]]
+  set leaf_buffer [nearest_leaf $root $middle]
+  set tap_driver [driver_inst [[$leaf_buffer findITerm A] getNet]]
+  if {$tap_driver eq "NULL" || [[$tap_driver getMaster] getName] ni $tree_buffers} {
+    utl::error FLW 43 "no tree buffer drives the net of [$leaf_buffer getName]"
+  }
+  set ancestors [list $tap_driver]
+  while {1} {
+    set above [driver_inst [[[lindex $ancestors end] findITerm A] getNet]]
+    if {$above eq "NULL" || [[$above getMaster] getName] ni $tree_buffers} break
+    lappend ancestors $above
+  }
+  set driver_buffer [add_clock_buffer clkbuf_branch_${count}_driver [[$tap_driver findITerm Y] getNet] [$tap_driver getLocation]]
+  set pin_buffer [add_clock_buffer clkbuf_branch_${count}_pins [[$driver_buffer findITerm Y] getNet] $middle]
+  foreach iterm $pins {
+    $iterm connect [[$pin_buffer findITerm Y] getNet]
+  }
+  lappend branches [list $driver_buffer $pin_buffer $ancestors $pins]
+  incr count
 }
-set tap [nearest_net $taps [pin_location $divider_clock]]
-$divider_clock connect $tap
-utl::info FLW 34 "aclk divider on [$tap getName]"
 
-# the forwarded register clock leaves from the aclk leaf nearest its port,
-# so that the bus master's clock edge arrives with the aclk registers' and
-# the bus inputs keep their hold margin
-set forward_net [[$block findBTerm axi_aclk] getNet]
-set forward_buffer [driver_inst $forward_net]
-if {$forward_buffer eq "NULL" || ![string match BUF* [[$forward_buffer getMaster] getName]]} {
-  utl::error FLW 38 "axi_aclk has no output buffer"
-}
-set leaves {}
-foreach entry [tree_nets [pin_net $aclk_root] 0 0] {
-  set net [lindex $entry 0]
-  if {[drives_registers $net]} {
-    lappend leaves $net
+# slow-corner arrivals of the branches in a session of their own: the
+# registers' mean, each branch's pins, and the input and output of each
+# tree buffer above its tap
+proc branch_arrivals {branches} {
+  global out
+  set arrival_pins {}
+  foreach branch $branches {
+    lassign $branch driver_buffer pin_buffer ancestors pins
+    foreach iterm $pins {
+      lappend arrival_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach ancestor $ancestors {
+      lappend arrival_pins [$ancestor getName]/A [$ancestor getName]/Y
+    }
   }
+  write_db $out/branch_trial.odb
+  set arrival_log [exec env ARRIVAL_DB=$out/branch_trial.odb ARRIVAL_PINS=[lsort -unique $arrival_pins] \
+    openroad -no_init -no_splash -threads 4 -exit flow/branch_arrivals.tcl 2>@1]
+  file delete $out/branch_trial.odb
+  if {![regexp -line {^MEAN core_clk (\S+)$} $arrival_log -> mean]} {
+    utl::error FLW 41 "no registers' mean in the branch arrival session"
+  }
+  set arrival [dict create mean $mean]
+  foreach {line pin time} [regexp -all -inline -line {^ARRIVAL (\S+) (\S+)$} $arrival_log] {
+    dict set arrival $pin $time
+  }
+  return $arrival
 }
-set leaf [nearest_net $leaves [pin_location [$forward_buffer findITerm A]] 1]
-set forward_input [$forward_buffer findITerm A]
-$forward_input disconnect
-$forward_input connect $leaf
-utl::info FLW 39 "axi_aclk forwarded from [$leaf getName]"
+
+# each branch is tried on the net that its nearest leaf's driver drives;
+# the branch's own delay is then taken as fixed, and its first buffer moves
+# beside the tree buffer whose input net, or the first driver's output,
+# puts the banks nearest the registers' mean
+if {[llength $branches] > 0} {
+  set arrival [branch_arrivals $branches]
+  set mean [dict get $arrival mean]
+  foreach branch $branches {
+    lassign $branch driver_buffer pin_buffer ancestors pins
+    set first_pin [lindex $pins 0]
+    set bank [dict get $arrival [[$first_pin getInst] getName]/[[$first_pin getMTerm] getName]]
+    set tap_driver [lindex $ancestors 0]
+    set branch_delay [expr {$bank - [dict get $arrival [$tap_driver getName]/Y]}]
+    set best_net [[$tap_driver findITerm Y] getNet]
+    set best_place $tap_driver
+    set best_error [expr {abs($bank - $mean)}]
+    foreach ancestor $ancestors {
+      set expected [expr {[dict get $arrival [$ancestor getName]/A] + $branch_delay}]
+      if {abs($expected - $mean) < $best_error} {
+        set best_net [[$ancestor findITerm A] getNet]
+        set best_place $ancestor
+        set best_error [expr {abs($expected - $mean)}]
+      }
+    }
+    set input [$driver_buffer findITerm A]
+    $input disconnect
+    $input connect $best_net
+    $driver_buffer setLocation {*}[$best_place getLocation]
+    utl::info FLW 42 [format "%s: on %s beside %s, trial %.1f ps with a branch delay of %.1f ps, registers' mean %.1f ps" \
+      [$pin_buffer getName] [$best_net getName] [$best_place getName] $bank $branch_delay $mean]
+  }
+
+  set arrival [branch_arrivals $branches]
+  set log [open $reports/branch_arrivals.txt w]
+  puts $log [format "registers' mean %.1f ps" [dict get $arrival mean]]
+  foreach branch $branches {
+    lassign $branch driver_buffer pin_buffer ancestors pins
+    foreach iterm $pins {
+      set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      puts $log [format "%-32s %-24s %.1f ps" $name [$pin_buffer getName] [dict get $arrival $name]]
+    }
+  }
+  close $log
+}
 
 # port budgets follow the built tree: the constraints are read again with
 # propagated clocks, so that input and output delays count from the mean
@@ -309,7 +414,7 @@ check_macros
 estimate_parasitics -placement
 step_done detailed_placement
 
-# triple width and double spacing on M6 and M7 for every tree net that drives no
+# triple width and wide-wire spacing on M6 and M7 for every tree net that drives no
 # register; applied last, because repair stops on nets with a rule (ODB-0445)
 set rule {}
 foreach {layer width spacing} $::env(TRUNK_NDR) {

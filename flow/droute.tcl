@@ -1,5 +1,6 @@
 source flow/platform.tcl
 source flow/checks.tcl
+source flow/extract.tcl
 set out $::env(STAGE_DIR)
 set design $::env(DESIGN)
 set reports $out/reports
@@ -45,8 +46,6 @@ step_done write
 
 # parasitics for the ECO stage, after the database is written, because
 # extraction drops the router's patches
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $out/$design.spef
+extract_routed $out/$design.spef
 step_done extract
 close $steps

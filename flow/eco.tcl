@@ -20,6 +20,7 @@ if {[dict get $session corner] eq "both"} {
 }
 set ::env(FLOW_SDC) constraints/[dict get $session mode].sdc
 source flow/checks.tcl
+source flow/extract.tcl
 source flow/divided_clocks.tcl
 set out $::env(STAGE_DIR)
 set design $::env(DESIGN)
@@ -139,9 +140,7 @@ write_db $out/$design.odb
 
 # timing after the ECO, extracted once the database is written, because
 # extraction drops the router's patches
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $out/$design.spef
+extract_routed $out/$design.spef
 read_timing $out/$design.spef
 report_corner_slack $reports/slack.txt
 tee -quiet -file $reports/paths.txt {report_checks -path_delay max -scenes ss -group_path_count 10 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1}

@@ -1,5 +1,6 @@
 source flow/platform.tcl
 source flow/checks.tcl
+source flow/extract.tcl
 set out $::env(STAGE_DIR)
 set design $::env(DESIGN)
 set reports $out/reports
@@ -13,9 +14,7 @@ write_verilog -include_pwr_gnd $out/$design.pwr.v
 write_db $out/$design.odb
 
 # parasitics at the kit's one extraction corner
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $out/$design.spef
+extract_routed $out/$design.spef
 
 tee -quiet -file $reports/area.txt {report_design_area}
 tee -quiet -file $reports/cells.txt {report_cell_usage -verbose}

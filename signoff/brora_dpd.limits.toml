@@ -134,3 +134,9 @@ max = 10
 figure = "update_cycles_over_budget"
 value = "bench_max_update_cycles - (6000 + 96000 / bench_lag_lanes)"
 max = 0
+
+# outline at the 53% starting utilization of the frozen netlist, twice as
+# wide as tall (309.48 x 154.74 um die)
+[[goal]]
+figure = "die_area_um2"
+max = 47889
