@@ -127,9 +127,26 @@ if {[info exists ::env(CHECK_CLOCKS_SPEF)] && $::env(CHECK_CLOCKS_SPEF) ne ""} {
   estimate_parasitics -placement
 }
 source constraints/clock_pins.tcl
+set block [ord::get_db_block]
+
+# a test input held high makes opensta drop the kit gate's only rising arc,
+# so in shift it is held low with the enable free, as the gate times when open
+if {$mode eq "scan_shift"} {
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set gate [$inst getName]
+    set test_input [get_pins $gate/SE]
+    if {[sta::pin_sim_logic_value $test_input] ne "1"} continue
+    set_case_analysis 0 $test_input
+    set enable [sta::pin_sim_logic_value [get_pins $gate/ENA]]
+    if {$enable ne "X"} {
+      fail "$gate: enable held at $enable in shift, so the gate has no rising arc to time"
+    }
+    puts "INFO clock gate $gate timed open, test input held low and enable free"
+  }
+}
 
 # a root that drives its registers directly has no tree to measure
-set block [ord::get_db_block]
 set root_inst [$block findInst [file dirname $core_root]]
 set root_net [[$root_inst findITerm [file tail $core_root]] getNet]
 set direct 0
