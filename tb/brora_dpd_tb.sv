@@ -552,15 +552,25 @@ module brora_dpd_tb;
   longint f1_only_from = 0;
   longint f1_only_until = 0;
 
+  longint f1_rise_ps = -1;
+  longint f2_rise_ps = -1;
+
+  always @(posedge clk_f1) f1_rise_ps = now_ps();
+
+  always @(posedge clk_f2) f2_rise_ps = now_ps();
+
+  // every axi_aclk edge follows a core_clk rise, which falls on a rise of one pin
   always @(axi_aclk) begin
     longint t;
     longint ph;
     longint rem;
     t = now_ps();
+    if (clock_mon && t != f1_rise_ps && t != f2_rise_ps)
+      fail($sformatf("axi_aclk edge at %0d ps, on no rise of clk_f1 (last %0d ps) or clk_f2 (last %0d ps)", t, f1_rise_ps, f2_rise_ps));
     if (clock_mon && aclk_last >= 0) begin
       ph = t - aclk_last;
       if (ph < aclk_min_phase) aclk_min_phase = ph;
-      if (ph < 452) fail($sformatf("axi_aclk phase of %0d ps, shorter than 452 ps", ph));
+      if (ph < 2 * f1_half_ps) fail($sformatf("axi_aclk phase of %0d ps, a core_clk period shorter than the F1 period", ph));
       if (t < f1_only_until && t - ph >= f1_only_from) begin
         rem = ph % (2 * f1_half_ps);
         if (rem > 2 && rem < 2 * f1_half_ps - 2)
@@ -569,6 +579,66 @@ module brora_dpd_tb;
     end
     aclk_last = t;
   end
+
+  // core_clk phase monitor at 1 ps. The bench itself sees the ports only, so
+  // the edges come from a probe bound to the top-level core_clk net, where a
+  // build has one; +core_clk_probe makes the probe required
+  bit core_probe_built = 0;
+  bit core_probe_required = 0;
+  logic core_level = 1'bx;
+  longint core_last = -1;
+  int core_phases = 0;
+  longint core_min_high = 1 << 40;
+  longint core_min_low = 1 << 40;
+
+  // switch windows: 1 from F1 to F2, 2 from F2 to F1, each from the CONFIG
+  // write to 64 core cycles after the clock has settled
+  int core_dir = 0;
+  int core_dir_until = NEVER;
+  int core_dir_phases [3] = '{0, 0, 0};
+  longint core_dir_high [3] = '{1 << 40, 1 << 40, 1 << 40};
+  longint core_dir_low [3] = '{1 << 40, 1 << 40, 1 << 40};
+  string core_dir_name [3] = '{"", "f1_to_f2", "f2_to_f1"};
+
+  function automatic void core_clk_edge(input logic level);
+    longint t;
+    longint ph;
+    string phase_name;
+    t = now_ps();
+    if (core_dir != 0 && step > core_dir_until) core_dir = 0;
+    if (clock_mon && level !== 1'b0 && level !== 1'b1) fail("core_clk unknown");
+    if (clock_mon && core_last >= 0 && (level === 1'b0 || level === 1'b1) && level !== core_level) begin
+      ph = t - core_last;
+      phase_name = core_level ? "high" : "low";
+      core_phases++;
+      core_dir_phases[core_dir]++;
+      if (core_level) begin
+        if (ph < core_min_high) core_min_high = ph;
+        if (ph < core_dir_high[core_dir]) core_dir_high[core_dir] = ph;
+      end else begin
+        if (ph < core_min_low) core_min_low = ph;
+        if (ph < core_dir_low[core_dir]) core_dir_low[core_dir] = ph;
+      end
+      if (ph < f1_half_ps) fail($sformatf("core_clk %s phase of %0d ps, shorter than half the F1 period", phase_name, ph));
+    end
+    core_level = level;
+    core_last = t;
+  endfunction
+
+  function automatic void core_clk_figures();
+    if (core_probe_required && !core_probe_built) fail("+core_clk_probe given, but no core_clk probe is built in");
+    if (core_probe_built && core_phases == 0) fail("the core_clk probe saw no phase");
+    if (core_phases == 0) return;
+    $display("FIGURE min_core_clk_high_ps %0d", core_min_high);
+    $display("FIGURE min_core_clk_low_ps %0d", core_min_low);
+    for (int d = 1; d < 3; d++) begin
+      if (core_dir_phases[d] == 0) continue;
+      $display("FIGURE min_core_clk_high_%s_ps %0d", core_dir_name[d], core_dir_high[d]);
+      $display("FIGURE min_core_clk_low_%s_ps %0d", core_dir_name[d], core_dir_low[d]);
+    end
+    note($sformatf("core_clk phases %0d, %0d in the switches from F1 to F2, %0d from F2 to F1", core_phases,
+                   core_dir_phases[1], core_dir_phases[2]));
+  endfunction
 
   // bus master
   bit wr_busy = 0;
@@ -939,6 +1009,8 @@ module brora_dpd_tb;
     longint dt;
     lo = step + 1;
     f1_only_until = 0;
+    core_dir = sel ? 1 : 2;
+    core_dir_until = NEVER;
     sw_lo[sw_count] = lo;
     sw_hi[sw_count] = NEVER;
     sw_count++;
@@ -957,6 +1029,7 @@ module brora_dpd_tb;
     end
     if (ok_run < 6) fail($sformatf("core clock did not settle on the %s period", sel ? "F2" : "F1"));
     sw_hi[sw_count - 1] = step - 5 + 64;
+    core_dir_until = step + 64;
     orx_k = sel ? 7 : 9;
     orx_anchor(1100);
   endtask
@@ -1241,6 +1314,7 @@ module brora_dpd_tb;
     int flushed;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("max_errors=%d", max_errors));
+    core_probe_required = $test$plusargs("core_clk_probe");
     model_reset();
     cur_set = identity_set();
     for (int i = 0; i < 6; i++) fir_w[i] = 0;
@@ -1291,6 +1365,7 @@ module brora_dpd_tb;
     $display("FIGURE words_checked %0d", words_checked);
     $display("FIGURE min_aclk_phase_ps %0d", aclk_min_phase);
     $display("FIGURE core_cycles %0d", step);
+    core_clk_figures();
     finished = 1;
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors", errors);

@@ -132,6 +132,15 @@
     finish_update(END_ABORT, 2);
     wait_steps(400);
     rd_check(A_CONFIG, 0, "CONFIG after the switch to F1");
+
+    // core_clk phases in both directions, where the run has the probe
+    if (core_probe_built) begin
+      if (core_dir_phases[1] < 64 || core_dir_phases[2] < 64)
+        fail($sformatf("the core_clk probe saw %0d phases from F1 to F2 and %0d from F2 to F1, fewer than 64",
+                       core_dir_phases[1], core_dir_phases[2]));
+    end else begin
+      note("core_clk has no probe in this build, so only its rises are checked, through axi_aclk");
+    end
   endtask
 
   // rst_core_n alone
