@@ -29,7 +29,7 @@ FINAL_DB = $(BUILD_DIR)/final/$(DESIGN).odb
 FINAL_GDS = $(BUILD_DIR)/final/$(DESIGN).gds
 CI_DB = $(BUILD_DIR)/ci/$(DESIGN).odb
 
-.PHONY: synth floorplan pdn place scan cts groute droute eco final check-clocks check-scan ci-flow early check-floorplan ci ci-function ci-model clean-flow bumps check-slvt check-four-state check-clocks-final check-scan-final signoff-run signoff handoff FORCE
+.PHONY: synth floorplan pdn place scan cts groute droute eco final check-clocks check-scan ci-flow early check-floorplan ci ci-function ci-model ci-switch-clock check-switch-clock clean-flow bumps check-slvt check-four-state check-clocks-final check-scan-final signoff-run signoff handoff FORCE
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DB)
@@ -62,7 +62,7 @@ PLACE_SETTINGS = $(COMMON_SETTINGS) DONT_USE_CELLS TIE_LOW MIN_ROUTING_LAYER MAX
 SCAN_SETTINGS = $(COMMON_SETTINGS) DONT_USE_CELLS SCAN_CHAINS SCAN_ROOT_ORDER SCAN_END_EXCLUDE SCAN_BAND_HEIGHT SCAN_LOCKUP_LATCH \
   SCAN_BUFFER SCAN_OUT_GATE SCAN_OUT_GATE_DATA SCAN_OUT_GATE_ENABLE SCAN_ENABLE_FANOUT
 CTS_SETTINGS = $(COMMON_SETTINGS) DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER CTS_BUFFERS CTS_ROOT_BUFFER \
-  CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_WIRE_LAYER CLOCK_MIN_LAYER CLOCK_MAX_LAYER TRUNK_NDR ACLK_TAP_DEPTH ACLK_INVERTER \
+  CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_WIRE_LAYER CLOCK_MIN_LAYER CLOCK_MAX_LAYER TRUNK_NDR BRANCH_MACROS BRANCH_CHANNEL_WIDTH ACLK_TAP_DEPTH ACLK_INVERTER \
   SETUP_MARGIN_PS REPAIR_TNS_PCT HOLD_MARGIN_PS HOLD_MAX_BUFFER_PCT
 GROUTE_SETTINGS = $(COMMON_SETTINGS) DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER CTS_WIRE_LAYER CLOCK_MIN_LAYER \
   CLOCK_MAX_LAYER GRT_LAYER_ADJUSTMENT GRT_CONGESTION_ITERATIONS ROUTE_SETUP_MARGIN_PS REPAIR_TNS_PCT HOLD_MARGIN_PS \
@@ -94,7 +94,7 @@ $(BUILD_DIR)/scan/inputs.sha: $(PLACE_DB) flow/platform.tcl flow/checks.tcl flow
 	$(input_hash)
 
 $(BUILD_DIR)/cts/inputs.sha: STAGE_SETTINGS = $(CTS_SETTINGS)
-$(BUILD_DIR)/cts/inputs.sha: $(SCAN_DB) flow/platform.tcl flow/checks.tcl flow/divided_clocks.tcl flow/cts.tcl $(FLOW_SDC_INPUTS) FORCE
+$(BUILD_DIR)/cts/inputs.sha: $(SCAN_DB) flow/platform.tcl flow/one_corner.tcl flow/checks.tcl flow/divided_clocks.tcl flow/branch_arrivals.tcl flow/cts.tcl $(FLOW_SDC_INPUTS) FORCE
 	$(input_hash)
 
 $(BUILD_DIR)/groute/inputs.sha: STAGE_SETTINGS = $(GROUTE_SETTINGS)
@@ -102,17 +102,17 @@ $(BUILD_DIR)/groute/inputs.sha: $(CTS_DB) flow/platform.tcl flow/checks.tcl flow
 	$(input_hash)
 
 $(BUILD_DIR)/droute/inputs.sha: STAGE_SETTINGS = $(DROUTE_SETTINGS)
-$(BUILD_DIR)/droute/inputs.sha: $(GROUTE_DB) flow/platform.tcl flow/checks.tcl flow/droute.tcl FORCE
+$(BUILD_DIR)/droute/inputs.sha: $(GROUTE_DB) flow/platform.tcl flow/checks.tcl flow/extract.tcl flow/droute.tcl FORCE
 	$(input_hash)
 
 $(BUILD_DIR)/final/inputs.sha: STAGE_SETTINGS = $(FINAL_SETTINGS)
 $(BUILD_DIR)/eco/inputs.sha: STAGE_SETTINGS = $(ECO_SETTINGS)
-$(BUILD_DIR)/eco/inputs.sha: $(DROUTE_DB) flow/platform.tcl flow/one_corner.tcl flow/checks.tcl flow/divided_clocks.tcl flow/eco.tcl $(SDC_INPUTS) FORCE
+$(BUILD_DIR)/eco/inputs.sha: $(DROUTE_DB) flow/platform.tcl flow/one_corner.tcl flow/checks.tcl flow/extract.tcl flow/divided_clocks.tcl flow/eco.tcl $(SDC_INPUTS) FORCE
 	$(input_hash)
 
 # FINAL_SOURCE=droute takes the routed database without the ECO stage
 export FINAL_SOURCE ?= eco
-$(BUILD_DIR)/final/inputs.sha: $(BUILD_DIR)/$(FINAL_SOURCE)/$(DESIGN).odb flow/platform.tcl flow/checks.tcl flow/final.tcl flow/gds.py FORCE
+$(BUILD_DIR)/final/inputs.sha: $(BUILD_DIR)/$(FINAL_SOURCE)/$(DESIGN).odb flow/platform.tcl flow/checks.tcl flow/extract.tcl flow/final.tcl flow/gds.py FORCE
 	$(input_hash)
 
 $(BUILD_DIR)/ci/inputs.sha: STAGE_SETTINGS = $(CI_SETTINGS)
@@ -197,6 +197,12 @@ check-clocks: $(CHECK_CLOCKS_DB)
 	CHECK_CLOCKS_DB=$(CHECK_CLOCKS_DB) CHECK_CLOCKS_SPEF=$(CHECK_CLOCKS_SPEF) CHECK_CLOCKS_DIR=$(BUILD_DIR)/check_clocks \
 	  $(OPENROAD) -log $(BUILD_DIR)/check_clocks/check_clocks.log scripts/check_clocks.tcl
 
+# core_clk phases and the output through a switch from F1 to F2 and back,
+# on the RTL with a probe bound onto core_clk
+SWITCH_CLOCK_DIR = $(BUILD_DIR)/switch_clock
+check-switch-clock:
+	SWITCH_CLOCK_DIR=$(SWITCH_CLOCK_DIR) scripts/switch_clock_sim.sh
+
 # continuous integration: through global placement, with the flow's checks
 $(CI_DB): $(BUILD_DIR)/ci/inputs.sha
 	mkdir -p $(@D)/reports
@@ -211,20 +217,36 @@ check-floorplan: $(CI_DB)
 	CHECK_FLOORPLAN_DB=$(FLOORPLAN_DB) CHECK_PLACED_DB=$(CI_DB) CHECK_CONFIG=flow/config.mk \
 	  $(OPENROAD) -log $(BUILD_DIR)/ci/check_floorplan.log scripts/check_floorplan.tcl
 
-# every step runs and prints its result; any failure fails the target at the end
-CI_STEPS = function model ci-flow early check-floorplan
+# every step runs and prints its result; any failure fails the target at the
+# end. The simulations run beside the flow steps, to keep CI near 20 minutes.
+CI_SIMULATION_STEPS = function model switch-clock
+CI_FLOW_STEPS = ci-flow early check-floorplan
+CI_STEPS = $(CI_SIMULATION_STEPS) $(CI_FLOW_STEPS)
+CI_LOG_DIR = build/ci_logs
 ci-function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function
 
 ci-model:
 	python3 -m pytest -q model
 
+ci-switch-clock: check-switch-clock
+
 ci:
-	@failed=""; \
-	for step in $(CI_STEPS); do \
-	  case $$step in function|model) target=ci-$$step ;; *) target=$$step ;; esac; \
+	@mkdir -p "$$(readlink -m build)" $(CI_LOG_DIR); \
+	rm -f $(CI_LOG_DIR)/*; \
+	for step in $(CI_SIMULATION_STEPS); do \
+	  ( $(MAKE) --no-print-directory ci-$$step >$(CI_LOG_DIR)/$$step.log 2>&1; echo $$? >$(CI_LOG_DIR)/$$step.status ) & \
+	done; \
+	failed=""; \
+	for step in $(CI_FLOW_STEPS); do \
 	  echo "== $$step"; \
-	  if $(MAKE) --no-print-directory $$target; then echo "== $$step: pass"; else echo "== $$step: FAIL"; failed="$$failed $$step"; fi; \
+	  if $(MAKE) --no-print-directory $$step; then echo "== $$step: pass"; else echo "== $$step: FAIL"; failed="$$failed $$step"; fi; \
+	done; \
+	wait; \
+	for step in $(CI_SIMULATION_STEPS); do \
+	  echo "== $$step"; \
+	  cat $(CI_LOG_DIR)/$$step.log; \
+	  if [ "$$(cat $(CI_LOG_DIR)/$$step.status 2>/dev/null)" = 0 ]; then echo "== $$step: pass"; else echo "== $$step: FAIL"; failed="$$failed $$step"; fi; \
 	done; \
 	echo "== ci results"; \
 	passed=0; failures=0; \
@@ -237,7 +259,7 @@ ci:
 clean-flow:
 	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/floorplan $(BUILD_DIR)/pdn $(BUILD_DIR)/place $(BUILD_DIR)/scan $(BUILD_DIR)/cts $(BUILD_DIR)/groute \
 	  $(BUILD_DIR)/droute $(BUILD_DIR)/eco $(BUILD_DIR)/final $(BUILD_DIR)/handoff $(BUILD_DIR)/check_clocks $(BUILD_DIR)/check_scan \
-	  $(BUILD_DIR)/four_state $(BUILD_DIR)/ci
+	  $(BUILD_DIR)/four_state $(BUILD_DIR)/switch_clock $(BUILD_DIR)/ci
 
 # share of SLVT cells; CHECK_SLVT_DB names another database
 CHECK_SLVT_DB ?= $(FINAL_DB)
@@ -251,9 +273,11 @@ bumps: $(PDN_DB)
 # the whole sign-off: the layout from a clean checkout to GDS, the sign-off
 # run in every mode and corner, and the project's own checks on the final
 # layout. Every step runs; any failure fails the target at the end.
-SIGNOFF_STEPS = final bumps signoff-run check-clocks-final check-scan-final check-four-state check-slvt handoff
+# the hand-off views come ahead of the sign-off run, which compares them with
+# the committed ones
+SIGNOFF_STEPS = final bumps handoff signoff-run check-clocks-final check-scan-final check-four-state check-slvt check-switch-clock
 signoff-run: $(FINAL_GDS)
-	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN)
+	signoff run signoff/$(DESIGN).toml --record --out build/signoff/$(DESIGN)
 
 check-clocks-final: $(FINAL_GDS)
 	$(MAKE) --no-print-directory check-clocks CHECK_CLOCKS_DB=$(FINAL_DB) CHECK_CLOCKS_SPEF=$(BUILD_DIR)/final/$(DESIGN).spef
@@ -281,17 +305,34 @@ check-four-state: $(FOUR_STATE_NETLIST)
 	mkdir -p $(FOUR_STATE_DIR)
 	FOUR_STATE_NETLIST=$(FOUR_STATE_NETLIST) FOUR_STATE_DIR=$(FOUR_STATE_DIR) scripts/four_state_sim.sh
 
-# hand-off views: GDS, abstract, netlists, SPEF, the three mode constraints
-# and a timing model for each functional mode at each corner
+# hand-off views: GDS, netlists with and without supplies, SPEF (the kit
+# has one extraction corner, which serves SS and FF), the abstract, the pin
+# table, each mode's constraints with every value resolved, and a timing
+# model for each mode at each corner. The pin table must keep the
+# integration notes' edges and south order.
 HANDOFF_DIR = $(BUILD_DIR)/handoff
+HANDOFF_MODES = func_f1 func_f2 scan_shift
+HANDOFF_VIEWS = $(DESIGN).lef $(DESIGN).pins.tsv \
+  $(foreach mode,$(HANDOFF_MODES),$(DESIGN)_$(mode).sdc $(DESIGN)_$(mode)_ss.lib $(DESIGN)_$(mode)_ff.lib)
 handoff: $(FINAL_GDS)
 	mkdir -p $(HANDOFF_DIR)
-	for mode in func_f1 func_f2; do \
+	for mode in $(HANDOFF_MODES); do \
+	  HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_VIEW=constraints HANDOFF_CORNER=ss HANDOFF_MODE=$$mode \
+	    $(OPENROAD) -log $(HANDOFF_DIR)/$$mode.constraints.log flow/handoff.tcl || exit 1; \
 	  for corner in ss ff; do \
-	    HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode \
+	    HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_VIEW=model HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode \
 	      $(OPENROAD) -log $(HANDOFF_DIR)/$$mode.$$corner.log flow/handoff.tcl || exit 1; \
 	  done; \
 	done
-	cp $(FINAL_GDS) $(BUILD_DIR)/final/$(DESIGN).v $(BUILD_DIR)/final/$(DESIGN).pwr.v $(BUILD_DIR)/final/$(DESIGN).spef \
-	  constraints/func_f1.sdc constraints/func_f2.sdc constraints/scan_shift.sdc constraints/functional.tcl \
-	  constraints/clock_pins.tcl $(HANDOFF_DIR)/
+	tclsh scripts/check_pin_order.tcl $(HANDOFF_DIR)/$(DESIGN).pins.tsv
+	cp $(FINAL_GDS) $(BUILD_DIR)/final/$(DESIGN).v $(BUILD_DIR)/final/$(DESIGN).pwr.v $(BUILD_DIR)/final/$(DESIGN).spef $(HANDOFF_DIR)/
+
+# the views that the repository keeps, from the last make handoff
+.PHONY: views
+views:
+	cd $(HANDOFF_DIR) && cp $(HANDOFF_VIEWS) $(CURDIR)/views/
+
+# the README's floorplan picture: units by colour, macros, clock trunk and pins
+floorplan-image: $(FINAL_GDS)
+	FLOORPLAN_DB=$(FINAL_DB) FLOORPLAN_PNG=runs/floorplan.png \
+	  openroad -python -no_init -no_splash -exit flow/floorplan_image.py

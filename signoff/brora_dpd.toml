@@ -82,3 +82,21 @@ reason = "the slave answers OKAY or SLVERR only, so bit 0 of every response is 0
 what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb"]
 reason = "registers are word-aligned, no register field lies above bit 17, and every write is a whole-word write with the strobes ignored (interface, section Register map)"
+
+# hand-off views, written by make handoff and kept by make views
+
+[[rebuilt]]
+committed = "views/brora_dpd.lef"
+built = "build/brora_dpd/handoff/brora_dpd.lef"
+
+[[rebuilt]]
+committed = "views/brora_dpd.pins.tsv"
+built = "build/brora_dpd/handoff/brora_dpd.pins.tsv"
+
+[[rebuilt]]
+committed = "views/brora_dpd_*.sdc"
+built = "build/brora_dpd/handoff/brora_dpd_*.sdc"
+
+[[rebuilt]]
+committed = "views/brora_dpd_*.lib"
+built = "build/brora_dpd/handoff/brora_dpd_*.lib"
