@@ -6,6 +6,12 @@ radio-unit transceiver, each copy ahead of one four-way time-interleaved DAC.
 Its south edge abuts the converter wrapper, which is already laid out, so the
 south pin order below is fixed by the wrapper and must not change.
 
+The figures in these notes are measured on the routed database of run |run|,
+which is not signed off (see the README for its open items). Each table names
+its run, and a release run replaces the figures table by table.
+
+.. |run| replace:: r09 (commit 2aa489d)
+
 Edges and pins
 --------------
 
@@ -45,23 +51,536 @@ each other. The block selects one of them by ``CONFIG.clk_sel`` through its own
 glitch-free mux, so the transceiver keeps both running in operation.
 ``orx_clk`` is asynchronous to both. ``axi_aclk`` is an output: the register
 bus master must run on it, because ``aclk`` is derived inside the block from
-the selected core clock. Its AXI4-Lite inputs are constrained to arrive within
-50% of the ``aclk`` period after ``axi_aclk`` at the block's pin, and its
-outputs are valid 50% of the period before the next edge.
+the selected core clock.
+
+.. list-table:: Clocks at the block's pins
+   :header-rows: 1
+
+   * - pin
+     - clock
+     - period
+     - needed
+   * - ``clk_f1``
+     - F1 source, 1105.92 MHz
+     - 904.22 ps
+     - in operation, in both rate modes
+   * - ``clk_f2``
+     - F2 source, 860.16 MHz, and the shift clock in test mode
+     - 1162.57 ps, 10 ns in scan shift
+     - in operation, in both rate modes, and in test mode
+   * - ``orx_clk``
+     - feedback receiver, asynchronous
+     - 4069.01 ps
+     - in operation
+   * - ``axi_aclk`` (output)
+     - ``aclk``, half the selected core clock
+     - 1808.44 ps (F1), 2325.14 ps (F2)
+     - runs through every reset and pauses for a few cycles at a clock
+       switch
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+One tree below the mux clocks every ``core_clk`` register, the banks and the
+register files' read ports, so the launch time at the DAC retimers is the same
+in both rate modes. The mean insertion delay from the selected pin differs
+between F1 and F2 by 8.5 ps at SS and 4.2 ps at FF (run |run|), so one
+balancing of the transceiver's tree serves both modes. The figures below come
+from ``make check-clocks-final``, which reads the final layout with its
+extracted parasitics, one corner a session, and measures the clock arrival
+from the pin at every register and macro clock pin.
+
+.. list-table:: Insertion delay from the clock pins in ps, run |run|
+   :header-rows: 1
+
+   * - mode, corner
+     - from pin
+     - clock
+     - sinks
+     - minimum
+     - mean
+     - maximum
+     - skew
+   * - func_f1, SS
+     - ``clk_f1``
+     - ``core_clk``
+     - 11,956
+     - 254.6
+     - 274.7
+     - 372.3
+     - 117.7
+   * - func_f1, SS
+     - ``clk_f1``
+     - ``aclk``
+     - 120
+     - 373.4
+     - 376.2
+     - 408.0
+     - 34.6
+   * - func_f1, SS
+     - ``orx_clk``
+     - ``orx_clk``
+     - 74
+     - 98.3
+     - 102.6
+     - 115.2
+     - 16.9
+   * - func_f1, FF
+     - ``clk_f1``
+     - ``core_clk``
+     - 11,956
+     - 164.9
+     - 181.2
+     - 280.7
+     - 115.8
+   * - func_f1, FF
+     - ``clk_f1``
+     - ``aclk``
+     - 120
+     - 226.3
+     - 229.0
+     - 259.9
+     - 33.6
+   * - func_f1, FF
+     - ``orx_clk``
+     - ``orx_clk``
+     - 74
+     - 64.5
+     - 68.7
+     - 77.5
+     - 13.1
+   * - func_f2, SS
+     - ``clk_f2``
+     - ``core_clk``
+     - 11,956
+     - 263.1
+     - 283.2
+     - 380.8
+     - 117.7
+   * - func_f2, SS
+     - ``clk_f2``
+     - ``aclk``
+     - 120
+     - 381.9
+     - 384.7
+     - 416.4
+     - 34.6
+   * - func_f2, SS
+     - ``orx_clk``
+     - ``orx_clk``
+     - 74
+     - 98.3
+     - 102.6
+     - 115.2
+     - 16.9
+   * - func_f2, FF
+     - ``clk_f2``
+     - ``core_clk``
+     - 11,956
+     - 169.1
+     - 185.4
+     - 284.9
+     - 115.8
+   * - func_f2, FF
+     - ``clk_f2``
+     - ``aclk``
+     - 120
+     - 230.5
+     - 233.2
+     - 264.1
+     - 33.6
+   * - func_f2, FF
+     - ``orx_clk``
+     - ``orx_clk``
+     - 74
+     - 64.5
+     - 68.7
+     - 77.5
+     - 13.1
+
+The ``core_clk`` maximum and skew are set by the banks' clock pins, which
+arrive 68 to 98 ps after the registers' mean at SS and 63 to 100 ps after it at
+FF. This misses the specification's 350 ps insertion and 80 ps skew and is
+open in the README. The port registers lie within 17.4 ps of their own mean in
+every mode and corner (the sign-off's port skew check), so the late banks
+change no port budget.
+
+.. list-table:: Macro clock pins in ps, run |run|
+   :header-rows: 1
+
+   * - mode, corner
+     - banks, ``clk``
+     - register files, ``rclk`` (``core_clk``)
+     - register files, ``wclk`` (``orx_clk``)
+   * - func_f1, SS
+     - 342.3 to 372.3
+     - 290.1 to 293.5
+     - 112.5 to 115.2
+   * - func_f1, FF
+     - 244.4 to 280.7
+     - 194.5 to 198.0
+     - 74.7 to 77.5
+   * - func_f2, SS
+     - 350.8 to 380.8
+     - 298.6 to 302.0
+     - 112.5 to 115.2
+   * - func_f2, FF
+     - 248.7 to 284.9
+     - 198.7 to 202.2
+     - 74.7 to 77.5
+
+In scan_shift the project's measurement stops, because OpenSTA passes no clock
+through a clock gate whose test input is held at 1, so shift skew is not
+measured. The sign-off's reference arrivals below cover scan_shift as well.
+
+Reference arrivals
+~~~~~~~~~~~~~~~~~~
+
+Every port budget is counted from one register clock pin of the interface's
+domain, the one whose arrival is nearest the mean arrival at the port
+registers. The transceiver balances its own launch and capture clocks for an
+interface to that reference arrival, not to the clock pin. ``axi_aclk`` leaves
+the block later than the ``aclk`` registers' mean, and the register bus budgets
+count from ``axi_aclk`` at the block's pin. The table gives the arrivals that
+the sign-off timing used, from the selected pin (``clk_f1`` in func_f1,
+``clk_f2`` in func_f2 and scan_shift) and from ``orx_clk`` in the functional
+modes.
+
+.. list-table:: Reference arrivals in ps, run |run|
+   :header-rows: 1
+
+   * - mode, corner
+     - ``core_clk`` reference
+     - ``aclk`` mean
+     - ``axi_aclk`` at its pin
+     - ``orx_clk`` reference
+   * - func_f1, SS
+     - 274.6
+     - 376.2
+     - 423.5
+     - 102.0
+   * - func_f1, TT
+     - 212.5
+     - 279.9
+     - 311.9
+     - 79.8
+   * - func_f1, FF
+     - 181.1
+     - 229.0
+     - 252.3
+     - 68.4
+   * - func_f2, SS
+     - 283.1
+     - 384.7
+     - 432.0
+     - 102.0
+   * - func_f2, TT
+     - 218.2
+     - 285.5
+     - 317.5
+     - 79.8
+   * - func_f2, FF
+     - 185.3
+     - 233.2
+     - 256.5
+     - 68.4
+   * - scan_shift, SS
+     - 283.1
+     - 327.0
+     - 374.2
+     - 280.4
+   * - scan_shift, TT
+     - 218.2
+     - 252.0
+     - 284.0
+     - 219.0
+   * - scan_shift, FF
+     - 185.3
+     - 214.2
+     - 237.5
+     - 188.4
+
+In scan_shift every root takes ``clk_f2``, so the ``orx_clk`` column there is
+counted from ``clk_f2`` as well.
+
+Port budgets
+------------
+
+The constraints give each interface a share of its clock period outside the
+block. The transceiver must meet the outside share in the table, counted from
+the reference edge of the interface. An input may change from 0 ps after that
+edge, and an output may change from 0 ps after it, so the transceiver provides
+its own hold margin at the capturing register. In F1 at SS, for example,
+``in_data`` must reach the block's pin within 274.6 + 361.7 = 636.3 ps after
+the ``clk_f1`` edge at the pin.
+
+.. list-table:: Budgets outside the block in functional operation
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - reference edge
+     - outside share, F1
+     - outside share, F2
+   * - sample input
+     - ``in_data[127:0]``, ``in_valid``
+     - ``core_clk`` reference register
+     - latest arrival 361.7 ps (40%)
+     - latest arrival 465.0 ps (40%)
+   * - DAC output
+     - ``out_data[127:0]``, ``out_valid``
+     - ``core_clk`` reference register
+     - 361.7 ps (40%) before the next edge
+     - 465.0 ps (40%) before the next edge
+   * - observation
+     - ``obs_data[47:0]``, ``obs_valid``
+     - ``orx_clk`` reference register
+     - latest arrival 1,830 ps
+     - latest arrival 1,830 ps
+   * - register bus inputs
+     - ``s_axi_awaddr``, ``s_axi_awvalid``, ``s_axi_wdata``, ``s_axi_wstrb``,
+       ``s_axi_wvalid``, ``s_axi_bready``, ``s_axi_araddr``,
+       ``s_axi_arvalid``, ``s_axi_rready``
+     - ``axi_aclk`` at the block's pin
+     - latest arrival 904.2 ps (50% of ``aclk``)
+     - latest arrival 1,162.6 ps (50% of ``aclk``)
+   * - register bus outputs
+     - ``s_axi_awready``, ``s_axi_wready``, ``s_axi_bresp``,
+       ``s_axi_bvalid``, ``s_axi_arready``, ``s_axi_rdata``,
+       ``s_axi_rresp``, ``s_axi_rvalid``, ``irq``
+     - ``axi_aclk`` at the block's pin
+     - 904.2 ps (50% of ``aclk``) before the next edge
+     - 1,162.6 ps (50% of ``aclk``) before the next edge
+   * - resets
+     - ``rst_core_n``, ``rst_axi_n``, ``rst_orx_n``
+     - none, asynchronous
+     - none (section Resets)
+     - none (section Resets)
+   * - scan data
+     - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - ``core_clk`` reference register
+     - 361.7 ps (40%), ``scan_in`` held at 0 in operation
+     - 465.0 ps (40%), ``scan_in`` held at 0 in operation
+
+The bus master's clock is ``axi_aclk`` after the transceiver's own wire and
+buffers. That delay counts inside the master's 50% for the bus inputs, and it
+must be covered by the master's hold margin on the bus outputs. In scan_shift
+every port has 40% of the 10 ns shift period (4,000 ps) outside the block,
+counted from the registers that it meets: the bus ports from the ``aclk``
+registers, the observation ports from the ``orx_clk`` registers and the rest
+from ``core_clk``.
+
+The block's own side of each budget holds with the margins below. Each is the
+worst of the paths that the sign-off timing reports at the interface's ports,
+with extracted parasitics and 5% OCV.
+
+.. list-table:: Block margins at the ports in ps, run |run|
+   :header-rows: 1
+
+   * - interface
+     - setup, func_f1 at SS
+     - setup, func_f2 at SS
+     - hold, functional at FF
+     - setup, scan_shift at SS
+     - hold, scan_shift at FF
+   * - sample input
+     - 150.0
+     - 296.8
+     - 10.7
+     - 5,334.2
+     - 10.7
+   * - DAC output
+     - 342.4
+     - 490.1
+     - 34.3
+     - 5,527.5
+     - 34.3
+   * - observation
+     - 1,960.6
+     - 1,960.6
+     - 9.7
+     - 5,548.3
+     - 12.5
+   * - register bus inputs
+     - 530.4
+     - 773.2
+     - 33.0
+     - 5,343.3
+     - 6.6
+   * - register bus outputs
+     - 346.4
+     - 589.3
+     - 16.5
+     - 5,496.5
+     - 46.9
+   * - reset pins, recovery at the first synchronizer stage
+     - 111.6
+     - 256.7
+     -
+     - 5,559.2
+     -
+   * - ``scan_in``
+     - 287.7
+     - 434.5
+     - 17.9
+     - 5,471.9
+     - 17.9
+   * - ``scan_out``
+     -
+     -
+     -
+     - 5,357.8
+     - 85.2
+
+The budgets assume the drivers and loads below. A weaker driver or a larger
+load at the transceiver's side takes time from the outside share.
+
+.. list-table:: Drivers and loads assumed at the ports
+   :header-rows: 1
+
+   * - ports
+     - driver or load
+   * - ``clk_f1``, ``clk_f2``, ``orx_clk``
+     - driven by ``BUFx8_ASAP7_75t_R``
+   * - every other input
+     - driven by ``BUFx4_ASAP7_75t_R``
+   * - ``out_data``, ``out_valid``, ``scan_out``
+     - 5 fF
+   * - ``s_axi_*`` outputs, ``irq``, ``axi_aclk``
+     - 10 fF
 
 Resets
 ------
 
-The three reset pins are asynchronous and may be driven from any domain. Each
-must be held for its minimum length (interface document, section Resets).
-The block keeps ``axi_aclk`` running through every reset.
+The three reset pins are asynchronous and may be driven from any domain.
+Inside the block each pin enters a synchronizer in every domain that it
+clears, and both assertion and release take effect on that domain's clock.
+The path from each pin to the first synchronizer stage is bounded by one core
+period inside the block, so a reset pin needs no timing to any clock at the
+transceiver, only its minimum length. The block keeps ``axi_aclk`` running
+through every reset. Effects and minimum lengths are specified in the
+Brora-DPD interface, section Resets.
+
+.. list-table:: Reset pins
+   :header-rows: 1
+
+   * - pin
+     - synchronized into
+     - minimum length
+     - first access after release
+   * - ``rst_core_n``
+     - ``core_clk``, ``aclk``, both pin domains of the clock mux, ``orx_clk``
+     - 100 ns
+     - bus transfers accepted at most 8 ``axi_aclk`` cycles after release,
+       input words corrected from the 8th core cycle after release
+   * - ``rst_axi_n``
+     - ``aclk``
+     - 50 ns
+     - bus transfers accepted at most 8 ``axi_aclk`` cycles after release
+   * - ``rst_orx_n``
+     - ``orx_clk``, and ``core_clk`` for the abort
+     - 50 ns
+     - no port waits on it
+
+At power-up the transceiver applies the resets in this order:
+
+1. Start ``clk_f1``, ``clk_f2`` and ``orx_clk``. All three must run while
+   the resets are asserted, because the clock mux returns to F1 through an
+   interlock clocked by both source pins, and each reset is synchronized in
+   the domains that it clears.
+2. Assert ``rst_core_n``, ``rst_axi_n`` and ``rst_orx_n`` in any order.
+3. Hold each for at least its minimum length with the clocks running. The
+   length of ``rst_core_n`` covers the mux's return to F1, so ``axi_aclk``
+   runs at half the ``clk_f1`` rate before the release. The bus master stays
+   in its own reset until ``axi_aclk`` runs.
+4. Release the three pins in any order. The block is then in F1 with the
+   identity coefficients, and a bus transfer may start in the first
+   ``axi_aclk`` cycle after release.
+
+A reset of one pin alone in operation follows the same minimum length.
+``rst_core_n`` alone also returns the core clock to F1, through a normal
+switch, if F2 was selected.
 
 Test
 ----
 
-``test_mode`` and ``scan_en`` are tied low in operation. In test mode every
-register runs from ``clk_f2`` at up to 100 MHz, and eight scan chains run from
-``scan_in`` to ``scan_out``.
+``test_mode`` and ``scan_en`` are static pins, held low in operation together
+with ``scan_in``. In test mode every register runs from ``clk_f2`` at up to
+100 MHz, and eight scan chains run from ``scan_in[i]`` to ``scan_out[i]``.
+
+.. list-table:: Scan chains, run |run|
+   :header-rows: 1
+
+   * - chain
+     - flip-flops
+     - lockup latches
+     - inverts
+     - clock roots crossed
+   * - 0
+     - 1,517
+     - 0
+     - yes
+     - ``core_clk``
+   * - 1
+     - 1,518
+     - 0
+     - no
+     - ``core_clk``
+   * - 2
+     - 1,517
+     - 0
+     - yes
+     - ``core_clk``
+   * - 3
+     - 1,518
+     - 5
+     - no
+     - ``core_clk``, ``aclk``, ``orx_clk``, the ``clk_f1``-side leaf,
+       ``clk_f2``, correlator clock gate
+   * - 4
+     - 1,517
+     - 0
+     - yes
+     - correlator clock gate
+   * - 5
+     - 1,518
+     - 1
+     - no
+     - correlator and least-squares clock gates
+   * - 6
+     - 1,517
+     - 1
+     - yes
+     - least-squares and solver clock gates
+   * - 7
+     - 1,518
+     - 0
+     - no
+     - solver clock gate
+
+The chains hold 12,140 scan flip-flops, every flip-flop of the block except
+the reset synchronizers' two asynchronous stages. The kit's scan flip-flop has
+only an inverted output, so a chain of odd length inverts its data between
+``scan_in`` and ``scan_out``. Each ``scan_out`` is the last flip-flop of its
+chain gated with ``scan_en``, so it is 0 whenever ``scan_en`` is low.
+
+A shift runs in four steps:
+
+1. Hold ``rst_core_n``, ``rst_axi_n`` and ``rst_orx_n`` high (released).
+2. Set ``test_mode`` to 1. Every clock root then takes ``clk_f2`` through its
+   test mux, the ``clk_f2`` gate of the mux is held open and the ``clk_f1``
+   gate closed.
+3. Set ``scan_en`` to 1, which also opens the calibration units' clock gates.
+4. Clock ``clk_f2`` at up to 100 MHz for 1,518 cycles to load or unload every
+   chain, with ``scan_in`` and ``scan_out`` in the scan_shift budgets (section
+   Port budgets).
+
+``clk_f1`` and ``orx_clk`` are not used in test mode. The scan shift
+simulation on the final netlist of run |run| shifted 1,758 cycles at 10 ns
+through every chain with no wrong bit (``make check-scan-final``). Shift is the
+only test mode that is constrained and signed off. Capture cycles
+(``test_mode`` high, ``scan_en`` low) are not timed, and the project
+generates no test patterns.
 
 Power
 -----
@@ -69,17 +588,137 @@ Power
 The block's supply pins are its M9 straps, 1.8 um wide, with VDD and VSS
 alternating every 2.8 um. The transceiver feeds them from its bump array, with
 each rail's bumps 50 um apart, the two rails offset by 25 um in each direction
-and the array centred on the block (the sites are listed in
-``signoff/brora_dpd.bumps.toml``). The static drop inside the block is held to
-3% of the supply on each rail with those sites as sources, each a 16 um pad on
-the M9 straps of its net; the share of the drop above the block belongs to the
-transceiver's own budget.
+and the array centred on the block.
+
+The power below is the sign-off's figure at TT (0.70 V, 25 C) in func_f1, with
+the switching activity of the testbench's workload run (``test=workload``),
+which carries sustained F1 traffic at eight samples per cycle through one full
+calibration update and a swap in 23,902 ns. Every one of the 355,215 pins is
+annotated. The activity comes from a simulation without cell delays, so glitch
+power is not included.
+
+.. list-table:: Power at TT in func_f1, workload run, run |run|
+   :header-rows: 1
+
+   * - group
+     - power (mW)
+   * - clock network
+     - 10.2
+   * - registers
+     - 13.5
+   * - combinational logic
+     - 13.8
+   * - macros (estimate)
+     - 82.9
+   * - total
+     - 120.5
+   * - leakage, included above
+     - 1.6, of which 1.4 in the macros
+
+The macro figure adds the macros' Liberty power (36.9 mW) to the power stated
+for them in the drop analysis (5 mW for each 256x128 bank and 2 mW for each
+128x64 register file, 46 mW in all). Both macros have typical views only, so
+the macro figure and everything that rests on it are estimates. The energy of
+the workload run is 2,880 nJ.
+
+Static drop
+~~~~~~~~~~~
+
+The static drop inside the block is held to 3% of the supply on each rail, with
+the transceiver's bump sites as sources. Each bump is a 16 um pad that lands on
+the two or three M9 straps of its net beneath it, and each of those straps is
+fed at points 4 um apart under the pad. ``make bumps`` derives the sites from
+the power grid (``flow/bumps.tcl``) and writes them to
+``signoff/brora_dpd.bumps.toml``. Coordinates are in the block's frame, from
+the die's lower left corner.
+
+.. list-table:: Bump sites assumed, run |run|
+   :header-rows: 1
+
+   * - rail
+     - bumps
+     - pad centres, x (um)
+     - pad centres, y (um)
+     - feed points
+   * - VDD
+     - 18
+     - 42.24 to 292.24, every 50
+     - 14.87, 64.87, 114.87
+     - 216
+   * - VSS
+     - 18
+     - 17.24 to 267.24, every 50
+     - 39.87, 89.87, 139.87
+     - 204
+
+.. list-table:: Static drop at TT, workload power, run |run|
+   :header-rows: 1
+
+   * - rail
+     - drop
+     - worst at
+   * - VDD
+     - 2.42% (17.0 mV)
+     - ``u_obs/u_obs_ram_0`` at (6.34, 23.42) um
+   * - VSS
+     - 1.64% (11.5 mV)
+     - ``u_obs/u_obs_ram_2`` at (36.36, 23.04) um
+
+The worst drop lies at the register files in the south-west corner. The limit
+of 3% is the block's own share, and the drop from the bumps upward belongs to
+the transceiver's budget, since the two add. Other bump sites need a new drop
+analysis of the block.
 
 Hand-off views
 --------------
 
-The hand-off set is the GDS, the final netlist, the three mode SDCs
-(``constraints/func_f1.sdc``, ``func_f2.sdc``, ``scan_shift.sdc``), a Liberty
-timing model and a LEF abstract for each corner, and the pin order as built.
-They are written by ``make`` from the routed database, which this revision
-does not yet produce (see the README for what is open).
+``make handoff`` writes the views from the final database of the run. The
+release run's views replace those of run |run|. Macros have typical timing
+views only, so every view that times a path through a bank or register file
+gives an estimate there.
+
+.. list-table:: Hand-off views
+   :header-rows: 1
+
+   * - view
+     - contents
+     - modes and corners
+   * - GDS
+     - the routed and filled layout, with the kit's standard-cell layouts
+       merged in. The two SRAM types are empty cells, because the kit has no
+       layout for them.
+     -
+   * - netlists
+     - the final gate-level Verilog, without and with supply connections
+     -
+   * - SPEF
+     - parasitics extracted from the final layout, one set of RC rules for
+       every corner
+     -
+   * - abstract
+     - LEF with the outline, the signal pins, the M9 supply pins and
+       obstructions on the layers below
+     -
+   * - timing models
+     - Liberty, one for each mode at each corner, with arcs at the block's
+       pins counted from the clock pins, so the block's own insertion lies
+       inside the arcs
+     - SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
+   * - written constraints
+     - one SDC for each mode, readable without the sign-off's helpers
+     - func_f1, func_f2, scan_shift
+   * - pin table
+     - every signal pin as built, with its edge, layer, position along the
+       edge and order
+     -
+
+Written constraints
+~~~~~~~~~~~~~~~~~~~
+
+The mode constraints in ``constraints/`` choose each budget's reference
+register when they are read, nearest the mean arrival of the port registers,
+and compute every period and budget from the selected clock. The written
+constraints fix those choices and values for one corner, so that the
+transceiver's timing run reads them as they are. The derivation of each
+written constraint from the mode constraints, and the corner at which it was
+fixed, is given in this subsection with the release run's views.
