@@ -715,10 +715,22 @@ gives an estimate there.
 Written constraints
 ~~~~~~~~~~~~~~~~~~~
 
-The mode constraints in ``constraints/`` choose each budget's reference
-register when they are read, nearest the mean arrival of the port registers,
-and compute every period and budget from the selected clock. The written
-constraints fix those choices and values for one corner, so that the
-transceiver's timing run reads them as they are. The derivation of each
-written constraint from the mode constraints, and the corner at which it was
-fixed, is given in this subsection with the release run's views.
+The mode constraints in ``constraints/`` count each port budget from the
+clock arrival at one register, the one nearest the mean arrival of its
+clock's registers, and compute every period and budget from the selected
+clock when they are read. The written constraints (``brora_dpd_func_f1.sdc``,
+``brora_dpd_func_f2.sdc``, ``brora_dpd_scan_shift.sdc``) are OpenSTA's
+``write_sdc`` output after each mode was read on the final layout with its
+extracted parasitics at SS. They name that register as the reference pin and
+give every period, budget, uncertainty and derate as a number, so plain
+OpenSTA reads them with the final netlist and SPEF. At FF a fresh choice of
+reference register moves port slacks by at most 2.3 ps (runs/handoff_readback.rst).
+
+The timing models are related to the block's clock pins, and to the
+``axi_aclk`` pin for the register bus, so a top that reads a model sets its
+own port constraints. The models carry no on-chip variation derate and keep
+only the latest clock-to-output path, so they read setup at the outputs up to
+55 ps better and output hold better than the flat design. The scan_shift
+models have no arcs for the stream and scan ports, because the shift clock
+passes the clk_f2 clock gate with its test input held at 1, which OpenSTA
+does not time through.

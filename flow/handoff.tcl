@@ -134,6 +134,20 @@ foreach command $skipped {
 }
 set_propagated_clock [all_clocks]
 
+# a clock gate's test input held high makes opensta drop the gate's only
+# rising arc, which leaves the shift registers behind every gate untimed:
+# in shift the test input is held low with the enable free, as the gate
+# times when open
+if {$mode eq "scan_shift"} {
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set test_input [get_pins [$inst getName]/SE]
+    if {[sta::pin_sim_logic_value $test_input] eq "1"} {
+      set_case_analysis 0 $test_input
+    }
+  }
+}
+
 # write_timing_model relates a check only to a clock that is defined on a
 # port, so the clocks that the mode defines on the mux, divider and test
 # mux outputs are taken off: their source pin's clock then reaches the
