@@ -245,8 +245,9 @@ proc add_clock_buffer {name input location} {
 # far from any leaf, and the two banks that face each other across a
 # channel have theirs within about 16 um: each channel gets a branch of
 # two buffers, one beside the pins and one beside a tree buffer above the
-# nearest leaf, so that no tree net is stretched to the banks. Every other macro clock pin gets a buffer of its own beside the
-# pin, on the net that feeds the nearest leaf.
+# nearest leaf, so that no tree net is stretched to the banks. Every other
+# macro clock pin gets a buffer of its own beside the pin, on the net that
+# feeds the nearest leaf.
 set macro_buffer [[ord::get_db] findMaster [lindex $::env(CTS_BUFFERS) end]]
 set channels {}
 set count 0
@@ -309,6 +310,39 @@ foreach channel $channels {
   incr count
 }
 
+# the divider on the nearest free tree net at most ACLK_TAP_DEPTH buffers deep
+set taps {}
+foreach entry [tree_nets [pin_net $core_root] 0 0] {
+  lassign $entry net depth gated
+  if {!$gated && $depth <= $::env(ACLK_TAP_DEPTH)} {
+    lappend taps $net
+  }
+}
+set tap [nearest_net $taps [pin_location $divider_clock]]
+$divider_clock connect $tap
+utl::info FLW 34 "aclk divider on [$tap getName]"
+
+# the forwarded register clock leaves from the aclk leaf nearest its port,
+# so that the bus master's clock edge arrives with the aclk registers' and
+# the bus inputs keep their hold margin
+set forward_net [[$block findBTerm axi_aclk] getNet]
+set forward_buffer [driver_inst $forward_net]
+if {$forward_buffer eq "NULL" || ![string match BUF* [[$forward_buffer getMaster] getName]]} {
+  utl::error FLW 38 "axi_aclk has no output buffer"
+}
+set leaves {}
+foreach entry [tree_nets [pin_net $aclk_root] 0 0] {
+  set net [lindex $entry 0]
+  if {[drives_registers $net]} {
+    lappend leaves $net
+  }
+}
+set leaf [nearest_net $leaves [pin_location [$forward_buffer findITerm A]] 1]
+set forward_input [$forward_buffer findITerm A]
+$forward_input disconnect
+$forward_input connect $leaf
+utl::info FLW 39 "axi_aclk forwarded from [$leaf getName]"
+
 # slow-corner arrivals of the branches in a session of their own: the
 # registers' mean, each branch's pins, and the input and output of each
 # tree buffer above its tap
@@ -338,46 +372,64 @@ proc branch_arrivals {branches} {
   return $arrival
 }
 
-# each branch is tried on the net that its nearest leaf's driver drives;
-# the branch's own delay is then taken as fixed, and its first buffer moves
+# each branch is tried on the net that its nearest leaf's driver drives.
+# With the branch's own delay from that trial, its first buffer moves
 # beside the tree buffer whose input net, or the first driver's output,
-# puts the banks nearest the registers' mean
+# puts the banks nearest the registers' mean; the wire to the banks changes
+# with the place, so the choice is measured and made again, three rounds at
+# most
 if {[llength $branches] > 0} {
-  set arrival [branch_arrivals $branches]
-  set mean [dict get $arrival mean]
+  set taps {}
   foreach branch $branches {
-    lassign $branch driver_buffer pin_buffer ancestors pins
-    set first_pin [lindex $pins 0]
-    set bank [dict get $arrival [[$first_pin getInst] getName]/[[$first_pin getMTerm] getName]]
-    set tap_driver [lindex $ancestors 0]
-    set branch_delay [expr {$bank - [dict get $arrival [$tap_driver getName]/Y]}]
-    set best_net [[$tap_driver findITerm Y] getNet]
-    set best_place $tap_driver
-    set best_error [expr {abs($bank - $mean)}]
-    foreach ancestor $ancestors {
-      set expected [expr {[dict get $arrival [$ancestor getName]/A] + $branch_delay}]
-      if {abs($expected - $mean) < $best_error} {
-        set best_net [[$ancestor findITerm A] getNet]
-        set best_place $ancestor
-        set best_error [expr {abs($expected - $mean)}]
+    lappend taps [[lindex $branch 2 0] getName]/Y
+  }
+  for {set round 1} {$round <= 3} {incr round} {
+    set arrival [branch_arrivals $branches]
+    set mean [dict get $arrival mean]
+    set moved 0
+    foreach branch $branches index [lsearch -all $branches *] {
+      lassign $branch driver_buffer pin_buffer ancestors pins
+      set first_pin [lindex $pins 0]
+      set bank [dict get $arrival [[$first_pin getInst] getName]/[[$first_pin getMTerm] getName]]
+      set tap [lindex $taps $index]
+      set branch_delay [expr {$bank - [dict get $arrival $tap]}]
+      set best $tap
+      set best_error [expr {abs($bank - $mean)}]
+      set candidates [list [[lindex $ancestors 0] getName]/Y]
+      foreach ancestor $ancestors {
+        lappend candidates [$ancestor getName]/A
       }
+      foreach candidate $candidates {
+        set error [expr {abs([dict get $arrival $candidate] + $branch_delay - $mean)}]
+        if {$error < $best_error - 1.0} {
+          set best $candidate
+          set best_error $error
+        }
+      }
+      utl::info FLW 42 [format "round %d, %s: %.1f ps from %s with a branch delay of %.1f ps, registers' mean %.1f ps, next tap %s" \
+        $round [$pin_buffer getName] $bank $tap $branch_delay $mean $best]
+      if {$best eq $tap} continue
+      set place [$block findInst [file dirname $best]]
+      set input [$driver_buffer findITerm A]
+      $input disconnect
+      $input connect [[$place findITerm [file tail $best]] getNet]
+      $driver_buffer setLocation {*}[$place getLocation]
+      lset taps $index $best
+      incr moved
     }
-    set input [$driver_buffer findITerm A]
-    $input disconnect
-    $input connect $best_net
-    $driver_buffer setLocation {*}[$best_place getLocation]
-    utl::info FLW 42 [format "%s: on %s beside %s, trial %.1f ps with a branch delay of %.1f ps, registers' mean %.1f ps" \
-      [$pin_buffer getName] [$best_net getName] [$best_place getName] $bank $branch_delay $mean]
+    if {$moved == 0} break
+  }
+  if {$moved > 0} {
+    set arrival [branch_arrivals $branches]
   }
 
-  set arrival [branch_arrivals $branches]
   set log [open $reports/branch_arrivals.txt w]
   puts $log [format "registers' mean %.1f ps" [dict get $arrival mean]]
-  foreach branch $branches {
+  foreach branch $branches tap $taps {
     lassign $branch driver_buffer pin_buffer ancestors pins
     foreach iterm $pins {
       set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-      puts $log [format "%-32s %-24s %.1f ps" $name [$pin_buffer getName] [dict get $arrival $name]]
+      puts $log [format "%-32s %-24s %-40s %.1f ps" $name [$pin_buffer getName] $tap [dict get $arrival $name]]
     }
   }
   close $log
@@ -389,6 +441,7 @@ if {[llength $branches] > 0} {
 set ::clock_tree_built 1
 read_flow_sdc
 set_propagated_clock [all_clocks]
+check_constrained
 estimate_parasitics -placement
 
 tee -quiet -file $reports/skew_before_repair.txt {report_clock_skew -digits 1}
