@@ -316,18 +316,29 @@ HANDOFF_VIEWS = $(DESIGN).lef $(DESIGN).pins.tsv \
   $(foreach mode,$(HANDOFF_MODES),$(DESIGN)_$(mode).sdc $(DESIGN)_$(mode)_ss.lib $(DESIGN)_$(mode)_ff.lib)
 handoff: $(FINAL_GDS)
 	mkdir -p $(HANDOFF_DIR)
+	rm -f $(HANDOFF_DIR)/*.status
 	for mode in $(HANDOFF_MODES); do \
-	  HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_VIEW=constraints HANDOFF_CORNER=ss HANDOFF_MODE=$$mode \
-	    $(OPENROAD) -log $(HANDOFF_DIR)/$$mode.constraints.log flow/handoff.tcl || exit 1; \
-	  for corner in ss ff; do \
-	    HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_VIEW=model HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode \
-	      $(OPENROAD) -log $(HANDOFF_DIR)/$$mode.$$corner.log flow/handoff.tcl || exit 1; \
+	  for session in constraints.ss model.ss model.ff; do \
+	    ( HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_VIEW=$${session%.*} HANDOFF_CORNER=$${session#*.} HANDOFF_MODE=$$mode \
+	      $(OPENROAD) -log $(HANDOFF_DIR)/$$mode.$$session.log flow/handoff.tcl >/dev/null 2>&1; \
+	      echo $$? >$(HANDOFF_DIR)/$$mode.$$session.status ) & \
 	  done; \
-	done
+	done; \
+	wait; \
+	failed=0; \
+	for mode in $(HANDOFF_MODES); do \
+	  for session in constraints.ss model.ss model.ff; do \
+	    if [ "$$(cat $(HANDOFF_DIR)/$$mode.$$session.status 2>/dev/null)" != 0 ]; then \
+	      echo "handoff: $$mode $$session failed ($(HANDOFF_DIR)/$$mode.$$session.log)"; failed=1; \
+	    fi; \
+	  done; \
+	done; \
+	test $$failed = 0
 	tclsh scripts/check_pin_order.tcl $(HANDOFF_DIR)/$(DESIGN).pins.tsv
 	cp $(FINAL_GDS) $(BUILD_DIR)/final/$(DESIGN).v $(BUILD_DIR)/final/$(DESIGN).pwr.v $(BUILD_DIR)/final/$(DESIGN).spef $(HANDOFF_DIR)/
 
 # the views that the repository keeps, from the last make handoff
+
 .PHONY: views
 views:
 	cd $(HANDOFF_DIR) && cp $(HANDOFF_VIEWS) $(CURDIR)/views/
