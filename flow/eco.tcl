@@ -131,7 +131,36 @@ if {$step ne "route"} {
 # routing of the changed nets, fill and the reports
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(CLOCK_MIN_LAYER)-$::env(CLOCK_MAX_LAYER)
-detailed_route -output_drc $reports/drc.rpt -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1
+
+# the router can stop on a pin left without an access point beside the new
+# cells (DRT-1231), on a net that the repair did not touch: the wires of
+# every net on that pin's cell are taken up and the route runs again
+set attempts 0
+while {[catch {detailed_route -output_drc $reports/drc.rpt -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1} error]} {
+  incr attempts
+  set file [open $::env(ECO_LOG)]
+  set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $file]]
+  close $file
+  if {$attempts > 3 || [llength $pins] == 0} {
+    utl::error FLW 45 "detailed route stopped: $error"
+  }
+  foreach {line pin} $pins {
+    set inst [$block findInst [string map {\\ {}} [file dirname $pin]]]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [file dirname $pin]]
+    }
+    if {$inst eq "NULL"} {
+      utl::error FLW 46 "no cell for the pin $pin"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    utl::info FLW 47 "wires of [$inst getName] taken up after DRT-1231 on $pin"
+  }
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose

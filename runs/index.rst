@@ -85,3 +85,12 @@ Runs
      - 0 (global route)
      - 0 (deck); 17 M6 spacing (sign-off's router check)
      - 14,490 um2 cells, 103,429 placed cells
+   * - r10a bank branches, first tree (failed)
+     - 0d7baa8
+     - global route, stopped; the tree had left the aclk divider unclocked
+     - +10.0 (global route, SS)
+     - 0
+     - +8.2 at FF (global route)
+     - 0
+     - not run
+     - not measured
