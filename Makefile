@@ -164,7 +164,7 @@ $(DROUTE_DB): $(BUILD_DIR)/droute/inputs.sha
 $(ECO_DB): $(BUILD_DIR)/eco/inputs.sha
 	mkdir -p $(@D)/reports
 	for step in setup hold shift_hold_ff shift_hold_ss route; do \
-	  ECO_STEP=$$step ECO_LOG=$(@D)/eco_$$step.log STAGE_DIR=$(@D) $(MEASURE) openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit \
+	  ECO_STEP=$$step STAGE_DIR=$(@D) $(MEASURE) openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit \
 	    -log $(@D)/eco_$$step.log flow/eco.tcl || exit 1; \
 	done
 

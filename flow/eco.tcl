@@ -136,11 +136,13 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 # cells (DRT-1231), on a net that the repair did not touch: the wires of
 # every net on that pin's cell are taken up and the route runs again
 set attempts 0
-while {[catch {detailed_route -output_drc $reports/drc.rpt -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1} error]} {
+while {1} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $reports/drc.rpt -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1} error]
+  set output [utl::teeStringEnd]
+  if {!$failed} break
   incr attempts
-  set file [open $::env(ECO_LOG)]
-  set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $file]]
-  close $file
+  set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $output]
   if {$attempts > 3 || [llength $pins] == 0} {
     utl::error FLW 45 "detailed route stopped: $error"
   }
