@@ -94,3 +94,12 @@ Runs
      - 0
      - not run
      - not measured
+   * - r10 bank branches, extracted ECO timing
+     - 05f1a9f
+     - ECO routing, stopped on DRT-1231; no final layout
+     - +10.3 (global route, SS); -11.4 at the ECO's start
+     - -39.7 at the ECO's start
+     - -3.7 at FF before the ECO's hold step
+     - 0 (global route)
+     - 0 (detailed route)
+     - 26,663 um2, 57% (global route)

@@ -10,11 +10,27 @@ coefficients. The block is one flat ASAP7 level, `brora_dpd`, with eight
 256x128 reference banks and three 128x64 observation register files, for
 1105.92 MHz (F1), 860.16 MHz (F2) and scan shift.
 
-![layout](runs/layout.png)
+![floorplan](runs/floorplan.png)
 
-The picture is the routed and filled layout of run r09 (`runs/r09_second_full_pass.rst`): banks along the north edge in two groups of facing pairs, register files in the south-west corner, logic in the middle and south bands.
+The floorplan of run r10's final layout, drawn by `make floorplan-image`:
+the banks stand along the north edge in facing pairs and the register files
+in the south-west corner above the observation pins. The stream corrector
+fills the south band above the sample pins, the correlator the north centre,
+and the least-squares accumulator and solver the middle band. Black lines are
+the clock trunk. The routed layout is `runs/layout.png`.
 
-**Status: not signed off.** One routed database of the full-size design (run r09, through the ECO stage) has been through the whole sign-off run in func_f1, func_f2 and scan_shift at SS, TT and FF: `SIGNOFF FAIL`. Setup passes in every mode and corner (+4.3 ps in func_f1 at SS), and so do function, equivalence, crossings and bounds, structure, placement, macros, grid, static IR drop (2.42% and 1.64%), DRC, LVS, power, sdc and exceptions. Still missing: hold by 5 to 11 ps at three endpoints, 17 M6 spacing markers beside the clock trunk, and clock slew and core_clk insertion and skew at the banks' clock pins. Every miss stands in `signoff/pending` with its figure.
+**Status: not signed off.** The last sign-off run is r09's
+(`runs/r09_second_full_pass.rst`, commit 2aa489d): `SIGNOFF FAIL`, with
+setup, function, equivalence, crossings, placement, grid, static IR drop,
+DRC, LVS and power passing, and hold by 5 to 11 ps at three endpoints, 17 M6
+spacing markers beside the clock trunk, and clock slew, core_clk insertion
+and skew at the banks' clock pins missing. Run r10 (`runs/r10_bank_branches.rst`,
+commit 05f1a9f) gave each channel of facing bank pins a clock branch of its
+own and reached a routed database without router violations on which the
+project's clock check passes in every mode and corner (core_clk at most
+310.8 ps, skew 50.6 ps), but its ECO routing step stopped on DRT-1231, so
+r10 has no final layout and no sign-off run. Every miss stands in
+`signoff/pending` with its figure.
 
 ## RTL freeze
 
@@ -28,7 +44,7 @@ failing test.
 
 ## Targets
 
-Figures from run r09 (commit 2aa489d) unless a row says otherwise.
+Figures from run r09 (commit 2aa489d), the last run with a final layout and a sign-off run, unless a row names r10.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -41,15 +57,15 @@ Figures from run r09 (commit 2aa489d) unless a row says otherwise.
 | hold at FF (and TT, SS), all modes | met | -9.4 ps func_f1 and func_f2 at FF (1 endpoint), -11.3 ps scan_shift at FF (2 endpoints) (miss) | sign-off |
 | SLVT share | at most 35% of cells | 8.72% (9,014 of 103,429 cells) on the final layout | `make check-slvt` |
 | starting utilization | 53% | 53.01% at the floorplan | r09 |
-| outline | twice as wide as tall, long side south | 309.48 x 154.74 um die | r09 |
+| outline | twice as wide as tall, long side south; die area at most 47,889 um2 | 309.48 x 154.74 um die, 47,888.9 um2 | r09 |
 | signal routing | M1 to M7 | M2 to M7, pins on M1; 0 global-route overflow, 0 detailed-route violations, 17 M6 spacing markers in the sign-off's router check (miss) | r09 |
-| core_clk insertion from either pin | at most 350 ps | registers from 254.6 ps; the banks' pins 342.3 to 380.8 ps at SS (miss) | `make check-clocks-final` |
-| insertion from clk_f1 and clk_f2 | within 20 ps | 8.5 ps at SS, 4.2 ps at FF | `make check-clocks-final` |
-| skew per domain | at most 80 ps | core_clk 117.7 ps with the banks (miss), aclk 34.6 ps, orx_clk 16.9 ps | `make check-clocks-final` |
-| aclk insertion | at most 420 ps | 416.4 ps at SS (F2) | `make check-clocks-final` |
+| core_clk insertion from either pin | at most 350 ps | r09 final: banks' pins 342.3 to 380.8 ps at SS (miss); r10 detailed route: at most 310.8 ps, banks 255.4 to 283.7 ps | `scripts/check_clocks.tcl` |
+| insertion from clk_f1 and clk_f2 | within 20 ps | r09: 8.5 ps at SS, 4.2 ps at FF; r10 detailed route: 4.9 and 2.2 ps | `scripts/check_clocks.tcl` |
+| skew per domain | at most 80 ps | r09: core_clk 117.7 ps (miss), aclk 34.6 ps, orx_clk 16.9 ps; r10 detailed route: core_clk 50.6 ps, aclk 37.9 ps, orx_clk 18.1 ps, and in scan_shift 50.6, 47.8 and 31.2 ps | `scripts/check_clocks.tcl` |
+| aclk insertion | at most 420 ps | r09: 416.4 ps at SS (F2); r10 detailed route: 417.1 ps | `scripts/check_clocks.tcl` |
 | clock-pin slew at TT | at most 60 ps | 263.3 ps at 2 of 12,161 pins (miss) | sign-off |
 | static IR drop | at most 3% per rail | 2.42% on VDD, 1.64% on VSS | sign-off |
-| clock switch, shortest phase | at least 452 ps | 904 ps on `axi_aclk` | bench `test=switch` |
+| clock switch, shortest core_clk phase | at least 452 ps | 452 ps high and low, both directions of the switch | `make check-switch-clock` (CI) |
 | scan chains | every flop but the reset synchronizers' first stages | 8 chains of 1,517 or 1,518 flops, 7 lockup latches | r09 scan stage |
 | scan shift through every chain | passes | SCAN SHIFT PASS on the final netlist | `make check-scan-final` |
 | four-state control outputs after reset | none unknown | none, divider starting at 0 and at 1 | `make check-four-state` |
@@ -63,26 +79,36 @@ Closed:
 - specification, interface, review table and integration notes (`doc/`);
 - the bit-exact reference model, the whole RTL at full size (frozen), unit
   tests and the self-checking testbench, with coverage and mutants in CI;
-- the flow from synthesis to GDS on one database: scan chains before the
-  tree, clock tree, global route with repair, detailed route with no router
-  violations, the ECO stage (setup, then hold one corner a session in the
-  functional and shift modes, then routing), fill, GDS, netlists and SPEF,
-  and the hand-off views (r09);
-- setup in every mode and corner, static IR drop on both rails, DRC, the
-  bounds of every crossing, and the project's checks on the final layout
-  (scan shift, four-state, SLVT).
+- the clock switch check on core_clk itself, through a probe bound onto the
+  net in a project run of the switch test (`make check-switch-clock`);
+- the flow from synthesis to GDS on one database (r09), the ECO stage, fill,
+  GDS, netlists and SPEF; setup in every mode and corner, static IR drop on
+  both rails, DRC, the bounds of every crossing, and the project's checks on
+  the final layout (scan shift, four-state, SLVT);
+- a clock branch of its own for each channel of facing bank pins, which
+  brings core_clk insertion and skew within their limits on r10's routed
+  database, and a clock check that measures scan_shift too;
+- hand-off views written by `make handoff` and kept in `views/` (abstract,
+  timing models for three modes at SS and FF, written constraints, pin table
+  with its order check), built from r09's final layout.
 
 Open (each in `signoff/pending`):
-- hold at three endpoints by 5 to 11 ps (a second hold round with a larger
-  margin has not run);
-- the banks' clock pins: core_clk insertion up to 380.8 ps and skew 117.7 ps,
-  with 263 ps of clock slew at two register pins and 336 ps of slew at the
-  banks' buffers, all from one tree net stretched to the banks' north ends;
-- 17 M6 spacing markers beside the clock trunk's wide wires;
-- shift-mode skew is not measured (OpenSTA passes no clock through a clock
-  gate whose test input is held at 1);
-- `make signoff` has not run from a clean checkout; the cell count is 1.9
-  times the estimate; the lag ranking keeps up with 4 and 8 lag lanes only.
+- a final layout and sign-off run of r10: its ECO routing step stopped on
+  DRT-1231 and now retries on the named cell, not yet run to the end;
+- hold at three endpoints by 5 to 11 ps in r09; the flow now extracts with
+  via resistances and repairs hold to 15 ps, unproven by a sign-off run;
+- clock-pin slew: in r10 before the ECO, 9 register clock pins read over
+  60 ps at FF (worst 111.3 ps on a tree net that drives registers directly),
+  so the TT limit may still fail;
+- 17 M6 spacing markers in r09; the trunk rule now asks the table's 72 nm;
+- aclk insertion keeps less than 3 ps to its 420 ps limit;
+- the release run (`make signoff` from a clean checkout) and release 1.0
+  have not run; the views in `views/` come from r09;
+- the scan_shift timing models have no on-chip variation derate, and all
+  models keep only the latest clock-to-output path
+  (`runs/handoff_readback.rst`);
+- the cell count is 1.9 times the estimate; the lag ranking keeps up with 4
+  and 8 lag lanes only.
 
 ## Use
 
@@ -97,7 +123,9 @@ make groute         # global route with repair
 make droute         # detailed route and fill
 make eco            # setup, then hold one corner a session, then routing
 make final          # GDS, netlists, SPEF and the layout picture
-make handoff        # abstract, timing models per mode and corner, constraints
+make handoff        # abstract, pin table, timing models and written constraints
+make views          # copies the hand-off views into views/
+make floorplan-image  # runs/floorplan.png from the final layout
 make signoff        # all of the above from a clean checkout, the sign-off run
                     # and the project's own checks (hours; outside CI)
 make ci             # what CI runs (the test command)
@@ -107,12 +135,14 @@ The project's own checks: `make check-scan` (shift simulation through every
 chain), `make check-clocks` (insertion, mode difference and skew per domain,
 at SS and FF in every mode), `make check-four-state` (no control output
 unknown after reset), `make check-slvt`, `make check-floorplan` (floorplan
-and scan targets, in CI). Each stage keeps a checkpoint under
+and scan targets, in CI), `make check-switch-clock` (core_clk phases through
+both clock switches, in CI), and the pin order check inside `make handoff`. Each stage keeps a checkpoint under
 `build/brora_dpd/<stage>/` and reruns when the content of its inputs changes.
 `build/` may be a link to a folder elsewhere. The SDC sets no clock-path
 transition limit, so there is no clock-path slew script; the sign-off checks
 clock-pin slew at the typical corner. `runs/signoff.csv` holds the figures of
-the r09 sign-off run, written by `signoff run --record`.
+the r09 sign-off run, written by `signoff run --record`. CI took 18 minutes
+on a clean clone of commit b4956df here.
 
 ## Tools
 
@@ -134,6 +164,7 @@ pytest, jq, the ORFS ASAP7 platform (`$FLOW_HOME/platforms/asap7`) and the
 | `constraints/` | SDC for func_f1, func_f2 and scan_shift |
 | `flow/` | Yosys, OpenROAD and KLayout scripts, one per stage, and their settings |
 | `scripts/` | the project's own checks |
+| `views/` | hand-off views written by `make handoff` (generated) |
 | `signoff/` | sign-off configuration, locked limits, drop-analysis feed points (generated by `make bumps`) and open items |
 | `doc/` | plan, interface, review table, integration notes |
 | `runs/` | run table and records |
