@@ -12,7 +12,7 @@ coefficients. The block is one flat ASAP7 level, `brora_dpd`, with eight
 
 ![floorplan](runs/floorplan.png)
 
-The floorplan of run r10's final layout, drawn by `make floorplan-image`:
+The floorplan of run r09's final layout, drawn by `make floorplan-image`:
 the banks stand along the north edge in facing pairs and the register files
 in the south-west corner above the observation pins. The stream corrector
 fills the south band above the sample pins, the correlator the north centre,
