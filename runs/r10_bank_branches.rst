@@ -162,6 +162,16 @@ The ECO's routing step did not finish, so r10 has no final layout, GDS,
 hand-off views, sign-off run, scan shift, four-state or SLVT figures. The
 clock figures above come from the detailed route's database, before the
 ECO's 4,330 changes. The 72 nm trunk spacing is not yet judged by the
-sign-off's router check. The ECO's third routing attempt (with the retry)
-was started at the end of the session and its result is not part of this
-record.
+sign-off's router check. The ECO's third routing attempt, with the retry,
+stopped on the same pin at the second optimization pass and then took up
+that cell's wires and routed again:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_ls/u_sum_xy/phase\[0\]_reg/SI does not have access point
+   [INFO FLW-0047] wires of u_ls/u_sum_xy/phase\[0\]_reg taken up after DRT-1231 on u_ls/u_sum_xy/phase\[0\]_reg/SI
+
+That second route was still running when the session ended, and its result
+is not part of this record. The route step was run by hand with the fixed
+script on the ECO's own checkpoints, whose steps before routing are
+unchanged; a rebuild by make runs all five ECO steps again.
