@@ -133,6 +133,9 @@ export BUMP_LAYER = M9
 export BUMP_POINT_STEP = 4
 
 # eco
+# clock pins are held 15 ps under the sign-off's 60 ps at the typical
+# corner, because the routing step lays every wire again
+export ECO_CLOCK_SLEW_PS = 45
 export ECO_SETUP_MARGIN_PS = 5
 # the hold margin covers the wires of the new buffers, which the ECO
 # estimates until they are routed

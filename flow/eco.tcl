@@ -1,9 +1,11 @@
-# the routed database's last setup and hold misses, in five sessions:
-# setup with both corners, then hold with one corner a session (functional
-# at the fast corner, shift at the fast and at the slow corner), then routing
+# the routed database's clock-pin slew and last setup and hold misses, in
+# six sessions: clock pins at the slow corner, setup with both corners, then
+# hold with one corner a session (functional at the fast corner, shift at
+# the fast and at the slow corner), then routing
 set step $::env(ECO_STEP)
 set sessions {
-  setup {corner both mode func_f1 input droute/brora_dpd}
+  clock {corner ss mode func_f1 input droute/brora_dpd}
+  setup {corner both mode func_f1 input eco/clock}
   hold {corner ff mode func_f1 input eco/setup}
   shift_hold_ff {corner ff mode scan_shift input eco/hold}
   shift_hold_ss {corner ss mode scan_shift input eco/shift_hold_ff}
@@ -52,6 +54,65 @@ proc read_timing {spef} {
   }
 }
 
+# clock pins whose routed slew is over the limit hang at the far end of a
+# long tree or leaf wire; each group of them within a cluster's reach gets
+# a tree buffer of its own at the group's centre
+proc buffer_slow_clock_pins {file} {
+  set limit $::env(ECO_CLOCK_SLEW_PS)
+  set reach [expr {$::env(CTS_CLUSTER_DIAMETER) / 2.0}]
+  set groups [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew > $limit} {
+      dict lappend groups [get_full_name [get_nets -of_objects $pin]] [list $pin $slew]
+    }
+  }
+  set report [open $file w]
+  set count 0
+  dict for {net entries} $groups {
+    set clusters {}
+    foreach entry $entries {
+      lassign [pin_xy [lindex $entry 0]] x y
+      set placed 0
+      for {set i 0} {$i < [llength $clusters]} {incr i} {
+        lassign [lindex $clusters $i] cx cy members
+        if {abs($cx - $x) + abs($cy - $y) <= $reach} {
+          lappend members $entry
+          set n [llength $members]
+          lset clusters $i [list [expr {$cx + ($x - $cx) / $n}] [expr {$cy + ($y - $cy) / $n}] $members]
+          set placed 1
+          break
+        }
+      }
+      if {!$placed} {
+        lappend clusters [list $x $y [list $entry]]
+      }
+    }
+    foreach cluster $clusters {
+      lassign $cluster cx cy members
+      set pins {}
+      foreach entry $members {
+        lappend pins [lindex $entry 0]
+      }
+      set name eco_clkbuf_$count
+      insert_buffer -buffer_cell [lindex $::env(CTS_BUFFERS) 0] -net [get_nets $net] -load_pins $pins \
+        -location [list $cx $cy] -buffer_name $name -net_name eco_clknet_$count
+      foreach entry $members {
+        puts $report [format "%-56s %7.1f ps  %s  %s" [get_full_name [lindex $entry 0]] [lindex $entry 1] $net $name]
+      }
+      incr count
+    }
+  }
+  puts $report "$count buffers for pins over $limit ps at the slow corner"
+  close $report
+  utl::info FLW 48 "$count clock buffers for pins over $limit ps"
+}
+
+proc pin_xy {pin} {
+  set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
+}
+
 set input [dict get $session input]
 read_db $::env(BUILD_DIR)/[string map [list brora_dpd $design] $input].odb
 set_dont_use [get_lib_cells $::env(DONT_USE_CELLS)]
@@ -76,7 +137,9 @@ if {$step ne "route"} {
     dict set old_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
   global_route -start_incremental
-  if {$step eq "setup"} {
+  if {$step eq "clock"} {
+    buffer_slow_clock_pins $reports/clock_pins.txt
+  } elseif {$step eq "setup"} {
     # the scan enable tree is a constant in the functional constraints, and
     # repair leaves its slew alone until the case analysis is lifted
     unset_case_analysis [get_ports scan_en]
@@ -132,37 +195,19 @@ if {$step ne "route"} {
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(CLOCK_MIN_LAYER)-$::env(CLOCK_MAX_LAYER)
 
-# the router can stop on a pin left without an access point beside the new
-# cells (DRT-1231), on a net that the repair did not touch: the wires of
-# every net on that pin's cell are taken up and the route runs again
-set attempts 0
-while {1} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $reports/drc.rpt -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1} error]
-  set output [utl::teeStringEnd]
-  if {!$failed} break
-  incr attempts
-  set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $output]
-  if {$attempts > 3 || [llength $pins] == 0} {
-    utl::error FLW 45 "detailed route stopped: $error"
-  }
-  foreach {line pin} $pins {
-    set inst [$block findInst [string map {\\ {}} [file dirname $pin]]]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [file dirname $pin]]
-    }
-    if {$inst eq "NULL"} {
-      utl::error FLW 46 "no cell for the pin $pin"
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    utl::info FLW 47 "wires of [$inst getName] taken up after DRT-1231 on $pin"
+# every signal wire is taken up and the design is routed again on the
+# global route's guides: the hold repair changes about 4,000 cells across
+# the die, and routing in place stopped twice in run r10 on a pin without
+# an access point (DRT-1231) on a net that the repair did not touch
+set taken 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr taken
   }
 }
+utl::info FLW 47 "wires of $taken nets taken up"
+detailed_route -output_drc $reports/drc.rpt -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose

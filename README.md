@@ -29,8 +29,12 @@ commit 05f1a9f) gave each channel of facing bank pins a clock branch of its
 own and reached a routed database without router violations on which the
 project's clock check passes in every mode and corner (core_clk at most
 310.8 ps, skew 50.6 ps), but its ECO routing step stopped on DRT-1231, so
-r10 has no final layout and no sign-off run. Every miss stands in
-`signoff/pending` with its figure.
+r10 has no final layout and no sign-off run. The ECO stage now opens with
+a clock step that gives the clock pins over 45 ps of routed slew a tree
+buffer of their own (9 pins in r10), and routes every signal wire again on
+the global route's guides. The pending rows of r09 were taken out so that
+the run from a clean checkout judges every item afresh; its record and
+the rows that it leaves open follow it.
 
 ## RTL freeze
 
@@ -92,14 +96,14 @@ Closed:
   timing models for three modes at SS and FF, written constraints, pin table
   with its order check), built from r09's final layout.
 
-Open (each in `signoff/pending`):
-- a final layout and sign-off run of r10: its ECO routing step stopped on
-  DRT-1231 and now retries on the named cell, not yet run to the end;
+Open (unjudged until the run from a clean checkout):
+- a final layout and sign-off run after r09: r10's ECO routing step stopped
+  on DRT-1231; the ECO now routes the whole design again;
 - hold at three endpoints by 5 to 11 ps in r09; the flow now extracts with
   via resistances and repairs hold to 15 ps, unproven by a sign-off run;
 - clock-pin slew: in r10 before the ECO, 9 register clock pins read over
-  60 ps at FF (worst 111.3 ps on a tree net that drives registers directly),
-  so the TT limit may still fail;
+  60 ps at FF (worst 111.3 ps on a tree net that drives registers directly);
+  the ECO's clock step buffers them, not yet judged by the sign-off;
 - 17 M6 spacing markers in r09; the trunk rule now asks the table's 72 nm;
 - aclk insertion keeps less than 3 ps to its 420 ps limit;
 - the release run (`make signoff` from a clean checkout) and release 1.0
@@ -121,7 +125,7 @@ make scan           # eight scan chains by placement
 make cts            # clock tree, constraints again, repair
 make groute         # global route with repair
 make droute         # detailed route and fill
-make eco            # setup, then hold one corner a session, then routing
+make eco            # clock pins, setup, hold one corner a session, routing
 make final          # GDS, netlists, SPEF and the layout picture
 make handoff        # abstract, pin table, timing models and written constraints
 make views          # copies the hand-off views into views/
