@@ -214,6 +214,7 @@ foreach clock {core_clk aclk orx_clk} {
   }
   lassign [::clock_arrival::measure $clock] name pins means
   set latencies {}
+  set named {}
   dict for {pin corner_times} $pins {
     if {[sta::get_full_name [$pin instance]] eq $divider_name} {
       puts [format "INFO %-8s divider %s at %.1f ps" $clock [sta::get_full_name $pin] [sta::time_sta_ui [lindex $corner_times 1]]]
@@ -224,6 +225,7 @@ foreach clock {core_clk aclk orx_clk} {
       fail "$clock at [sta::get_full_name $pin]: expected one corner, found [dict keys $corner_times]"
     }
     lappend latencies [sta::time_sta_ui [lindex $corner_times 1]]
+    lappend named [list [lindex $latencies end] [sta::get_full_name $pin]]
   }
   if {[llength $latencies] == 0} {
     fail "no register found on $clock"
@@ -239,6 +241,7 @@ foreach clock {core_clk aclk orx_clk} {
       set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
       if {[dict exists $arrival $clock]} {
         lappend latencies [sta::time_sta_ui [lindex [dict get $arrival $clock] 1]]
+        lappend named [list [lindex $latencies end] [sta::get_full_name $pin]]
       }
     }
   }
@@ -251,6 +254,8 @@ foreach clock {core_clk aclk orx_clk} {
   puts [format "FIGURE %s_skew_ps %.2f" $clock [expr {[lindex $sorted end] - [lindex $sorted 0]}]]
   puts [format "INFO %-8s %5d registers and macro pins, insertion %6.1f to %6.1f ps, mean %6.1f ps" $clock [llength $latencies] \
     [lindex $sorted 0] [lindex $sorted end] $mean]
+  set by_arrival [lsort -real -index 0 $named]
+  puts [format "INFO %-8s earliest %s, latest %s" $clock [lindex $by_arrival 0 1] [lindex $by_arrival end 1]]
 
   # clock pin slew, and each macro's clock pin
   set slew 0.0
