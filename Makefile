@@ -12,7 +12,10 @@ SDC_INPUTS = $(wildcard constraints/*.sdc constraints/*.tcl)
 # the stages before the ECO read the flow's mode alone
 FLOW_SDC_INPUTS = $(FLOW_SDC) constraints/functional.tcl constraints/clock_pins.tcl
 
-YOSYS = yosys -q
+# Yosys's netlist changes with its home folder (the order of a few equal
+# buffers follows the paths that it reads there), so synthesis runs with a
+# fixed one: that of the clean-checkout run r12
+YOSYS = env HOME=/tmp/release_home yosys -q
 OPENROAD = openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
 MEASURE = /usr/bin/time -f '$@: %e s elapsed, %M kB peak' -a -o $(BUILD_DIR)/resources.txt
 
