@@ -49,8 +49,8 @@ final: $(FINAL_GDS)
 # settings change: the hash file keeps its old time stamp while the hash is unchanged
 define input_hash
 	@mkdir -p "$$(readlink -m build)" $(@D)
-	@{ sha1sum $(filter-out FORCE,$^); $(foreach name,$(STAGE_SETTINGS),echo '$(name)=$($(name))';) } | sha1sum >$@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; { sha1sum $(filter-out FORCE,$^); $(foreach name,$(STAGE_SETTINGS),echo '$(name)=$($(name))';) } | sha1sum >$$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 COMMON_SETTINGS = DESIGN FLOW_HOME VT_FLAVORS MACROS FLOW_THREADS
