@@ -136,6 +136,9 @@ export BUMP_POINT_STEP = 4
 # clock pins are held 15 ps under the sign-off's 60 ps at the typical
 # corner, because the routing step lays every wire again
 export ECO_CLOCK_SLEW_PS = 45
+# the routing step lays every wire again, which took 15 pins up to 5% over
+# the 320 ps slew limit in r11
+export ECO_SLEW_MARGIN_PCT = 10
 export ECO_SETUP_MARGIN_PS = 5
 # the hold margin covers the wires of the new buffers, which the ECO
 # estimates until they are routed
