@@ -63,6 +63,9 @@ proc read_timing {spef} {
 # -3.5 ps into u_obs/u_ack_sync); the test input is held low with the enable
 # free, as the gate times when open
 proc time_gates_open {} {
+  # the constants are known once timing has been updated
+  sta::worst_slack_cmd max
+  set opened 0
   foreach inst [[ord::get_db_block] getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
     set gate [$inst getName]
@@ -73,6 +76,10 @@ proc time_gates_open {} {
       utl::error FLW 52 "$gate: enable held in shift, so the gate has no rising arc to time"
     }
     utl::info FLW 53 "clock gate $gate timed open in shift"
+    incr opened
+  }
+  if {$opened == 0} {
+    utl::error FLW 54 "no clock gate has its test input held high in shift"
   }
 }
 

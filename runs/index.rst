@@ -103,3 +103,12 @@ Runs
      - 0 (global route)
      - 0 (detailed route)
      - 26,663 um2, 57% (global route)
+   * - r11 ECO clock step and whole route after the ECO
+     - fdcd9d6
+     - GDS after the ECO, sign-off run and project checks
+     - +1.8 (sign-off, func_f1 SS)
+     - 0
+     - +4.4 at FF (func), -3.5 at FF (scan_shift)
+     - 0 (global route)
+     - 0 (deck, router check); 15 pins over the slew limit at SS
+     - 14,723 um2 cells, 106,586 placed cells
