@@ -19,22 +19,18 @@ fills the south band above the sample pins, the correlator the north centre,
 and the least-squares accumulator and solver the middle band. Black lines are
 the clock trunk. The routed layout is `runs/layout.png`.
 
-**Status: not signed off.** The last sign-off run is r09's
-(`runs/r09_second_full_pass.rst`, commit 2aa489d): `SIGNOFF FAIL`, with
-setup, function, equivalence, crossings, placement, grid, static IR drop,
-DRC, LVS and power passing, and hold by 5 to 11 ps at three endpoints, 17 M6
-spacing markers beside the clock trunk, and clock slew, core_clk insertion
-and skew at the banks' clock pins missing. Run r10 (`runs/r10_bank_branches.rst`,
-commit 05f1a9f) gave each channel of facing bank pins a clock branch of its
-own and reached a routed database without router violations on which the
-project's clock check passes in every mode and corner (core_clk at most
-310.8 ps, skew 50.6 ps), but its ECO routing step stopped on DRT-1231, so
-r10 has no final layout and no sign-off run. The ECO stage now opens with
-a clock step that gives the clock pins over 45 ps of routed slew a tree
-buffer of their own (9 pins in r10), and routes every signal wire again on
-the global route's guides. The pending rows of r09 were taken out so that
-the run from a clean checkout judges every item afresh; its record and
-the rows that it leaves open follow it.
+**Status: not signed off.** The last sign-off run is r11's
+(`runs/r11_eco_clock_step.rst`, the flow of commit fdcd9d6 on r10's routed
+database): `SIGNOFF FAIL` with 27 checks passing, among them setup in every
+mode and corner, clocks (clock-pin slew 39.5 ps at TT), routing (no spacing
+marker), DRC, LVS, static IR drop, crossings and power. It misses hold by
+3.5 ps at one scan_shift endpoint at FF and the 320 ps slew limit at 15
+signal pins at SS (at most 337.1 ps), and the project's clock check finds
+aclk insertion at 452.2 ps (limit 420). Each miss has a fix in the ECO stage
+(lockup latches beside their launching flop, shift hold timed with the clock
+gates open, a slew margin before the last route), which run r11b is judging.
+A run from a clean checkout of commit fdcd9d6 is under way. Every miss
+stands in `signoff/pending` with its figure.
 
 ## RTL freeze
 
@@ -48,7 +44,8 @@ failing test.
 
 ## Targets
 
-Figures from run r09 (commit 2aa489d), the last run with a final layout and a sign-off run, unless a row names r10.
+Figures from run r11's final layout (flow of commit fdcd9d6), unless a row
+names another run.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -56,26 +53,28 @@ Figures from run r09 (commit 2aa489d), the last run with a final layout and a si
 | latency, input pin to output pin | at most 10 core cycles | 10 | every bench run |
 | update length | 6,000 + 96,000 / lanes (30,000 at 4 lanes) | 22,846 in `test=workload` | bench |
 | lag lanes | 4 to 16 | 4 | r01 |
-| cells | about 50,000 (estimate) | 95,895 synthesized, 103,429 placed on the final layout | r09 |
-| setup at SS, all modes | met | +4.3 ps func_f1, +254.9 ps func_f2, +4,325 ps scan_shift | sign-off |
-| hold at FF (and TT, SS), all modes | met | -9.4 ps func_f1 and func_f2 at FF (1 endpoint), -11.3 ps scan_shift at FF (2 endpoints) (miss) | sign-off |
-| SLVT share | at most 35% of cells | 8.72% (9,014 of 103,429 cells) on the final layout | `make check-slvt` |
-| starting utilization | 53% | 53.01% at the floorplan | r09 |
-| outline | twice as wide as tall, long side south; die area at most 47,889 um2 | 309.48 x 154.74 um die, 47,888.9 um2 | r09 |
-| signal routing | M1 to M7 | M2 to M7, pins on M1; 0 global-route overflow, 0 detailed-route violations, 17 M6 spacing markers in the sign-off's router check (miss) | r09 |
-| core_clk insertion from either pin | at most 350 ps | r09 final: banks' pins 342.3 to 380.8 ps at SS (miss); r10 detailed route: at most 310.8 ps, banks 255.4 to 283.7 ps | `scripts/check_clocks.tcl` |
-| insertion from clk_f1 and clk_f2 | within 20 ps | r09: 8.5 ps at SS, 4.2 ps at FF; r10 detailed route: 4.9 and 2.2 ps | `scripts/check_clocks.tcl` |
-| skew per domain | at most 80 ps | r09: core_clk 117.7 ps (miss), aclk 34.6 ps, orx_clk 16.9 ps; r10 detailed route: core_clk 50.6 ps, aclk 37.9 ps, orx_clk 18.1 ps, and in scan_shift 50.6, 47.8 and 31.2 ps | `scripts/check_clocks.tcl` |
-| aclk insertion | at most 420 ps | r09: 416.4 ps at SS (F2); r10 detailed route: 417.1 ps | `scripts/check_clocks.tcl` |
-| clock-pin slew at TT | at most 60 ps | 263.3 ps at 2 of 12,161 pins (miss) | sign-off |
+| cells | about 50,000 (estimate) | 95,895 synthesized, 106,586 placed on the final layout | r11 |
+| setup at SS, all modes | met | +1.8 ps func_f1, +252.4 ps func_f2, +4,311 ps scan_shift | sign-off |
+| hold at FF (and TT, SS), all modes | met | +4.4 ps func_f1 and func_f2 at FF; scan_shift +4.2 ps at TT, -3.5 ps at FF (1 endpoint, miss) | sign-off |
+| slew, capacitance | within the Liberty limits | 15 pins over 320 ps at SS, worst 337.1 ps (miss) | sign-off |
+| SLVT share | at most 35% of cells | 8.51% (9,068 of 106,586 cells) on the final layout | `make check-slvt` |
+| starting utilization | 53% | 53.01% at the floorplan | r07 |
+| outline | twice as wide as tall, long side south; die area at most 47,889 um2 | 309.48 x 154.74 um die, 47,888.9 um2 | r07 |
+| signal routing | M1 to M7 | M2 to M7, pins on M1; 0 global-route overflow, 0 detailed-route violations, 0 markers in the sign-off's router check | r11 |
+| core_clk insertion from either pin | at most 350 ps | 305.6 ps at SS (F2), banks and register files included | `make check-clocks-final` |
+| insertion from clk_f1 and clk_f2 | within 20 ps | 4.9 ps at SS, 2.3 ps at FF | `make check-clocks-final` |
+| skew per domain | at most 80 ps | core_clk 44.6 ps, aclk 71.4 ps, orx_clk 18.1 ps at SS; in scan_shift 44.6, 81.1 (miss) and 31.2 ps | `make check-clocks-final` |
+| aclk insertion | at most 420 ps | 452.2 ps at SS in F2, at scan_lockup_1 (miss) | `make check-clocks-final` |
+| clock-pin slew at TT | at most 60 ps | 39.5 ps | sign-off |
 | static IR drop | at most 3% per rail | 2.42% on VDD, 1.64% on VSS | sign-off |
+| power at TT, workload | | 120.7 mW, of which the macros 82.9 mW (estimate: typical-only macro views) | sign-off |
 | clock switch, shortest core_clk phase | at least 452 ps | 452 ps high and low, both directions of the switch | `make check-switch-clock` (CI) |
-| scan chains | every flop but the reset synchronizers' first stages | 8 chains of 1,517 or 1,518 flops, 7 lockup latches | r09 scan stage |
-| scan shift through every chain | passes | SCAN SHIFT PASS on the final netlist | `make check-scan-final` |
+| scan chains | every flop but the reset synchronizers' first stages | 8 chains of 1,517 or 1,518 flops, 7 lockup latches | scan stage |
+| scan shift through every chain | passes | see the run record | `make check-scan-final` |
 | four-state control outputs after reset | none unknown | none, divider starting at 0 and at 1 | `make check-four-state` |
 | bench coverage | 90% of lines and branches | 97.7% | CI |
 | mutants caught | 85% of all, 70% of control | 96.7% and 95% | CI |
-| sign-off in func_f1, func_f2, scan_shift at SS and FF | SIGNOFF PASS | SIGNOFF FAIL; misses listed in `signoff/pending` | r09 |
+| sign-off in func_f1, func_f2, scan_shift at SS and FF | SIGNOFF PASS | SIGNOFF FAIL; misses listed in `signoff/pending` | r11 |
 
 ## What is closed and what is open
 
@@ -85,29 +84,28 @@ Closed:
   tests and the self-checking testbench, with coverage and mutants in CI;
 - the clock switch check on core_clk itself, through a probe bound onto the
   net in a project run of the switch test (`make check-switch-clock`);
-- the flow from synthesis to GDS on one database (r09), the ECO stage, fill,
-  GDS, netlists and SPEF; setup in every mode and corner, static IR drop on
-  both rails, DRC, the bounds of every crossing, and the project's checks on
-  the final layout (scan shift, four-state, SLVT);
+- the flow from synthesis to GDS on one database, the ECO stage (clock pins,
+  setup, hold one corner a session, a whole route), fill, GDS, netlists and
+  SPEF; on r11's final layout: setup in every mode and corner, functional
+  hold, clock-pin slew, routing rules, static IR drop on both rails, DRC,
+  LVS, the bounds of every crossing, four-state and SLVT;
 - a clock branch of its own for each channel of facing bank pins, which
-  brings core_clk insertion and skew within their limits on r10's routed
-  database, and a clock check that measures scan_shift too;
+  brings core_clk insertion (305.6 ps) and skew (44.6 ps) within their
+  limits, and a clock check that measures scan_shift too;
 - hand-off views written by `make handoff` and kept in `views/` (abstract,
   timing models for three modes at SS and FF, written constraints, pin table
-  with its order check), built from r09's final layout.
+  with its order check), built from r11's final layout.
 
-Open (unjudged until the run from a clean checkout):
-- a final layout and sign-off run after r09: r10's ECO routing step stopped
-  on DRT-1231; the ECO now routes the whole design again;
-- hold at three endpoints by 5 to 11 ps in r09; the flow now extracts with
-  via resistances and repairs hold to 15 ps, unproven by a sign-off run;
-- clock-pin slew: in r10 before the ECO, 9 register clock pins read over
-  60 ps at FF (worst 111.3 ps on a tree net that drives registers directly);
-  the ECO's clock step buffers them, not yet judged by the sign-off;
-- 17 M6 spacing markers in r09; the trunk rule now asks the table's 72 nm;
-- aclk insertion keeps less than 3 ps to its 420 ps limit;
-- the release run (`make signoff` from a clean checkout) and release 1.0
-  have not run; the views in `views/` come from r09;
+Open (each in `signoff/pending`):
+- scan_shift hold at one endpoint at FF (-3.5 ps) and 15 signal pins over
+  the slew limit at SS in r11; the ECO's fixes for both run in r11b;
+- aclk insertion 452.2 ps at one lockup latch, and scan_shift aclk skew
+  81.1 ps, in r11; the ECO now moves lockup latches beside their launching
+  flop;
+- the release run: `make signoff` from a clean checkout of fdcd9d6 is under
+  way; release 1.0 has not been made. Synthesis depended on the home folder
+  until commit 22e137f, so a clean checkout built another netlist than the
+  build folder's, and the views of one run cannot match another's;
 - the scan_shift timing models have no on-chip variation derate, and all
   models keep only the latest clock-to-output path
   (`runs/handoff_readback.rst`);
