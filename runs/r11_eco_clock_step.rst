@@ -79,8 +79,8 @@ built LEF. The project's checks on the final layout:
    FAIL scan_shift ss aclk_skew_ps           81.1 ps  limit   80 ps
    pass SLVT 9068 of 106586 cells, 8.51%, limit 35%
 
-The four-state simulation passed every control output. The scan shift
-simulation's result is given in the run table once it has run.
+The four-state simulation passed every control output, and the scan shift
+simulation through every chain of the final netlist gave ``SCAN SHIFT PASS``.
 
 .. list-table::
    :header-rows: 1

@@ -70,7 +70,7 @@ names another run.
 | power at TT, workload | | 120.7 mW, of which the macros 82.9 mW (estimate: typical-only macro views) | sign-off |
 | clock switch, shortest core_clk phase | at least 452 ps | 452 ps high and low, both directions of the switch | `make check-switch-clock` (CI) |
 | scan chains | every flop but the reset synchronizers' first stages | 8 chains of 1,517 or 1,518 flops, 7 lockup latches | scan stage |
-| scan shift through every chain | passes | see the run record | `make check-scan-final` |
+| scan shift through every chain | passes | SCAN SHIFT PASS on the final netlist | `make check-scan-final` |
 | four-state control outputs after reset | none unknown | none, divider starting at 0 and at 1 | `make check-four-state` |
 | bench coverage | 90% of lines and branches | 97.7% | CI |
 | mutants caught | 85% of all, 70% of control | 96.7% and 95% | CI |
