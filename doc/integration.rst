@@ -10,7 +10,7 @@ The figures in these notes are measured on the routed database of run |run|,
 which is not signed off (see the README for its open items). Each table names
 its run, and a release run replaces the figures table by table.
 
-.. |run| replace:: r09 (commit 2aa489d)
+.. |run| replace:: r11 (flow of commit fdcd9d6)
 
 Edges and pins
 --------------
@@ -84,7 +84,7 @@ Insertion delay
 One tree below the mux clocks every ``core_clk`` register, the banks and the
 register files' read ports, so the launch time at the DAC retimers is the same
 in both rate modes. The mean insertion delay from the selected pin differs
-between F1 and F2 by 8.5 ps at SS and 4.2 ps at FF (run |run|), so one
+between F1 and F2 by 4.9 ps at SS and 2.3 ps at FF (run |run|), so one
 balancing of the transceiver's tree serves both modes. The figures below come
 from ``make check-clocks-final``, which reads the final layout with its
 extracted parasitics, one corner a session, and measures the clock arrival
@@ -105,105 +105,112 @@ from the pin at every register and macro clock pin.
      - ``clk_f1``
      - ``core_clk``
      - 11,956
-     - 254.6
-     - 274.7
-     - 372.3
-     - 117.7
+     - 256.1
+     - 275.5
+     - 300.7
+     - 44.6
    * - func_f1, SS
      - ``clk_f1``
      - ``aclk``
      - 120
-     - 373.4
-     - 376.2
-     - 408.0
-     - 34.6
+     - 375.9
+     - 379.9
+     - 447.4
+     - 71.4
    * - func_f1, SS
      - ``orx_clk``
      - ``orx_clk``
      - 74
-     - 98.3
+     - 98.0
      - 102.6
-     - 115.2
-     - 16.9
+     - 116.1
+     - 18.1
    * - func_f1, FF
      - ``clk_f1``
      - ``core_clk``
      - 11,956
-     - 164.9
-     - 181.2
-     - 280.7
-     - 115.8
+     - 166.5
+     - 182.2
+     - 209.4
+     - 42.9
    * - func_f1, FF
      - ``clk_f1``
      - ``aclk``
      - 120
-     - 226.3
      - 229.0
-     - 259.9
-     - 33.6
+     - 232.7
+     - 287.7
+     - 58.7
    * - func_f1, FF
      - ``orx_clk``
      - ``orx_clk``
      - 74
-     - 64.5
-     - 68.7
-     - 77.5
-     - 13.1
+     - 64.4
+     - 69.0
+     - 77.2
+     - 12.8
    * - func_f2, SS
      - ``clk_f2``
      - ``core_clk``
      - 11,956
-     - 263.1
-     - 283.2
+     - 261.0
+     - 280.4
+     - 305.6
+     - 44.6
+   * - func_f2, SS
+     - ``clk_f2``
+     - ``aclk``
+     - 120
      - 380.8
-     - 117.7
-   * - func_f2, SS
-     - ``clk_f2``
-     - ``aclk``
-     - 120
-     - 381.9
-     - 384.7
-     - 416.4
-     - 34.6
+     - 384.8
+     - 452.2
+     - 71.4
    * - func_f2, SS
      - ``orx_clk``
      - ``orx_clk``
      - 74
-     - 98.3
+     - 98.0
      - 102.6
-     - 115.2
-     - 16.9
+     - 116.1
+     - 18.1
    * - func_f2, FF
      - ``clk_f2``
      - ``core_clk``
      - 11,956
-     - 169.1
-     - 185.4
-     - 284.9
-     - 115.8
+     - 168.8
+     - 184.6
+     - 211.7
+     - 42.9
    * - func_f2, FF
      - ``clk_f2``
      - ``aclk``
      - 120
-     - 230.5
-     - 233.2
-     - 264.1
-     - 33.6
+     - 231.3
+     - 235.0
+     - 290.0
+     - 58.7
    * - func_f2, FF
      - ``orx_clk``
      - ``orx_clk``
      - 74
-     - 64.5
-     - 68.7
-     - 77.5
-     - 13.1
+     - 64.4
+     - 69.0
+     - 77.2
+     - 12.8
 
-The ``core_clk`` maximum and skew are set by the banks' clock pins, which
-arrive 68 to 98 ps after the registers' mean at SS and 63 to 100 ps after it at
-FF. This misses the specification's 350 ps insertion and 80 ps skew and is
-open in the README. The port registers lie within 17.4 ps of their own mean in
-every mode and corner (the sign-off's port skew check), so the late banks
-change no port budget.
+Each channel of facing bank pins has a clock branch of its own, so the banks'
+clock pins arrive within the spread of the registers. At SS the earliest
+``core_clk`` sink is a bank clock pin and the latest is a register, and
+``core_clk`` meets the specification's 350 ps insertion and 80 ps skew in
+every mode and corner.
+
+The ``aclk`` maximum at SS, 447.4 ps in F1 and 452.2 ps in F2, misses the
+specification's 420 ps and is open in the README. It is the lockup latch
+``scan_lockup_1``, the latest ``aclk`` sink in every mode and corner. The
+latch stands 95 um from the nearest ``aclk`` leaf, and the clock buffer that
+the ECO gave it adds its own delay to that wire's. The port registers lie
+within 18.0 ps of their own mean in every mode and corner (the sign-off's port
+skew check), so the latch changes no port budget.
 
 .. list-table:: Macro clock pins in ps, run |run|
    :header-rows: 1
@@ -213,25 +220,29 @@ change no port budget.
      - register files, ``rclk`` (``core_clk``)
      - register files, ``wclk`` (``orx_clk``)
    * - func_f1, SS
-     - 342.3 to 372.3
-     - 290.1 to 293.5
-     - 112.5 to 115.2
+     - 256.1 to 283.5
+     - 292.0 to 295.5
+     - 112.2 to 114.6
    * - func_f1, FF
-     - 244.4 to 280.7
-     - 194.5 to 198.0
-     - 74.7 to 77.5
+     - 173.1 to 193.9
+     - 197.3 to 201.0
+     - 74.7 to 77.2
    * - func_f2, SS
-     - 350.8 to 380.8
-     - 298.6 to 302.0
-     - 112.5 to 115.2
+     - 261.0 to 288.4
+     - 296.9 to 300.4
+     - 112.2 to 114.6
    * - func_f2, FF
-     - 248.7 to 284.9
-     - 198.7 to 202.2
-     - 74.7 to 77.5
+     - 175.4 to 196.2
+     - 199.7 to 203.3
+     - 74.7 to 77.2
 
-In scan_shift the project's measurement stops, because OpenSTA passes no clock
-through a clock gate whose test input is held at 1, so shift skew is not
-measured. The sign-off's reference arrivals below cover scan_shift as well.
+In scan_shift every root takes ``clk_f2`` through its test mux, and the clock
+check times the clock gates open, with their test input held low and the
+enable free. The shift skew is 44.6 ps on ``core_clk``, 81.1 ps on ``aclk``
+and 31.2 ps on ``orx_clk`` at SS, and 42.9, 53.5 and 14.7 ps at FF. The
+``aclk`` figure at SS misses the specification's 80 ps, at the same lockup
+latch, and is open in the README. The sign-off's reference arrivals below
+cover scan_shift as well.
 
 Reference arrivals
 ~~~~~~~~~~~~~~~~~~
@@ -255,50 +266,50 @@ modes.
      - ``axi_aclk`` at its pin
      - ``orx_clk`` reference
    * - func_f1, SS
-     - 274.6
-     - 376.2
-     - 423.5
-     - 102.0
+     - 275.5
+     - 379.9
+     - 426.1
+     - 101.9
    * - func_f1, TT
-     - 212.5
-     - 279.9
-     - 311.9
-     - 79.8
+     - 213.5
+     - 283.6
+     - 314.6
+     - 79.9
    * - func_f1, FF
-     - 181.1
-     - 229.0
-     - 252.3
-     - 68.4
+     - 182.2
+     - 232.7
+     - 255.0
+     - 68.7
    * - func_f2, SS
-     - 283.1
-     - 384.7
-     - 432.0
-     - 102.0
-   * - func_f2, TT
-     - 218.2
-     - 285.5
-     - 317.5
-     - 79.8
-   * - func_f2, FF
-     - 185.3
-     - 233.2
-     - 256.5
-     - 68.4
-   * - scan_shift, SS
-     - 283.1
-     - 327.0
-     - 374.2
      - 280.4
+     - 384.8
+     - 431.0
+     - 101.9
+   * - func_f2, TT
+     - 216.6
+     - 286.7
+     - 317.8
+     - 79.9
+   * - func_f2, FF
+     - 184.5
+     - 235.0
+     - 257.4
+     - 68.7
+   * - scan_shift, SS
+     - 280.4
+     - 334.0
+     - 380.1
+     - 282.4
    * - scan_shift, TT
-     - 218.2
-     - 252.0
-     - 284.0
-     - 219.0
+     - 216.6
+     - 258.0
+     - 289.0
+     - 220.8
    * - scan_shift, FF
-     - 185.3
-     - 214.2
-     - 237.5
-     - 188.4
+     - 184.5
+     - 219.7
+     - 242.0
+     - 190.0
 
 In scan_shift every root takes ``clk_f2``, so the ``orx_clk`` column there is
 counted from ``clk_f2`` as well.
@@ -311,7 +322,7 @@ block. The transceiver must meet the outside share in the table, counted from
 the reference edge of the interface. An input may change from 0 ps after that
 edge, and an output may change from 0 ps after it, so the transceiver provides
 its own hold margin at the capturing register. In F1 at SS, for example,
-``in_data`` must reach the block's pin within 274.6 + 361.7 = 636.3 ps after
+``in_data`` must reach the block's pin within 275.5 + 361.7 = 637.2 ps after
 the ``clk_f1`` edge at the pin.
 
 .. list-table:: Budgets outside the block in functional operation
@@ -372,7 +383,12 @@ from ``core_clk``.
 
 The block's own side of each budget holds with the margins below. Each is the
 worst of the paths that the sign-off timing reports at the interface's ports,
-with extracted parasitics and 5% OCV.
+with extracted parasitics and 5% OCV. Inside the block, run |run| misses two
+sign-off limits that these figures do not show. One shift hold path at FF,
+from ``u_obs/ack_orx_reg`` to the first stage of ``u_obs/u_ack_sync``, misses
+by 3.5 ps, and 15 signal pins in the solver, the correlator and the stream
+lanes exceed the 320 ps slew limit at SS (at most 337.1 ps). Both are open in
+the README.
 
 .. list-table:: Block margins at the ports in ps, run |run|
    :header-rows: 1
@@ -384,53 +400,53 @@ with extracted parasitics and 5% OCV.
      - setup, scan_shift at SS
      - hold, scan_shift at FF
    * - sample input
-     - 150.0
-     - 296.8
-     - 10.7
-     - 5,334.2
-     - 10.7
+     - 108.3
+     - 255.6
+     - 11.2
+     - 5,292.9
+     - 11.5
    * - DAC output
-     - 342.4
-     - 490.1
-     - 34.3
-     - 5,527.5
-     - 34.3
+     - 340.0
+     - 487.3
+     - 34.9
+     - 5,524.6
+     - 34.9
    * - observation
-     - 1,960.6
-     - 1,960.6
-     - 9.7
-     - 5,548.3
-     - 12.5
+     - 1,951.9
+     - 1,951.9
+     - 15.5
+     - 5,539.9
+     - 18.3
    * - register bus inputs
-     - 530.4
-     - 773.2
-     - 33.0
-     - 5,343.3
-     - 6.6
+     - 531.7
+     - 774.6
+     - 43.7
+     - 5,337.1
+     - 16.6
    * - register bus outputs
-     - 346.4
-     - 589.3
-     - 16.5
-     - 5,496.5
-     - 46.9
+     - 351.2
+     - 594.0
+     - 16.2
+     - 5,503.7
+     - 46.5
    * - reset pins, recovery at the first synchronizer stage
-     - 111.6
-     - 256.7
+     - 109.1
+     - 258.4
      -
-     - 5,559.2
+     - 5,560.9
      -
    * - ``scan_in``
-     - 287.7
-     - 434.5
-     - 17.9
-     - 5,471.9
-     - 17.9
+     - 277.4
+     - 424.7
+     - 23.5
+     - 5,462.0
+     - 23.8
    * - ``scan_out``
      -
      -
      -
-     - 5,357.8
-     - 85.2
+     - 5,365.9
+     - 82.3
 
 The budgets assume the drivers and loads below. A weaker driver or a larger
 load at the transceiver's side takes time from the outside share.
@@ -575,12 +591,11 @@ A shift runs in four steps:
    chain, with ``scan_in`` and ``scan_out`` in the scan_shift budgets (section
    Port budgets).
 
-``clk_f1`` and ``orx_clk`` are not used in test mode. The scan shift
-simulation on the final netlist of run |run| shifted 1,758 cycles at 10 ns
-through every chain with no wrong bit (``make check-scan-final``). Shift is the
-only test mode that is constrained and signed off. Capture cycles
-(``test_mode`` high, ``scan_en`` low) are not timed, and the project
-generates no test patterns.
+``clk_f1`` and ``orx_clk`` are not used in test mode. The project's scan check
+shifted 1,758 cycles at 10 ns through every chain of the final netlist of run
+|run| with no wrong bit. Shift is the only test mode that is constrained and
+signed off. Capture cycles (``test_mode`` high, ``scan_en`` low) are not
+timed, and the project generates no test patterns.
 
 Power
 -----
@@ -593,7 +608,7 @@ and the array centred on the block.
 The power below is the sign-off's figure at TT (0.70 V, 25 C) in func_f1, with
 the switching activity of the testbench's workload run (``test=workload``),
 which carries sustained F1 traffic at eight samples per cycle through one full
-calibration update and a swap in 23,902 ns. Every one of the 355,215 pins is
+calibration update and a swap in 23,902 ns. Every one of the 361,529 pins is
 annotated. The activity comes from a simulation without cell delays, so glitch
 power is not included.
 
@@ -603,15 +618,15 @@ power is not included.
    * - group
      - power (mW)
    * - clock network
-     - 10.2
+     - 10.0
    * - registers
      - 13.5
    * - combinational logic
-     - 13.8
+     - 14.2
    * - macros (estimate)
      - 82.9
    * - total
-     - 120.5
+     - 120.7
    * - leakage, included above
      - 1.6, of which 1.4 in the macros
 
@@ -619,7 +634,7 @@ The macro figure adds the macros' Liberty power (36.9 mW) to the power stated
 for them in the drop analysis (5 mW for each 256x128 bank and 2 mW for each
 128x64 register file, 46 mW in all). Both macros have typical views only, so
 the macro figure and everything that rests on it are estimates. The energy of
-the workload run is 2,880 nJ.
+the workload run is 2,885 nJ.
 
 Static drop
 ~~~~~~~~~~~
@@ -723,14 +738,18 @@ clock when they are read. The written constraints (``brora_dpd_func_f1.sdc``,
 ``write_sdc`` output after each mode was read on the final layout with its
 extracted parasitics at SS. They name that register as the reference pin and
 give every period, budget, uncertainty and derate as a number, so plain
-OpenSTA reads them with the final netlist and SPEF. At FF a fresh choice of
-reference register moves port slacks by at most 2.3 ps (runs/handoff_readback.rst).
+OpenSTA reads them with the final netlist and SPEF. When r09's views were
+read back, a fresh choice of reference register at FF moved port slacks by at
+most 2.3 ps (run record Hand-off views read back, section Constraints).
 
-The timing models are related to the block's clock pins, and to the
-``axi_aclk`` pin for the register bus, so a top that reads a model sets its
-own port constraints. The models carry no on-chip variation derate and keep
-only the latest clock-to-output path, so they read setup at the outputs up to
-55 ps better and output hold better than the flat design. The scan_shift
-models have no arcs for the stream and scan ports, because the shift clock
-passes the clk_f2 clock gate with its test input held at 1, which OpenSTA
-does not time through.
+The functional timing models are related to the block's clock pins, and to
+the ``axi_aclk`` pin for the register bus, so a top that reads a model sets
+its own port constraints. The scan_shift models are written with the clock
+gates' test input held low and the enable free, so the shift clock reaches the
+registers behind every gate. Every arc of these models is related to
+``clk_f2``, and the stream, observation, register bus and scan ports all have
+arcs. The models carry no on-chip variation derate and keep only the latest
+clock-to-output path. Read back on r09's views, they gave setup at the
+outputs up to 55 ps better and output hold better than the flat design (same
+record, section Timing models). The views of run |run| have not been read
+back.
