@@ -238,7 +238,7 @@ if {$step ne "route"} {
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $old_cells $name] && [lindex [dict get $old_cells $name] 0] eq [[$inst getMaster] getName] \
+    if {[dict exists $old_cells $name] && [dict get $old_cells $name] eq [list [[$inst getMaster] getName] [$inst getLocation]] \
         && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
@@ -248,6 +248,7 @@ if {$step ne "route"} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
+  check_placement -verbose
 
   # the wires of every net on a new, resized or moved cell are routed again
   set touched {}
