@@ -112,3 +112,12 @@ Runs
      - 0 (global route)
      - 0 (deck, router check); 15 pins over the slew limit at SS
      - 14,723 um2 cells, 106,586 placed cells
+   * - r11b ECO fixes on r11's routed database (failed)
+     - f6714e3, a2ab520
+     - ECO routing, stopped on overlapping lockup latches (DPL-0033)
+     - not measured
+     - not measured
+     - +35.1 at SS in shift before its last step
+     - 0 (global route)
+     - 3 M1 markers at the routing step's end
+     - not measured
