@@ -28,8 +28,11 @@ marker), DRC, LVS, static IR drop, crossings and power. It misses hold by
 signal pins at SS (at most 337.1 ps), and the project's clock check finds
 aclk insertion at 452.2 ps (limit 420). Each miss has a fix in the ECO stage
 (lockup latches beside their launching flop, shift hold timed with the clock
-gates open, a slew margin before the last route), which run r11b is judging.
-A run from a clean checkout of commit fdcd9d6 is under way. Every miss
+gates open, a slew margin before the last route). Run r11b tried them on
+r11's routed database; its route stopped on lockup latches that the ECO's
+legalization had left over other cells (`runs/r11b_eco_fixes.rst`), which is
+fixed, so the three fixes are not yet judged by the sign-off. A run from a
+clean checkout of commit fdcd9d6 (r12) is under way. Every miss
 stands in `signoff/pending` with its figure.
 
 ## RTL freeze
@@ -98,7 +101,8 @@ Closed:
 
 Open (each in `signoff/pending`):
 - scan_shift hold at one endpoint at FF (-3.5 ps) and 15 signal pins over
-  the slew limit at SS in r11; the ECO's fixes for both run in r11b;
+  the slew limit at SS in r11; the ECO has a fix for each, not yet judged
+  (r11b stopped before its final layout);
 - aclk insertion 452.2 ps at one lockup latch, and scan_shift aclk skew
   81.1 ps, in r11; the ECO now moves lockup latches beside their launching
   flop;
