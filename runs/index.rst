@@ -121,3 +121,12 @@ Runs
      - 0 (global route)
      - 3 M1 markers at the routing step's end
      - not measured
+   * - r11c ECO fixes with the legalization fix (stopped)
+     - 59eafbe
+     - ECO routing, stopped by hand in its second pass
+     - not measured
+     - not measured
+     - +35.1 at SS in shift before its last step
+     - 0 (global route)
+     - not measured
+     - not measured

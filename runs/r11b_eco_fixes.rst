@@ -42,9 +42,15 @@ and location are both unchanged, and each repair step checks the placement
 after it. A clock step on r11b's database with that change legalized the
 latches (10 cells changed, largest move 1.1 um) and passed the check.
 
+Run r11c repeated the ECO with the legalization fix (commit 59eafbe) on the
+same database. Its repair steps gave the same counts as r11b's, with 10 cells
+changed by the clock step and the placement check passing after it; its
+routing step was stopped by hand after an hour in its second pass, so that
+the clean-checkout run r12 could finish its sign-off within the session.
+
 Not run or not checked
 ----------------------
 
-r11b has no final layout, sign-off run or project checks, so the three
-fixes are not yet judged by the sign-off. Its route ran at 8 threads instead
+Neither r11b nor r11c has a final layout, sign-off run or project checks, so
+the three fixes are not yet judged by the sign-off. Its route ran at 8 threads instead
 of the flow's 12.
