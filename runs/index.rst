@@ -130,3 +130,12 @@ Runs
      - 0 (global route)
      - not measured
      - not measured
+   * - r12 clean checkout of fdcd9d6, make signoff
+     - fdcd9d6
+     - GDS after the ECO, hand-off views, sign-off run with --record, project checks
+     - -0.6 (sign-off, func_f1 SS, 1 endpoint)
+     - -0.6
+     - +10.9 at FF (func), -6.8 at FF (scan_shift)
+     - 0 (global route)
+     - 0 (deck, router check); 13 pins over the slew limit at SS
+     - 14,723 um2 cells

@@ -49,3 +49,70 @@ so the next step (the hand-off) rebuilt the detailed route and everything
 after it; its summary still lists the final step as failed. Test runs in the
 build folder were from then on given a high out-of-memory score, so that the
 kernel would end them first.
+
+Sign-off
+--------
+
+.. code-block:: text
+
+   FAIL  rebuilt      2 of 11 items passed
+   FAIL  electrical   16 of 19 items passed
+         fail slew/func_f1/SS: 13 pins over; worst u_stream/g_lane[6].u_lane/_3297_/A 0.3272 ns (at most 0.32)
+   FAIL  slack        61 of 63 items passed
+         fail setup/func_f1/SS: -0.000637 ns (at least 0), u_corr/u_rank/operand_b[11]_reg/QN to u_corr/u_rank/u_mul/rank_rows[46]_reg/D
+         fail hold/scan_shift/FF: -0.006777 ns (at least 0), u_obs/ack_orx_reg/QN to u_obs/u_ack_sync/stage_q[0][0]_reg/D
+   PASS  clocks       33 of 33 items passed
+   PASS  routing      5 of 5 items passed
+   SIGNOFF FAIL brora_dpd (not signed off): 25 passed; failed: slack, electrical, rebuilt; not applicable: lock, frozen, antenna, levels, faults, record
+
+The lock check was not applicable there, because the clean checkout has no
+locked limits beside it. ``--record`` wrote the run's figures to
+``runs/signoff.csv``, which now holds them. The rebuilt check compared the
+commit's views (r09's) with r12's and found the SDCs and Liberty models
+different, as expected; the abstract and the pin table were equal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (limit)
+     - r11 (build folder)
+     - r12 (clean checkout)
+   * - setup at SS, func_f1 (0)
+     - +1.8 ps
+     - -0.6 ps (1 endpoint)
+   * - hold at FF, functional (0)
+     - +4.4 ps
+     - +10.9 ps
+   * - hold in scan_shift at FF (0)
+     - -3.5 ps
+     - -6.8 ps (same endpoint)
+   * - pins over 320 ps at SS
+     - 15, worst 337.1 ps
+     - 13, worst 327.2 ps
+   * - clock-pin slew at TT (60 ps)
+     - 39.5 ps
+     - 38.3 ps
+   * - router check markers
+     - 0
+     - 0
+   * - static drop, VDD / VSS (3%)
+     - 2.42 / 1.64%
+     - 2.42 / 1.64%
+   * - power at TT, workload
+     - 120.7 mW
+     - 120.7 mW
+   * - core_clk insertion at SS, F1
+     - 256.1 to 300.7 ps
+     - 256.1 to 301.5 ps
+   * - aclk insertion at SS, F1 (420 ps)
+     - 447.4 ps
+     - 447.5 ps
+
+The two netlists gave the same picture, which is expected since they differ
+only in which of eight equal buffers drives which lane reset: the same
+shift hold endpoint misses, the same lockup latch sets the aclk maximum,
+and slew misses at SS come from the whole route after the ECO. The setup
+miss of 0.6 ps is on the path that r11 passed by 1.8 ps (the correlator's
+rank multiplier), inside the difference that the whole route makes; the
+ECO's 5 ps setup margin does not cover it. The fixes made after fdcd9d6
+address the hold, slew and aclk misses but not this one.

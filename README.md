@@ -19,21 +19,22 @@ fills the south band above the sample pins, the correlator the north centre,
 and the least-squares accumulator and solver the middle band. Black lines are
 the clock trunk. The routed layout is `runs/layout.png`.
 
-**Status: not signed off.** The last sign-off run is r11's
-(`runs/r11_eco_clock_step.rst`, the flow of commit fdcd9d6 on r10's routed
-database): `SIGNOFF FAIL` with 27 checks passing, among them setup in every
-mode and corner, clocks (clock-pin slew 39.5 ps at TT), routing (no spacing
-marker), DRC, LVS, static IR drop, crossings and power. It misses hold by
-3.5 ps at one scan_shift endpoint at FF and the 320 ps slew limit at 15
-signal pins at SS (at most 337.1 ps), and the project's clock check finds
-aclk insertion at 452.2 ps (limit 420). Each miss has a fix in the ECO stage
-(lockup latches beside their launching flop, shift hold timed with the clock
-gates open, a slew margin before the last route). Run r11b tried them on
-r11's routed database; its route stopped on lockup latches that the ECO's
-legalization had left over other cells (`runs/r11b_eco_fixes.rst`), which is
-fixed, so the three fixes are not yet judged by the sign-off. A run from a
-clean checkout of commit fdcd9d6 (r12) is under way. Every miss
-stands in `signoff/pending` with its figure.
+**Status: not signed off.** The run from a clean checkout, r12
+(`runs/r12_clean_checkout.rst`: `make signoff` on a fresh clone of commit
+fdcd9d6 with an empty build folder), gave `SIGNOFF FAIL` with 25 checks
+passing, among them function, equivalence, crossings, clocks (clock-pin slew
+38.3 ps at TT), routing (no marker), DRC, LVS, static IR drop and power. It
+misses setup by 0.6 ps at one func_f1 endpoint at SS, hold by 6.8 ps at one
+scan_shift endpoint at FF, the 320 ps slew limit at 13 signal pins at SS,
+and the rebuilt check, because that commit held r09's views; the project's
+clock check finds aclk insertion at 447.5 ps (limit 420). The build folder's
+run r11 of the same flow (`runs/r11_eco_clock_step.rst`) gave the same
+picture. The ECO stage has since gained a fix for the hold, slew and aclk
+misses (lockup latches beside their launching flop, shift hold timed with the
+clock gates open, a slew margin before the last route); runs r11b and r11c
+did not reach a final layout with them (`runs/r11b_eco_fixes.rst`), so they
+are not yet judged. Release 1.0 has not been made. Every miss stands in
+`signoff/pending` with its figure.
 
 ## RTL freeze
 
@@ -47,8 +48,9 @@ failing test.
 
 ## Targets
 
-Figures from run r11's final layout (flow of commit fdcd9d6), unless a row
-names another run.
+Figures from run r11's final layout (flow of commit fdcd9d6, build folder),
+unless a row names another run; the clean-checkout run r12 of the same
+commit is given where it differs.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -57,9 +59,9 @@ names another run.
 | update length | 6,000 + 96,000 / lanes (30,000 at 4 lanes) | 22,846 in `test=workload` | bench |
 | lag lanes | 4 to 16 | 4 | r01 |
 | cells | about 50,000 (estimate) | 95,895 synthesized, 106,586 placed on the final layout | r11 |
-| setup at SS, all modes | met | +1.8 ps func_f1, +252.4 ps func_f2, +4,311 ps scan_shift | sign-off |
-| hold at FF (and TT, SS), all modes | met | +4.4 ps func_f1 and func_f2 at FF; scan_shift +4.2 ps at TT, -3.5 ps at FF (1 endpoint, miss) | sign-off |
-| slew, capacitance | within the Liberty limits | 15 pins over 320 ps at SS, worst 337.1 ps (miss) | sign-off |
+| setup at SS, all modes | met | +1.8 ps func_f1, +252.4 ps func_f2, +4,311 ps scan_shift; r12: -0.6 ps func_f1 (1 endpoint, miss) | sign-off |
+| hold at FF (and TT, SS), all modes | met | +4.4 ps func_f1 and func_f2 at FF; scan_shift +4.2 ps at TT, -3.5 ps at FF (1 endpoint, miss); r12: +10.9 ps functional, -6.8 ps scan_shift at FF (miss) | sign-off |
+| slew, capacitance | within the Liberty limits | 15 pins over 320 ps at SS, worst 337.1 ps (miss); r12: 13 pins, 327.2 ps | sign-off |
 | SLVT share | at most 35% of cells | 8.51% (9,068 of 106,586 cells) on the final layout | `make check-slvt` |
 | starting utilization | 53% | 53.01% at the floorplan | r07 |
 | outline | twice as wide as tall, long side south; die area at most 47,889 um2 | 309.48 x 154.74 um die, 47,888.9 um2 | r07 |
@@ -67,7 +69,7 @@ names another run.
 | core_clk insertion from either pin | at most 350 ps | 305.6 ps at SS (F2), banks and register files included | `make check-clocks-final` |
 | insertion from clk_f1 and clk_f2 | within 20 ps | 4.9 ps at SS, 2.3 ps at FF | `make check-clocks-final` |
 | skew per domain | at most 80 ps | core_clk 44.6 ps, aclk 71.4 ps, orx_clk 18.1 ps at SS; in scan_shift 44.6, 81.1 (miss) and 31.2 ps | `make check-clocks-final` |
-| aclk insertion | at most 420 ps | 452.2 ps at SS in F2, at scan_lockup_1 (miss) | `make check-clocks-final` |
+| aclk insertion | at most 420 ps | 452.2 ps at SS in F2, at scan_lockup_1 (miss); r12: 447.5 ps in F1 | `make check-clocks-final` |
 | clock-pin slew at TT | at most 60 ps | 39.5 ps | sign-off |
 | static IR drop | at most 3% per rail | 2.42% on VDD, 1.64% on VSS | sign-off |
 | power at TT, workload | | 120.7 mW, of which the macros 82.9 mW (estimate: typical-only macro views) | sign-off |
@@ -77,7 +79,7 @@ names another run.
 | four-state control outputs after reset | none unknown | none, divider starting at 0 and at 1 | `make check-four-state` |
 | bench coverage | 90% of lines and branches | 97.7% | CI |
 | mutants caught | 85% of all, 70% of control | 96.7% and 95% | CI |
-| sign-off in func_f1, func_f2, scan_shift at SS and FF | SIGNOFF PASS | SIGNOFF FAIL; misses listed in `signoff/pending` | r11 |
+| sign-off in func_f1, func_f2, scan_shift at SS and FF | SIGNOFF PASS | SIGNOFF FAIL in r11 and in the clean-checkout run r12; misses listed in `signoff/pending` | r11, r12 |
 
 ## What is closed and what is open
 
@@ -106,10 +108,12 @@ Open (each in `signoff/pending`):
 - aclk insertion 452.2 ps at one lockup latch, and scan_shift aclk skew
   81.1 ps, in r11; the ECO now moves lockup latches beside their launching
   flop;
-- the release run: `make signoff` from a clean checkout of fdcd9d6 is under
-  way; release 1.0 has not been made. Synthesis depended on the home folder
-  until commit 22e137f, so a clean checkout built another netlist than the
-  build folder's, and the views of one run cannot match another's;
+- setup by 0.6 ps at one func_f1 endpoint in r12, inside what the whole
+  route after the ECO moves; the ECO's 5 ps setup margin was not raised;
+- release 1.0: the clean-checkout run r12 failed (see above) and its commit
+  held older views. Synthesis depended on the home folder until commit
+  22e137f, so r12 built another netlist than the build folder's, and views
+  and a run agree only when both come from one build;
 - the scan_shift timing models have no on-chip variation derate, and all
   models keep only the latest clock-to-output path
   (`runs/handoff_readback.rst`);
@@ -147,7 +151,7 @@ both clock switches, in CI), and the pin order check inside `make handoff`. Each
 `build/` may be a link to a folder elsewhere. The SDC sets no clock-path
 transition limit, so there is no clock-path slew script; the sign-off checks
 clock-pin slew at the typical corner. `runs/signoff.csv` holds the figures of
-the r09 sign-off run, written by `signoff run --record`. CI took 18 minutes
+the clean-checkout run r12, written by `signoff run --record`. CI took 18 minutes
 on a clean clone of commit b4956df here with the machine to itself, and 25
 minutes on 59eafbe at low priority beside a 12-thread route and other flow runs
 (6 of 6 steps passed).
