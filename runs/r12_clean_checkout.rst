@@ -116,3 +116,31 @@ miss of 0.6 ps is on the path that r11 passed by 1.8 ps (the correlator's
 rank multiplier), inside the difference that the whole route makes; the
 ECO's 5 ps setup margin does not cover it. The fixes made after fdcd9d6
 address the hold, slew and aclk misses but not this one.
+
+Project checks
+--------------
+
+The project's clock check and scan shift simulation were also run by hand on
+r12's final database, with the commit's own scripts and output folders of
+their own, while ``make signoff`` was still at its clock check:
+
+.. code-block:: text
+
+   FAIL func_f1 ss aclk_max_ps              447.5 ps  limit  420 ps
+   FAIL func_f2 ss aclk_max_ps              452.2 ps  limit  420 ps
+   FAIL scan_shift ss aclk_skew_ps           80.7 ps  limit   80 ps
+   pass func_f2 ss core_clk_max_ps          306.2 ps  limit  350 ps
+   pass both    ss mode_difference            4.7 ps  limit   20 ps
+   check_clocks: 3 failures
+   SCAN SHIFT PASS
+
+core_clk skew was 45.4 ps at SS and 42.4 ps at FF, orx_clk 18.1 and 12.8 ps.
+The results of ``make signoff``'s own steps (clock check, scan shift,
+four-state, SLVT, switch) had not all come in when this record was written.
+
+Not run or not checked
+----------------------
+
+The hand-off views of r12 were not read back and are not committed; views/
+holds r11's. Release 1.0 was not made, and ``signoff run --release`` did not
+run.

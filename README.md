@@ -68,7 +68,7 @@ commit is given where it differs.
 | signal routing | M1 to M7 | M2 to M7, pins on M1; 0 global-route overflow, 0 detailed-route violations, 0 markers in the sign-off's router check | r11 |
 | core_clk insertion from either pin | at most 350 ps | 305.6 ps at SS (F2), banks and register files included | `make check-clocks-final` |
 | insertion from clk_f1 and clk_f2 | within 20 ps | 4.9 ps at SS, 2.3 ps at FF | `make check-clocks-final` |
-| skew per domain | at most 80 ps | core_clk 44.6 ps, aclk 71.4 ps, orx_clk 18.1 ps at SS; in scan_shift 44.6, 81.1 (miss) and 31.2 ps | `make check-clocks-final` |
+| skew per domain | at most 80 ps | core_clk 44.6 ps, aclk 71.4 ps, orx_clk 18.1 ps at SS; in scan_shift 44.6, 81.1 (miss) and 31.2 ps; r12: scan_shift aclk 80.7 ps (miss) | `make check-clocks-final` |
 | aclk insertion | at most 420 ps | 452.2 ps at SS in F2, at scan_lockup_1 (miss); r12: 447.5 ps in F1 | `make check-clocks-final` |
 | clock-pin slew at TT | at most 60 ps | 39.5 ps | sign-off |
 | static IR drop | at most 3% per rail | 2.42% on VDD, 1.64% on VSS | sign-off |
