@@ -135,8 +135,22 @@ their own, while ``make signoff`` was still at its clock check:
    SCAN SHIFT PASS
 
 core_clk skew was 45.4 ps at SS and 42.4 ps at FF, orx_clk 18.1 and 12.8 ps.
-The results of ``make signoff``'s own steps (clock check, scan shift,
-four-state, SLVT, switch) had not all come in when this record was written.
+``make signoff`` then ended with its own summary:
+
+.. code-block:: text
+
+   final FAIL
+   bumps pass
+   handoff pass
+   signoff-run FAIL
+   check-clocks-final FAIL
+   check-scan-final pass
+   check-four-state pass
+   check-slvt pass
+   check-switch-clock pass
+
+The final step's failure is the out-of-memory stop above; the hand-off step
+rebuilt the layout after it.
 
 Not run or not checked
 ----------------------
