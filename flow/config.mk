@@ -139,7 +139,9 @@ export ECO_CLOCK_SLEW_PS = 45
 # the routing step lays every wire again, which took 15 pins up to 5% over
 # the 320 ps slew limit in r11
 export ECO_SLEW_MARGIN_PCT = 10
-export ECO_SETUP_MARGIN_PS = 5
+# the same step moved the worst setup path by 5.6 ps in r12, so setup
+# repair keeps 10 ps
+export ECO_SETUP_MARGIN_PS = 10
 # the hold margin covers the wires of the new buffers, which the ECO
 # estimates until they are routed
 export ECO_HOLD_MARGIN_PS = 15
