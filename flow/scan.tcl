@@ -246,9 +246,11 @@ foreach iterm $loads {
   $iterm connect $enable_source
 }
 
-# tie cells left without loads
+# tie cells left without loads, by net name: an order of object handles
+# follows memory addresses and made the database differ from run to run
 set removed_ties 0
-foreach net [lsort -unique $released] {
+foreach name [lsort -unique [lmap net $released {$net getName}]] {
+  set net [$block findNet $name]
   set loaded 0
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
