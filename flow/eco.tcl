@@ -83,62 +83,6 @@ proc time_gates_open {} {
   }
 }
 
-# the scan stage puts a lockup latch midway between the two flops that it
-# joins, which can be far from every leaf of its launching clock (r11:
-# scan_lockup_1 95 um from the nearest aclk leaf, 452 ps of aclk insertion
-# once buffered); each latch moves beside its launching flop and takes that
-# flop's clock net
-proc move_lockup_latches {file} {
-  set block [ord::get_db_block]
-  set report [open $file w]
-  set moved 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $::env(SCAN_LOCKUP_LATCH)} continue
-    set flop [launching_flop [[$inst findITerm D] getNet]]
-    if {$flop eq "NULL"} {
-      utl::error FLW 49 "no launching flop found for [$inst getName]"
-    }
-    set flop_clock [[$flop findITerm CLK] getNet]
-    set latch_clock [$inst findITerm CLK]
-    set old_net [[$latch_clock getNet] getName]
-    set box [$flop getBBox]
-    set latch_box [$inst getBBox]
-    set distance [expr {(abs([$box xMin] - [$latch_box xMin]) + abs([$box yMin] - [$latch_box yMin])) / 1000.0}]
-    $inst setLocation [$box xMax] [$box yMin]
-    $inst setPlacementStatus PLACED
-    $latch_clock disconnect
-    $latch_clock connect $flop_clock
-    puts $report [format "%-16s %6.1f um from %s, clock %s -> %s" [$inst getName] $distance [$flop getName] $old_net [$flop_clock getName]]
-    incr moved
-  }
-  puts $report "$moved lockup latches beside their launching flops"
-  close $report
-}
-
-# the flop behind a net, through buffers and inverters
-proc launching_flop {net} {
-  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
-    set driver NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "NULL"} {
-      return NULL
-    }
-    if {[[$driver getMaster] isSequential]} {
-      return $driver
-    }
-    set input [$driver findITerm A]
-    if {$input eq "NULL"} {
-      return NULL
-    }
-    set net [$input getNet]
-  }
-  return NULL
-}
-
 # clock pins whose routed slew is over the limit hang at the far end of a
 # long tree or leaf wire; each group of them within a cluster's reach gets
 # a tree buffer of its own at the group's centre
@@ -223,7 +167,6 @@ if {$step ne "route"} {
   }
   global_route -start_incremental
   if {$step eq "clock"} {
-    move_lockup_latches $reports/lockup_latches.txt
     buffer_slow_clock_pins $reports/clock_pins.txt
   } elseif {$step eq "setup"} {
     # the scan enable tree is a constant in the functional constraints, and

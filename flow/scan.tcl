@@ -169,7 +169,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       [$latch findITerm D] connect $net
       set net [odb::dbNet_create $block ${name}_out]
       [$latch findITerm Q] connect $net
-      place_at_centroid $latch [list $previous $inst]
+      # beside the launching flop, so that the clock tree reaches it from
+      # that flop's leaf (midway between the two flops, run r11 buffered one
+      # latch's clock 95 um from every aclk leaf, 452 ps of insertion); the
+      # long scan wire is then on the latch's output, which repair buffers
+      place_at_centroid $latch [list $previous]
       lappend lines "latch $name [dict get $root_of $previous]"
       incr latch_count
       incr chain_latches
