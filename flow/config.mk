@@ -142,6 +142,10 @@ export ECO_SLEW_MARGIN_PCT = 10
 # the same step moved the worst setup path by 5.6 ps in r12, so setup
 # repair keeps 10 ps
 export ECO_SETUP_MARGIN_PS = 10
+# on the routed database, the worst path's cells go to SLVT until setup has
+# this much left, at most this many cells
+export ECO_VT_SETUP_MARGIN_PS = 2
+export ECO_VT_MAX_SWAPS = 40
 # the hold margin covers the wires of the new buffers, which the ECO
 # estimates until they are routed
 export ECO_HOLD_MARGIN_PS = 15

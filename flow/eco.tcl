@@ -10,6 +10,10 @@ set sessions {
   shift_hold_ff {corner ff mode scan_shift input eco/hold}
   shift_hold_ss {corner ss mode scan_shift input eco/shift_hold_ff}
   route {corner both mode func_f1 input eco/shift_hold_ss}
+  setup_vt {corner ss mode func_f1 input eco/route}
+  hold_vt_func_f1 {corner ff mode func_f1 input eco/setup_vt}
+  hold_vt_func_f2 {corner ff mode func_f2 input eco/setup_vt}
+  hold_vt_scan_shift {corner ff mode scan_shift input eco/setup_vt}
 }
 set session [dict get $sessions $step]
 if {[dict get $session corner] eq "both"} {
@@ -142,6 +146,33 @@ proc pin_xy {pin} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
 }
 
+# the worst setup path's cells with their own delay, slowest first, each
+# with its SLVT twin (same footprint and pins); cells already in SLVT are left
+proc swappable_cells {} {
+  set db [ord::get_db]
+  set path_end [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack -scenes $::session_corner] 0]
+  set cells {}
+  set previous_arrival ""
+  # the path lists its pins from the endpoint back
+  foreach pin [lreverse [[$path_end path] pins]] {
+    set arrival [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$previous_arrival ne "" && [$pin is_driver] && $iterm ne "NULL"} {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regsub {_ASAP7_75t_(L|R)$} $master {_ASAP7_75t_SL} twin] && [$db findMaster $twin] ne "NULL"} {
+        lappend cells [list [$inst getName] $twin [expr {$arrival - $previous_arrival}]]
+      }
+    }
+    set previous_arrival $arrival
+  }
+  return [lsort -real -decreasing -index 2 $cells]
+}
+
+proc worst_setup {} {
+  return [sta::time_sta_ui [sta::worst_slack_cmd max]]
+}
+
 set input [dict get $session input]
 read_db $::env(BUILD_DIR)/[string map [list brora_dpd $design] $input].odb
 set_dont_use [get_lib_cells $::env(DONT_USE_CELLS)]
@@ -150,6 +181,60 @@ set block [ord::get_db_block]
 # repair estimates the wires of the buffers it adds; the rest is extracted
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+
+# the last setup misses are decided by the router's detours once every wire
+# is laid again (r13: -4.5 ps on a path that repair had left 10 ps up). The
+# worst path's slowest cell goes to SLVT, one at a time, which keeps every
+# footprint and wire; the swapped cells' hold is checked at the fast corner
+# in each mode after
+if {$step eq "setup_vt"} {
+  read_timing $out/route.spef
+  set report [open $reports/setup_vt.txt w]
+  puts $report [format "worst setup %.1f ps before" [worst_setup]]
+  set swaps 0
+  while {[worst_setup] < $::env(ECO_VT_SETUP_MARGIN_PS)} {
+    if {$swaps >= $::env(ECO_VT_MAX_SWAPS)} {
+      utl::error FLW 55 "worst setup [worst_setup] ps after $swaps swaps"
+    }
+    set cell [lindex [swappable_cells] 0]
+    if {$cell eq ""} {
+      utl::error FLW 56 "worst setup path at [worst_setup] ps has no cell left to swap"
+    }
+    lassign $cell name twin delay
+    set old_master [[[$block findInst $name] getMaster] getName]
+    replace_cell $name $twin
+    incr swaps
+    puts $report [format "swap %s %s -> %s (%.1f ps), worst setup %.1f ps" $name $old_master $twin $delay [worst_setup]]
+  }
+  puts $report "$swaps cells swapped to SLVT"
+  close $report
+  write_db $out/setup_vt.odb
+  exit
+}
+
+if {[string match hold_vt_* $step]} {
+  read_timing $out/route.spef
+  set file [open $reports/setup_vt.txt]
+  set names [regexp -all -inline -line {^swap (\S+) } [read $file]]
+  close $file
+  set report [open $reports/$step.txt w]
+  set failed 0
+  foreach {line name} $names {
+    foreach pin [get_pins -of_objects [get_cells $name]] {
+      if {![$pin is_driver]} continue
+      set slack [get_property $pin slack_min]
+      puts $report [format "%-60s hold %8.1f ps" [get_full_name $pin] $slack]
+      if {$slack < 0} {
+        incr failed
+      }
+    }
+  }
+  close $report
+  if {$failed > 0} {
+    utl::error FLW 57 "$failed swapped cells miss hold at the fast corner ($reports/$step.txt)"
+  }
+  exit
+}
 
 if {$step ne "route"} {
   read_timing $::env(BUILD_DIR)/droute/$design.spef
@@ -242,12 +327,12 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 check_supplies
-write_db $out/$design.odb
+write_db $out/route.odb
 
 # timing after the ECO, extracted once the database is written, because
 # extraction drops the router's patches
-extract_routed $out/$design.spef
-read_timing $out/$design.spef
+extract_routed $out/route.spef
+read_timing $out/route.spef
 report_corner_slack $reports/slack.txt
 tee -quiet -file $reports/paths.txt {report_checks -path_delay max -scenes ss -group_path_count 10 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1}
 tee -quiet -append -file $reports/paths.txt {report_checks -path_delay min -scenes ff -group_path_count 10 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1}
