@@ -139,3 +139,12 @@ Runs
      - 0 (global route)
      - 0 (deck, router check); 13 pins over the slew limit at SS
      - 14,723 um2 cells
+   * - r13 ECO fixes on r12's routed database, make signoff
+     - 783d037
+     - GDS after the ECO, hand-off views, sign-off run with --record, project checks
+     - -4.5 (sign-off, func_f1 SS, 1 endpoint)
+     - -4.5
+     - +5.8 at FF (every mode)
+     - 0 (global route)
+     - 0 (deck, router check); 6 pins over the slew limit at SS
+     - 14,717 um2 cells

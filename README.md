@@ -19,22 +19,22 @@ fills the south band above the sample pins, the correlator the north centre,
 and the least-squares accumulator and solver the middle band. Black lines are
 the clock trunk. The routed layout is `runs/layout.png`.
 
-**Status: not signed off.** The run from a clean checkout, r12
-(`runs/r12_clean_checkout.rst`: `make signoff` on a fresh clone of commit
-fdcd9d6 with an empty build folder), gave `SIGNOFF FAIL` with 25 checks
-passing, among them function, equivalence, crossings, clocks (clock-pin slew
-38.3 ps at TT), routing (no marker), DRC, LVS, static IR drop and power. It
-misses setup by 0.6 ps at one func_f1 endpoint at SS, hold by 6.8 ps at one
-scan_shift endpoint at FF, the 320 ps slew limit at 13 signal pins at SS,
-and the rebuilt check, because that commit held r09's views; the project's
-clock check finds aclk insertion at 447.5 ps (limit 420). The build folder's
-run r11 of the same flow (`runs/r11_eco_clock_step.rst`) gave the same
-picture. The ECO stage has since gained a fix for the hold, slew and aclk
-misses (lockup latches beside their launching flop, shift hold timed with the
-clock gates open, a slew margin before the last route); runs r11b and r11c
-did not reach a final layout with them (`runs/r11b_eco_fixes.rst`), so they
-are not yet judged. Release 1.0 has not been made. Every miss stands in
-`signoff/pending` with its figure.
+**Status: not signed off.** The last full sign-off run, r13
+(`runs/r13_eco_fixes_judged.rst`: the ECO of commit 783d037 on the routed
+database of the clean-checkout run r12, then `make signoff`), gave
+`SIGNOFF OPEN` with 25 checks passing, among them function, equivalence,
+crossings, clocks (clock-pin slew 35.2 ps at TT), routing, DRC, LVS, static
+IR drop and power, and hold in every mode and corner. It misses setup by
+4.5 ps at one func_f1 endpoint at SS, the 320 ps slew limit at six lockup
+latch output pins, and the rebuilt check (the committed views are r11's).
+The project's clock check passes (aclk insertion 394.3 ps). Since r13 the
+scan stage places each lockup latch beside its launching flop, the ECO ends
+with an SLVT swap on the routed database (setup +2.4 ps on r13's database),
+and the scan stage gives the same database on every run; run r14 of that
+flow had not reached its sign-off when these figures were written. The last
+clean-checkout run is r12 (`runs/r12_clean_checkout.rst`, `SIGNOFF FAIL`).
+Release 1.0 has not been made. Every miss stands in `signoff/pending` with
+its figure.
 
 ## RTL freeze
 
@@ -48,9 +48,8 @@ failing test.
 
 ## Targets
 
-Figures from run r11's final layout (flow of commit fdcd9d6, build folder),
-unless a row names another run; the clean-checkout run r12 of the same
-commit is given where it differs.
+Figures from run r13's final layout (ECO of commit 783d037 on r12's routed
+database, build folder), unless a row names another run.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -58,19 +57,19 @@ commit is given where it differs.
 | latency, input pin to output pin | at most 10 core cycles | 10 | every bench run |
 | update length | 6,000 + 96,000 / lanes (30,000 at 4 lanes) | 22,846 in `test=workload` | bench |
 | lag lanes | 4 to 16 | 4 | r01 |
-| cells | about 50,000 (estimate) | 95,895 synthesized, 106,586 placed on the final layout | r11 |
-| setup at SS, all modes | met | +1.8 ps func_f1, +252.4 ps func_f2, +4,311 ps scan_shift; r12: -0.6 ps func_f1 (1 endpoint, miss) | sign-off |
-| hold at FF (and TT, SS), all modes | met | +4.4 ps func_f1 and func_f2 at FF; scan_shift +4.2 ps at TT, -3.5 ps at FF (1 endpoint, miss); r12: +10.9 ps functional, -6.8 ps scan_shift at FF (miss) | sign-off |
-| slew, capacitance | within the Liberty limits | 15 pins over 320 ps at SS, worst 337.1 ps (miss); r12: 13 pins, 327.2 ps | sign-off |
-| SLVT share | at most 35% of cells | 8.51% (9,068 of 106,586 cells) on the final layout | `make check-slvt` |
+| cells | about 50,000 (estimate) | 95,895 synthesized, 106,497 placed on the final layout | r13 |
+| setup at SS, all modes | met | -4.5 ps func_f1 (1 endpoint, miss), +246.1 ps func_f2, +4,251 ps scan_shift | sign-off |
+| hold at FF (and TT, SS), all modes | met | +5.8 ps at FF, +15.7 ps at TT, +25.3 ps at SS in every mode | sign-off |
+| slew, capacitance | within the Liberty limits | 6 pins over 320 ps at SS, all lockup latch outputs, worst 431.1 ps (miss) | sign-off |
+| SLVT share | at most 35% of cells | 8.55% (9,109 of 106,497 cells) on the final layout | `make check-slvt` |
 | starting utilization | 53% | 53.01% at the floorplan | r07 |
 | outline | twice as wide as tall, long side south; die area at most 47,889 um2 | 309.48 x 154.74 um die, 47,888.9 um2 | r07 |
-| signal routing | M1 to M7 | M2 to M7, pins on M1; 0 global-route overflow, 0 detailed-route violations, 0 markers in the sign-off's router check | r11 |
-| core_clk insertion from either pin | at most 350 ps | 305.6 ps at SS (F2), banks and register files included | `make check-clocks-final` |
-| insertion from clk_f1 and clk_f2 | within 20 ps | 4.9 ps at SS, 2.3 ps at FF | `make check-clocks-final` |
-| skew per domain | at most 80 ps | core_clk 44.6 ps, aclk 71.4 ps, orx_clk 18.1 ps at SS; in scan_shift 44.6, 81.1 (miss) and 31.2 ps; r12: scan_shift aclk 80.7 ps (miss) | `make check-clocks-final` |
-| aclk insertion | at most 420 ps | 452.2 ps at SS in F2, at scan_lockup_1 (miss); r12: 447.5 ps in F1 | `make check-clocks-final` |
-| clock-pin slew at TT | at most 60 ps | 39.5 ps | sign-off |
+| signal routing | M1 to M7 | M2 to M7, pins on M1; 0 global-route overflow, 0 detailed-route violations, 0 markers in the sign-off's router check | r13 |
+| core_clk insertion from either pin | at most 350 ps | 306.3 ps at SS (F2), banks and register files included | `make check-clocks-final` |
+| insertion from clk_f1 and clk_f2 | within 20 ps | 3.2 ps at SS, 1.3 ps at FF | `make check-clocks-final` |
+| skew per domain | at most 80 ps | core_clk 45.9 ps, aclk 13.8 ps, orx_clk 17.2 ps at SS; in scan_shift 45.9, 23.8 and 24.0 ps | `make check-clocks-final` |
+| aclk insertion | at most 420 ps | 394.3 ps at SS in F2 | `make check-clocks-final` |
+| clock-pin slew at TT | at most 60 ps | 35.2 ps | sign-off |
 | static IR drop | at most 3% per rail | 2.42% on VDD, 1.64% on VSS | sign-off |
 | power at TT, workload | | 120.7 mW, of which the macros 82.9 mW (estimate: typical-only macro views) | sign-off |
 | clock switch, shortest core_clk phase | at least 452 ps | 452 ps high and low, both directions of the switch | `make check-switch-clock` (CI) |
@@ -79,7 +78,7 @@ commit is given where it differs.
 | four-state control outputs after reset | none unknown | none, divider starting at 0 and at 1 | `make check-four-state` |
 | bench coverage | 90% of lines and branches | 97.7% | CI |
 | mutants caught | 85% of all, 70% of control | 96.7% and 95% | CI |
-| sign-off in func_f1, func_f2, scan_shift at SS and FF | SIGNOFF PASS | SIGNOFF FAIL in r11 and in the clean-checkout run r12; misses listed in `signoff/pending` | r11, r12 |
+| sign-off in func_f1, func_f2, scan_shift at SS and FF | SIGNOFF PASS | SIGNOFF OPEN in r13 (setup, slew, rebuilt); SIGNOFF FAIL in the clean-checkout run r12; misses listed in `signoff/pending` | r12, r13 |
 
 ## What is closed and what is open
 
@@ -90,30 +89,30 @@ Closed:
 - the clock switch check on core_clk itself, through a probe bound onto the
   net in a project run of the switch test (`make check-switch-clock`);
 - the flow from synthesis to GDS on one database, the ECO stage (clock pins,
-  setup, hold one corner a session, a whole route), fill, GDS, netlists and
-  SPEF; on r11's final layout: setup in every mode and corner, functional
-  hold, clock-pin slew, routing rules, static IR drop on both rails, DRC,
-  LVS, the bounds of every crossing, four-state and SLVT;
+  setup, hold one corner a session, a whole route, an SLVT swap on the
+  routed database), fill, GDS, netlists and SPEF; on r13's final layout:
+  hold in every mode and corner, setup in func_f2 and scan_shift, clock-pin
+  slew, routing rules, static IR drop on both rails, DRC, LVS, the bounds of
+  every crossing, scan shift, four-state and SLVT;
 - a clock branch of its own for each channel of facing bank pins, which
-  brings core_clk insertion (305.6 ps) and skew (44.6 ps) within their
-  limits, and a clock check that measures scan_shift too;
+  brings core_clk insertion (306.3 ps) and skew (45.9 ps) within their
+  limits, lockup latches clocked from their launching flop's leaf (aclk
+  394.3 ps), and a clock check that measures scan_shift too;
+- a scan stage that gives the same database on every run from one
+  placement (two builds compared byte for byte through global route);
 - hand-off views written by `make handoff` and kept in `views/` (abstract,
   timing models for three modes at SS and FF, written constraints, pin table
   with its order check), built from r11's final layout.
 
 Open (each in `signoff/pending`):
-- scan_shift hold at one endpoint at FF (-3.5 ps) and 15 signal pins over
-  the slew limit at SS in r11; the ECO has a fix for each, not yet judged
-  (r11b stopped before its final layout);
-- aclk insertion 452.2 ps at one lockup latch, and scan_shift aclk skew
-  81.1 ps, in r11; the ECO now moves lockup latches beside their launching
-  flop;
-- setup by 0.6 ps at one func_f1 endpoint in r12, inside what the whole
-  route after the ECO moves; the ECO's 5 ps setup margin was not raised;
-- release 1.0: the clean-checkout run r12 failed (see above) and its commit
-  held older views. Synthesis depended on the home folder until commit
-  22e137f, so r12 built another netlist than the build folder's, and views
-  and a run agree only when both come from one build;
+- setup by 4.5 ps at one func_f1 endpoint in r13, a rank multiplier path
+  that the whole route after the ECO decides; the ECO's new SLVT swap on the
+  routed database took it to +2.4 ps on r13's database, not yet judged by a
+  sign-off run;
+- six lockup latch output pins over the slew limit in r13; the scan stage now
+  places the latches and buffers their output nets, not yet judged;
+- release 1.0: views and a run agree only when both come from one build of
+  one flow, and the committed views are r11's;
 - the scan_shift timing models have no on-chip variation derate, and all
   models keep only the latest clock-to-output path
   (`runs/handoff_readback.rst`);
@@ -131,7 +130,7 @@ make scan           # eight scan chains by placement
 make cts            # clock tree, constraints again, repair
 make groute         # global route with repair
 make droute         # detailed route and fill
-make eco            # clock pins, setup, hold one corner a session, routing
+make eco            # clock pins, setup, hold one corner a session, routing, SLVT swap
 make final          # GDS, netlists, SPEF and the layout picture
 make handoff        # abstract, pin table, timing models and written constraints
 make views          # copies the hand-off views into views/
