@@ -14,8 +14,9 @@ FLOW_SDC_INPUTS = $(FLOW_SDC) constraints/functional.tcl constraints/clock_pins.
 
 # Yosys's netlist changes with its home folder (the order of a few equal
 # buffers follows the paths that it reads there), so synthesis runs with a
-# fixed one: that of the clean-checkout run r12
-YOSYS = env HOME=/tmp/release_home yosys -q
+# fixed one: that of the clean-checkout run r12, made if missing
+YOSYS_HOME = /tmp/release_home
+YOSYS = env HOME=$(YOSYS_HOME) yosys -q
 OPENROAD = openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
 MEASURE = /usr/bin/time -f '$@: %e s elapsed, %M kB peak' -a -o $(BUILD_DIR)/resources.txt
 
@@ -132,7 +133,7 @@ $(KIT_COPY_DIR)/done:
 	touch $@
 
 $(SYNTH_NETLIST): $(BUILD_DIR)/synth/inputs.sha $(KIT_COPY_DIR)/done
-	mkdir -p $(@D)/reports
+	mkdir -p $(@D)/reports $(YOSYS_HOME)
 	STAGE_DIR=$(@D) $(MEASURE) $(YOSYS) -l $(@D)/synth.log -c flow/synth.tcl
 
 $(FLOORPLAN_DB): $(BUILD_DIR)/floorplan/inputs.sha
