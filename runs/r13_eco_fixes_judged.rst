@@ -10,7 +10,10 @@ checks. The ECO's setup margin was raised from 5 to 10 ps for this run,
 because the whole route had moved r12's worst setup path by 5.6 ps.
 
 The verdict was ``SIGNOFF OPEN`` with 25 checks passing and three open, each
-on a pending row: slack, electrical and rebuilt.
+on a pending row: slack, electrical and rebuilt. Every project check in
+``make signoff`` passed: the clock check, scan shift through every chain,
+four-state, SLVT (8.55%) and the clock switch (no core_clk phase under
+452 ps).
 
 .. code-block:: text
 
