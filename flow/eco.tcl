@@ -192,13 +192,16 @@ if {$step eq "setup_vt"} {
   set report [open $reports/setup_vt.txt w]
   puts $report [format "worst setup %.1f ps before" [worst_setup]]
   set swaps 0
+  # a miss that the swaps leave stays for the sign-off to report
   while {[worst_setup] < $::env(ECO_VT_SETUP_MARGIN_PS)} {
     if {$swaps >= $::env(ECO_VT_MAX_SWAPS)} {
-      utl::error FLW 55 "worst setup [worst_setup] ps after $swaps swaps"
+      utl::warn FLW 55 "worst setup [worst_setup] ps after $swaps swaps"
+      break
     }
     set cell [lindex [swappable_cells] 0]
     if {$cell eq ""} {
-      utl::error FLW 56 "worst setup path at [worst_setup] ps has no cell left to swap"
+      utl::warn FLW 56 "worst setup path at [worst_setup] ps has no cell left to swap"
+      break
     }
     lassign $cell name twin delay
     set old_master [[[$block findInst $name] getMaster] getName]
@@ -206,7 +209,7 @@ if {$step eq "setup_vt"} {
     incr swaps
     puts $report [format "swap %s %s -> %s (%.1f ps), worst setup %.1f ps" $name $old_master $twin $delay [worst_setup]]
   }
-  puts $report "$swaps cells swapped to SLVT"
+  puts $report [format "%d cells swapped to SLVT, worst setup %.1f ps after" $swaps [worst_setup]]
   close $report
   write_db $out/setup_vt.odb
   exit
