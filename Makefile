@@ -12,11 +12,12 @@ SDC_INPUTS = $(wildcard constraints/*.sdc constraints/*.tcl)
 # the stages before the ECO read the flow's mode alone
 FLOW_SDC_INPUTS = $(FLOW_SDC) constraints/functional.tcl constraints/clock_pins.tcl
 
-# Yosys's netlist changes with its home folder (the order of a few equal
-# buffers follows the paths that it reads there), so synthesis runs with a
-# fixed one: that of the clean-checkout run r12, made if missing
+# Yosys's netlist changed with its home folder and with the machine's load
+# (which of the merged lane reset registers' copies each buffer drives):
+# synthesis runs in one thread, which gave one netlist in every run, with a
+# fixed home folder, made if missing
 YOSYS_HOME = /tmp/release_home
-YOSYS = env HOME=$(YOSYS_HOME) yosys -q
+YOSYS = env HOME=$(YOSYS_HOME) YOSYS_MAX_THREADS=1 yosys -q
 OPENROAD = openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
 MEASURE = /usr/bin/time -f '$@: %e s elapsed, %M kB peak' -a -o $(BUILD_DIR)/resources.txt
 
