@@ -91,6 +91,26 @@ it, two builds from one placement gave byte-equal scan, clock-tree and
 global-route databases and guides (r14 and a second build of commit
 e8e6322). Detailed routing was not run twice.
 
+Synthesis also differed. The CI run on a clean clone of commit 1035219 and
+two builds by hand at the same time, all with the fixed home folder and all
+under the load of r14's detailed route, gave one netlist, and r12 and a build
+at 12:23 at low load gave another; the 16 differing lines are again the
+lane reset buffers:
+
+.. code-block:: text
+
+   <     .Y(\lane_rst[6] )
+   ---
+   >     .Y(\lane_rst[5] )
+
+Yosys 0.69 runs parts of its clean-up passes on a thread pool, and the order
+in which they settle the names of the merged lane reset registers' copies
+then follows the machine's load. With ``YOSYS_MAX_THREADS=1`` two builds
+under load gave one netlist, the same as the CI run's, and synthesis now runs
+so (commit 3d411ab). That netlist is not r12's, so r14, which starts from
+r12's netlist, cannot give the views of a clean-checkout run; run r15 is
+``make signoff`` on a clean clone of commit 3d411ab.
+
 Before and after
 ----------------
 
