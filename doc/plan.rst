@@ -507,7 +507,10 @@ scan flip-flop (ASAP7 SDFH, which has only an inverted output, so the chains
 invert). The placement stage swaps them and ties their scan inputs until the
 chains are stitched by placement into eight chains, each within one clock root
 or across it through a lockup latch, and never ending on a synchronizer's first
-stage. Clock gates take ``scan_en`` on their test input. Each ``scan_out`` is
+stage. A lockup latch stands beside the flip-flop that launches into it, so
+that the clock tree reaches it from that flip-flop's leaf, and the long hop to
+the next flip-flop is buffered from the latch's output. Clock gates take
+``scan_en`` on their test input. Each ``scan_out`` is
 the last flip-flop of its chain through an AND gate with ``scan_en``, so it is
 0 in operation.
 
