@@ -12,10 +12,8 @@ SDC_INPUTS = $(wildcard constraints/*.sdc constraints/*.tcl)
 # the stages before the ECO read the flow's mode alone
 FLOW_SDC_INPUTS = $(FLOW_SDC) constraints/functional.tcl constraints/clock_pins.tcl
 
-# Yosys's netlist changed with its home folder and with the machine's load
-# (which of the merged lane reset registers' copies each buffer drives):
-# synthesis runs in one thread, which gave one netlist in every run, with a
-# fixed home folder, made if missing
+# synthesis runs in one thread, with a fixed home folder, made if missing,
+# so that Yosys starts from the same state in every run
 YOSYS_HOME = /tmp/release_home
 YOSYS = env HOME=$(YOSYS_HOME) YOSYS_MAX_THREADS=1 yosys -q
 OPENROAD = openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit

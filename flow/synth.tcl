@@ -55,6 +55,9 @@ splitnets
 opt_clean -purge
 hilomap -singleton -locell {*}$::env(TIE_LOW) -hicell {*}$::env(TIE_HIGH)
 insbuf -buf BUFx2_ASAP7_75t_L A Y
+# the buffers between merged registers' copies take the names of the wires
+# they drive: which copy a numbered buffer drove changed from run to run
+yosys rename -wire -suffix _alias {c:$auto$insbuf*}
 opt_clean -purge
 check -assert -mapped -noinit
 

@@ -103,13 +103,18 @@ lane reset buffers:
    ---
    >     .Y(\lane_rst[5] )
 
-Yosys 0.69 runs parts of its clean-up passes on a thread pool, and the order
-in which they settle the names of the merged lane reset registers' copies
-then follows the machine's load. With ``YOSYS_MAX_THREADS=1`` two builds
-under load gave one netlist, the same as the CI run's, and synthesis now runs
-so (commit 3d411ab). That netlist is not r12's, so r14, which starts from
-r12's netlist, cannot give the views of a clean-checkout run; run r15 is
-``make signoff`` on a clean clone of commit 3d411ab.
+Yosys 0.69 runs parts of its clean-up passes on a thread pool, so synthesis
+was set to one thread (commit 3d411ab). Two single-thread builds under load
+then gave the CI run's netlist, but the first stage of run r15, single-thread
+on a clean clone of that commit, gave r12's: the thread count was not the
+cause. The differing buffers are the ones that ``insbuf`` puts between the
+copies of merged registers (the lane resets and the register write data),
+numbered in an order that changes from run to run. They now take the names of
+the wires that they drive, and since the netlist writer orders cells by name,
+that order no longer shows in the netlist. Two builds from the two
+environments that had given different netlists (home folder /root and
+/tmp/r15_home) then gave byte-equal netlists. Run r15 was restarted on that
+flow.
 
 Before and after
 ----------------
