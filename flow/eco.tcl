@@ -1,7 +1,8 @@
-# the routed database's clock-pin slew and last setup and hold misses, in
-# six sessions: clock pins at the slow corner, setup with both corners, then
+# the routed database's clock-pin slew and last setup and hold misses, one
+# session a step: clock pins at the slow corner, setup with both corners,
 # hold with one corner a session (functional at the fast corner, shift at
-# the fast and at the slow corner), then routing
+# the fast and at the slow corner), routing, then SLVT swaps on the routed
+# wires at the slow corner and their hold at the fast corner in each mode
 set step $::env(ECO_STEP)
 set sessions {
   clock {corner ss mode func_f1 input droute/brora_dpd}
@@ -169,6 +170,29 @@ proc swappable_cells {} {
   return [lsort -real -decreasing -index 2 $cells]
 }
 
+# drivers of the nets whose pins are over their slew limit, with their SLVT
+# twins, from the timer's own report
+proc slow_slew_drivers {file} {
+  set db [ord::get_db]
+  tee -quiet -file $file {report_check_types -max_slew -violators}
+  set report [open $file]
+  set pins [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)$} [read $report]]
+  close $report
+  set drivers {}
+  foreach {line name} $pins {
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"] {
+      set iterm [sta::sta_to_db_pin $driver]
+      if {$iterm eq "NULL"} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regsub {_ASAP7_75t_(L|R)$} $master {_ASAP7_75t_SL} twin] && [$db findMaster $twin] ne "NULL"} {
+        dict set drivers [$inst getName] $twin
+      }
+    }
+  }
+  return $drivers
+}
+
 proc worst_setup {} {
   return [sta::time_sta_ui [sta::worst_slack_cmd max]]
 }
@@ -210,6 +234,19 @@ if {$step eq "setup_vt"} {
     puts $report [format "swap %s %s -> %s (%.1f ps), worst setup %.1f ps" $name $old_master $twin $delay [worst_setup]]
   }
   puts $report [format "%d cells swapped to SLVT, worst setup %.1f ps after" $swaps [worst_setup]]
+
+  # slew: the drivers of nets over the limit on their routed wires, in
+  # rounds until none is left or a round finds no driver to swap
+  for {set round 1} {$round <= 3} {incr round} {
+    set drivers [slow_slew_drivers $reports/slew_round_$round.txt]
+    if {[dict size $drivers] == 0} break
+    dict for {name twin} $drivers {
+      set old_master [[[$block findInst $name] getMaster] getName]
+      replace_cell $name $twin
+      puts $report [format "swap %s %s -> %s (slew, round %d)" $name $old_master $twin $round]
+    }
+  }
+  tee -quiet -file $reports/electrical_vt.txt {report_check_types -max_slew -max_capacitance -max_fanout -violators}
   close $report
   write_db $out/setup_vt.odb
   exit
