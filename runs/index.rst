@@ -148,3 +148,12 @@ Runs
      - 0 (global route)
      - 0 (deck, router check); 6 pins over the slew limit at SS
      - 14,717 um2 cells
+   * - r14 lockup latches placed by the scan stage, ECO with SLVT step, make signoff from scan (r12's netlist)
+     - e8e6322, ECO dc11066
+     - GDS after the ECO, hand-off views, sign-off run with --record, project checks
+     - +3.1 (ECO route view, func_f1 SS); sign-off slack passes in every mode and corner
+     - 0
+     - passes at FF, TT and SS in every mode
+     - 0 (global route)
+     - 0 (deck); 7 pins over the slew limit at SS
+     - see r14

@@ -1,0 +1,72 @@
+Lockup latches placed by the scan stage, SLVT swap after the route
+===================================================================
+
+Run r14 is ``make signoff`` in a clone of commit e8e6322, on r12's
+synthesized netlist, floorplan, power grid and placement (their input hashes
+were equal), from the scan stage on. The scan stage now places each lockup
+latch beside its launching flop, so the clock tree clocks it from that flop's
+leaf and the scan stage's repair buffers the long output net, and the ECO no
+longer moves latches. Its make was restarted after global routing, with the
+clone at commit dc11066, so that the ECO ended with the SLVT swap step. It
+ran at 12 threads for the routes, beside other builds.
+
+The ECO, step by step:
+
+.. code-block:: text
+
+   6 cells new or changed by clock repair, 12 nets to route again
+   111 cells new or changed by setup repair, 177 nets to route again
+   4148 cells new or changed by hold repair, 8217 nets to route again
+   114 cells new or changed by shift_hold_ff repair, 218 nets to route again
+   0 cells new or changed by shift_hold_ss repair, 0 nets to route again
+   worst setup 3.1 ps before
+   0 cells swapped to SLVT, worst setup 3.1 ps after
+
+Setup read -3.3 ps on the detailed route and +3.1 ps after the ECO's whole
+route, in the routing step's own extracted view at SS, so the SLVT step had
+nothing to swap. The shift step at FF started from -90.9 ps with the clock
+gates timed open and repaired it.
+
+Seven pins were over the 320 ps slew limit at SS after the route, none of
+them on a lockup latch's net:
+
+.. code-block:: text
+
+   u_solver/u_mac/_8151_/B               320.00  348.40  -28.40 (VIOLATED)
+   u_solver/u_mac/_7949_/A               320.00  348.38  -28.38 (VIOLATED)
+   u_ls/answer_tag[6]_reg/D              320.00  328.48   -8.48 (VIOLATED)
+   u_corr/g_lane[3].u_lane/_1832_/A      320.00  325.10   -5.10 (VIOLATED)
+
+The repair steps read the detailed route's parasitics, in which the nets
+that the hold steps changed keep their old wires and the hold buffers' nets
+have none, so their slew is read short. A repair of the last step with every
+wire estimated from the placement, tried by hand on r14's database, found 22
+nets over the limit less the margin and buffered them, but not the net of the
+worst pins (``u_solver/u_mac/_3985_``, an OAI21x1 driving three loads), whose
+routed wire the placement estimate reads well under the limit; it was not
+kept. The SLVT step now also swaps the drivers of nets over the slew limit on
+their routed wires (commit 1f966a1). On r14's routed database by hand:
+
+.. code-block:: text
+
+   swap u_solver/u_mac/_7945_ OAI21x1_ASAP7_75t_R -> OAI21x1_ASAP7_75t_SL (slew, round 1)
+   swap u_ls/_2020_ NOR2x1_ASAP7_75t_R -> NOR2x1_ASAP7_75t_SL (slew, round 1)
+   swap u_corr/g_lane\[3\].u_lane/u_square/_553_ INVx1_ASAP7_75t_R -> INVx1_ASAP7_75t_SL (slew, round 1)
+   u_ls/_2020_/Y                                                hold     47.5 ps
+
+after which the timer reported no pin over its slew or capacitance limit at
+SS.
+
+The sign-off
+------------
+
+The sign-off run passed setup and hold in every mode and corner; its only
+complaint in the slack check is the pending row that no longer fails:
+
+.. code-block:: text
+
+   FAIL  slack        63 of 64 items passed, 1120 s
+           fail pending/*: nothing fails under the pending row brora_dpd:slack: remove the row
+   PASS  clocks       33 of 33 items passed, 2392 s
+
+The row is removed.

@@ -19,19 +19,20 @@ fills the south band above the sample pins, the correlator the north centre,
 and the least-squares accumulator and solver the middle band. Black lines are
 the clock trunk. The routed layout is `runs/layout.png`.
 
-**Status: not signed off.** The last full sign-off run, r13
-(`runs/r13_eco_fixes_judged.rst`: the ECO of commit 783d037 on the routed
-database of the clean-checkout run r12, then `make signoff`), gave
-`SIGNOFF OPEN` with 25 checks passing, among them function, equivalence,
-crossings, clocks (clock-pin slew 35.2 ps at TT), routing, DRC, LVS, static
-IR drop and power, and hold in every mode and corner. It misses setup by
-4.5 ps at one func_f1 endpoint at SS, the 320 ps slew limit at six lockup
-latch output pins, and the rebuilt check (the committed views are r11's).
-The project's clock check passes (aclk insertion 394.3 ps). Since r13 the
-scan stage places each lockup latch beside its launching flop, the ECO ends
-with an SLVT swap on the routed database (setup +2.4 ps on r13's database),
-and the scan stage gives the same database on every run; run r14 of that
-flow had not reached its sign-off when these figures were written. The last
+**Status: not signed off.** The last full sign-off run, r14
+(`runs/r14_latches_in_scan.rst`: `make signoff` from the scan stage on, on
+r12's netlist and placement, with lockup latches placed by the scan stage and
+the ECO ending in an SLVT swap on the routed database), passes setup and hold
+in every mode and corner (setup +3.1 ps at SS in func_f1, hold +5.8 ps or
+more at FF), together with function, equivalence, crossings, LVS, DRC, static
+IR drop, power and mutants. It misses the 320 ps slew limit at seven pins at
+SS on nets that the ECO's hold steps changed; the SLVT step now also swaps
+their drivers on the routed database, which cleared all seven on r14's
+database by hand, not yet judged by a sign-off run. Its views were not
+committed (the committed views are r11's), so the rebuilt check fails. The
+clean-checkout run r15 (`make signoff` on a fresh clone of commit 76d9b85,
+whose synthesis and scan stages now give the same database in every run)
+had not finished when these figures were written. The last finished
 clean-checkout run is r12 (`runs/r12_clean_checkout.rst`, `SIGNOFF FAIL`).
 Release 1.0 has not been made. Every miss stands in `signoff/pending` with
 its figure.
