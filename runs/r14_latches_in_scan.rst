@@ -69,4 +69,47 @@ complaint in the slack check is the pending row that no longer fails:
            fail pending/*: nothing fails under the pending row brora_dpd:slack: remove the row
    PASS  clocks       33 of 33 items passed, 2392 s
 
-The row is removed.
+The row is removed. The verdict:
+
+.. code-block:: text
+
+   setup/func_f1/SS 0.003054 ns (at least 0), u_corr/u_rank/u_mul/product[41]_reg/QN to u_corr/u_rank/best_mag[0]_reg/D
+   hold/func_f1/FF 0.000502 ns (at least 0), u_xbar/rd_samples[35]_reg/QN to u_ls/tap[2][3]_reg/D
+   electrical slew/func_f1/SS 7 pins over; worst u_solver/u_mac/_8151_/B 0.3484 ns (at most 0.32)
+   SIGNOFF FAIL brora_dpd (not signed off): 25 passed; failed: slack; open: electrical, rebuilt
+
+Hold at FF passes by 0.5 ps in every mode, on a crossbar-to-tap path of the
+same group as r13's worst (+5.8 ps), although the ECO repaired hold to 15 ps
+in its own view; that margin is thin and its loss in the last route is not
+explained. Clock-pin slew at TT is 36.2 ps, the drop 2.42% on VDD and 1.64% on
+VSS, power 120.6 mW, 106,401 cells and 14,707.7 um2 of cell area. The rebuilt
+check compared r11's committed views.
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r13
+     - r14
+   * - setup, func_f1 SS
+     - -4.5 ps
+     - +3.1 ps
+   * - hold, FF (every mode)
+     - +5.8 ps
+     - +0.5 ps
+   * - pins over 320 ps at SS
+     - 6 (431.1 ps, lockup latch outputs)
+     - 7 (348.4 ps, nets changed by hold repair)
+   * - sign-off checks passing
+     - 25, open slack, electrical, rebuilt
+     - 25 and slack (but for its stale pending row), open electrical, rebuilt
+
+Not run or not checked
+----------------------
+
+r14 starts from r12's netlist, which a clean checkout no longer gives (see
+r13's record), so its views are not committed. Run r14b repeats r14's SLVT
+step with the slew swaps and its sign-off on the same routed database.

@@ -151,7 +151,7 @@ both clock switches, in CI), and the pin order check inside `make handoff`. Each
 `build/` may be a link to a folder elsewhere. The SDC sets no clock-path
 transition limit, so there is no clock-path slew script; the sign-off checks
 clock-pin slew at the typical corner. `runs/signoff.csv` holds the figures of
-run r13, written by `signoff run --record`. CI took 18 minutes
+run r14, written by `signoff run --record`. CI took 18 minutes
 on a clean clone of commit b4956df here with the machine to itself, and 25
 minutes on 59eafbe at low priority beside a 12-thread route and other flow runs
 (6 of 6 steps passed).
