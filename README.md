@@ -151,10 +151,10 @@ both clock switches, in CI), and the pin order check inside `make handoff`. Each
 `build/` may be a link to a folder elsewhere. The SDC sets no clock-path
 transition limit, so there is no clock-path slew script; the sign-off checks
 clock-pin slew at the typical corner. `runs/signoff.csv` holds the figures of
-run r14, written by `signoff run --record`. CI took 18 minutes
-on a clean clone of commit b4956df here with the machine to itself, and 25
-minutes on 59eafbe at low priority beside a 12-thread route and other flow runs
-(6 of 6 steps passed).
+run r14, written by `signoff run --record`. CI took 14 minutes on a clean
+clone of commit 76d9b85 at low priority beside two flow runs, one of them in
+its 12-thread detailed route (6 of 6 steps passed), and 18 minutes on b4956df
+with the machine to itself.
 
 ## Tools
 
