@@ -49,8 +49,9 @@ failing test.
 
 ## Targets
 
-Figures from run r13's final layout (ECO of commit 783d037 on r12's routed
-database, build folder), unless a row names another run.
+Figures from run r14's final layout (scan stage and ECO of commits e8e6322
+and dc11066 on r12's netlist and placement, build folder), unless a row names
+another run.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -58,28 +59,28 @@ database, build folder), unless a row names another run.
 | latency, input pin to output pin | at most 10 core cycles | 10 | every bench run |
 | update length | 6,000 + 96,000 / lanes (30,000 at 4 lanes) | 22,846 in `test=workload` | bench |
 | lag lanes | 4 to 16 | 4 | r01 |
-| cells | about 50,000 (estimate) | 95,895 synthesized, 106,497 placed on the final layout | r13 |
-| setup at SS, all modes | met | -4.5 ps func_f1 (1 endpoint, miss), +246.1 ps func_f2, +4,251 ps scan_shift | sign-off |
-| hold at FF (and TT, SS), all modes | met | +5.8 ps at FF, +15.7 ps at TT, +25.3 ps at SS in every mode | sign-off |
-| slew, capacitance | within the Liberty limits | 6 pins over 320 ps at SS, all lockup latch outputs, worst 431.1 ps (miss) | sign-off |
-| SLVT share | at most 35% of cells | 8.55% (9,109 of 106,497 cells) on the final layout | `make check-slvt` |
+| cells | about 50,000 (estimate) | 95,895 synthesized, 106,401 placed on the final layout | r14 |
+| setup at SS, all modes | met | +3.1 ps func_f1, +210.1 ps func_f2, +4,300 ps scan_shift | sign-off |
+| hold at FF (and TT, SS), all modes | met | +0.5 ps at FF, +11.9 ps at TT, +22.1 ps at SS in every mode | sign-off |
+| slew, capacitance | within the Liberty limits | 7 pins over 320 ps at SS, worst 348.4 ps (miss); none after the SLVT step's slew swaps on the same database by hand | sign-off |
+| SLVT share | at most 35% of cells | 8.09% (8,611 of 106,401 cells) on the final layout | `make check-slvt` |
 | starting utilization | 53% | 53.01% at the floorplan | r07 |
 | outline | twice as wide as tall, long side south; die area at most 47,889 um2 | 309.48 x 154.74 um die, 47,888.9 um2 | r07 |
-| signal routing | M1 to M7 | M2 to M7, pins on M1; 0 global-route overflow, 0 detailed-route violations, 0 markers in the sign-off's router check | r13 |
-| core_clk insertion from either pin | at most 350 ps | 306.3 ps at SS (F2), banks and register files included | `make check-clocks-final` |
-| insertion from clk_f1 and clk_f2 | within 20 ps | 3.2 ps at SS, 1.3 ps at FF | `make check-clocks-final` |
-| skew per domain | at most 80 ps | core_clk 45.9 ps, aclk 13.8 ps, orx_clk 17.2 ps at SS; in scan_shift 45.9, 23.8 and 24.0 ps | `make check-clocks-final` |
-| aclk insertion | at most 420 ps | 394.3 ps at SS in F2 | `make check-clocks-final` |
-| clock-pin slew at TT | at most 60 ps | 35.2 ps | sign-off |
+| signal routing | M1 to M7 | M2 to M7, pins on M1; 0 global-route overflow, 0 detailed-route violations, 0 markers in the sign-off's router check | r14 |
+| core_clk insertion from either pin | at most 350 ps | 333.0 ps at SS (F2), banks and register files included | `make check-clocks-final` |
+| insertion from clk_f1 and clk_f2 | within 20 ps | 8.5 ps at SS, 4.9 ps at FF | `make check-clocks-final` |
+| skew per domain | at most 80 ps | core_clk 70.2 ps, aclk 11.7 ps, orx_clk 34.6 ps at SS; in scan_shift 70.2, 24.5 and 34.6 ps | `make check-clocks-final` |
+| aclk insertion | at most 420 ps | 379.5 ps at SS in F2 | `make check-clocks-final` |
+| clock-pin slew at TT | at most 60 ps | 36.2 ps | sign-off |
 | static IR drop | at most 3% per rail | 2.42% on VDD, 1.64% on VSS | sign-off |
-| power at TT, workload | | 120.7 mW, of which the macros 82.9 mW (estimate: typical-only macro views) | sign-off |
+| power at TT, workload | | 120.6 mW, of which the macros about 83 mW (estimate: typical-only macro views) | sign-off |
 | clock switch, shortest core_clk phase | at least 452 ps | 452 ps high and low, both directions of the switch | `make check-switch-clock` (CI) |
 | scan chains | every flop but the reset synchronizers' first stages | 8 chains of 1,517 or 1,518 flops, 7 lockup latches | scan stage |
 | scan shift through every chain | passes | SCAN SHIFT PASS on the final netlist | `make check-scan-final` |
 | four-state control outputs after reset | none unknown | none, divider starting at 0 and at 1 | `make check-four-state` |
 | bench coverage | 90% of lines and branches | 97.7% | CI |
 | mutants caught | 85% of all, 70% of control | 96.7% and 95% | CI |
-| sign-off in func_f1, func_f2, scan_shift at SS and FF | SIGNOFF PASS | SIGNOFF OPEN in r13 (setup, slew, rebuilt); SIGNOFF FAIL in the clean-checkout run r12; misses listed in `signoff/pending` | r12, r13 |
+| sign-off in func_f1, func_f2, scan_shift at SS and FF | SIGNOFF PASS | SIGNOFF FAIL in r14 (slew, rebuilt; slack only on its stale pending row); SIGNOFF FAIL in the clean-checkout run r12; misses listed in `signoff/pending` | r12, r14 |
 
 ## What is closed and what is open
 
@@ -91,27 +92,29 @@ Closed:
   net in a project run of the switch test (`make check-switch-clock`);
 - the flow from synthesis to GDS on one database, the ECO stage (clock pins,
   setup, hold one corner a session, a whole route, an SLVT swap on the
-  routed database), fill, GDS, netlists and SPEF; on r13's final layout:
-  hold in every mode and corner, setup in func_f2 and scan_shift, clock-pin
-  slew, routing rules, static IR drop on both rails, DRC, LVS, the bounds of
-  every crossing, scan shift, four-state and SLVT;
+  routed database), fill, GDS, netlists and SPEF; on r14's final layout:
+  setup and hold in every mode and corner, clock-pin slew, routing rules,
+  static IR drop on both rails, DRC, LVS, the bounds of every crossing, the
+  project's clock check, scan shift, four-state and SLVT;
 - a clock branch of its own for each channel of facing bank pins, which
-  brings core_clk insertion (306.3 ps) and skew (45.9 ps) within their
-  limits, lockup latches clocked from their launching flop's leaf (aclk
-  394.3 ps), and a clock check that measures scan_shift too;
-- a scan stage that gives the same database on every run from one
-  placement (two builds compared byte for byte through global route);
+  brings core_clk insertion and skew within their limits (r13: 306.3 and
+  45.9 ps; r14: 333.0 and 70.2 ps), lockup latches clocked from their
+  launching flop's leaf (aclk 379.5 ps in r14), and a clock check that
+  measures scan_shift too;
+- synthesis and a scan stage that give the same database on every run
+  (four synthesis runs in different environments, and two clean builds
+  through global route, compared byte for byte);
 - hand-off views written by `make handoff` and kept in `views/` (abstract,
   timing models for three modes at SS and FF, written constraints, pin table
   with its order check), built from r11's final layout.
 
 Open (each in `signoff/pending`):
-- setup by 4.5 ps at one func_f1 endpoint in r13, a rank multiplier path
-  that the whole route after the ECO decides; the ECO's new SLVT swap on the
-  routed database took it to +2.4 ps on r13's database, not yet judged by a
-  sign-off run;
-- six lockup latch output pins over the slew limit in r13; the scan stage now
-  places the latches and buffers their output nets, not yet judged;
+- seven signal pins over the slew limit at SS in r14 (348.4 ps), on nets
+  that the ECO's hold steps changed; the ECO's SLVT step now swaps their
+  drivers on the routed database, which cleared them on r14's database by
+  hand, not yet judged by a sign-off run;
+- hold at FF passes by 0.5 ps in r14, although the ECO repairs it to 15 ps
+  in its own view;
 - release 1.0: views and a run agree only when both come from one build of
   one flow, and the committed views are r11's;
 - the scan_shift timing models have no on-chip variation derate, and all
