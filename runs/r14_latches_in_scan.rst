@@ -107,6 +107,15 @@ Before and after
      - 25, open slack, electrical, rebuilt
      - 25 and slack (but for its stale pending row), open electrical, rebuilt
 
+The project's checks in ``make signoff`` all passed: the clock check, scan
+shift through every chain, four-state, SLVT (8.09%) and the clock switch.
+The clock check reads core_clk insertion up to 333.0 ps at SS in F2 and
+70.2 ps of skew, against 306.3 and 45.9 ps in r13, which kept r12's clock
+tree. The latest sink, ``u_corr/g_lane[3].u_lane/x_q[7]_reg``, is one of
+four flops that this tree left 122 ps of clock slew at SS on the far end of
+a leaf wire, and that the ECO's clock step gave a buffer of their own
+(``eco_clkbuf_2``). aclk insertion is 379.5 ps.
+
 Not run or not checked
 ----------------------
 
