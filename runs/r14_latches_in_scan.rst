@@ -122,3 +122,24 @@ Not run or not checked
 r14 starts from r12's netlist, which a clean checkout no longer gives (see
 r13's record), so its views are not committed. Run r14b repeats r14's SLVT
 step with the slew swaps and its sign-off on the same routed database.
+
+Run r14b: the SLVT step's slew swaps judged
+-------------------------------------------
+
+Run r14b repeated r14's SLVT step and its hold checks with the slew swaps of
+commit 1f966a1 on r14's routed database, in a copy of r14's build folder, and
+then ran ``make signoff`` from the final stage on. Its clone was at commit
+37f82e6 with ``flow/synth.tcl`` taken back to commit e8e6322, so that the
+stages before the ECO kept r12's netlist and their input hashes; a first
+attempt without that rebuilt synthesis and was stopped in the clock tree
+stage. The step swapped the same three drivers as by hand, their hold at FF
+was +47.5 ps or more in every mode, and the timer reported no pin over its
+slew or capacitance limit at SS. The sign-off then passed electrical and
+slack in every mode and corner, each failing only on its pending row, which
+no longer had anything under it:
+
+.. code-block:: text
+
+   FAIL  electrical   19 of 20 items passed, 901 s
+           fail pending/*: nothing fails under the pending row brora_dpd:electrical: remove the row
+   PASS  slack        63 of 63 items passed, 920 s
