@@ -157,3 +157,12 @@ Runs
      - 0 (global route)
      - 0 (deck); 7 pins over the slew limit at SS
      - see r14
+   * - r14b r14's routed database through the SLVT step with slew swaps, make signoff from the final stage
+     - 1f966a1 ECO step on r14 (37f82e6 with the synthesis script of e8e6322)
+     - GDS, hand-off views, sign-off run with --record, project checks
+     - +3.1 (sign-off, func_f1 SS)
+     - 0
+     - +0.5 at FF (every mode)
+     - 0 (global route)
+     - 0 (deck, router check); no slew or capacitance miss
+     - 14,708 um2 cells

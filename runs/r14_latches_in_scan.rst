@@ -143,3 +143,13 @@ no longer had anything under it:
    FAIL  electrical   19 of 20 items passed, 901 s
            fail pending/*: nothing fails under the pending row brora_dpd:electrical: remove the row
    PASS  slack        63 of 63 items passed, 920 s
+
+The verdict, with 26 checks passing; the electrical failure is the stale
+pending row above, and the rebuilt check compared r11's committed views:
+
+.. code-block:: text
+
+   SIGNOFF FAIL brora_dpd (not signed off): 26 passed; failed: electrical; open: rebuilt; not applicable: lock, frozen, antenna, levels, faults, record
+
+The project's checks of r14b's ``make signoff`` had not finished when this
+record was written; its layout differs from r14's only in three cells' Vt.

@@ -19,23 +19,21 @@ fills the south band above the sample pins, the correlator the north centre,
 and the least-squares accumulator and solver the middle band. Black lines are
 the clock trunk. The routed layout is `runs/layout.png`.
 
-**Status: not signed off.** The last full sign-off run, r14
-(`runs/r14_latches_in_scan.rst`: `make signoff` from the scan stage on, on
-r12's netlist and placement, with lockup latches placed by the scan stage and
-the ECO ending in an SLVT swap on the routed database), passes setup and hold
-in every mode and corner (setup +3.1 ps at SS in func_f1, hold +5.8 ps or
-more at FF), together with function, equivalence, crossings, LVS, DRC, static
-IR drop, power and mutants. It misses the 320 ps slew limit at seven pins at
-SS on nets that the ECO's hold steps changed; the SLVT step now also swaps
-their drivers on the routed database, which cleared all seven on r14's
-database by hand, not yet judged by a sign-off run. Its views were not
-committed (the committed views are r11's), so the rebuilt check fails. The
-clean-checkout run r15 (`make signoff` on a fresh clone of commit 76d9b85,
-whose synthesis and scan stages now give the same database in every run)
-had not finished when these figures were written. The last finished
-clean-checkout run is r12 (`runs/r12_clean_checkout.rst`, `SIGNOFF FAIL`).
-Release 1.0 has not been made. Every miss stands in `signoff/pending` with
-its figure.
+**Status: not signed off.** The last full sign-off run, r14b
+(`runs/r14_latches_in_scan.rst`: r12's netlist and placement, lockup
+latches placed by the scan stage, the ECO ending in SLVT swaps on the routed
+database, then `make signoff` from the final stage), passes 26 checks, among
+them slack (setup and hold in every mode and corner: setup +3.1 ps at SS in
+func_f1, hold +0.5 ps at FF), electrical, clocks, function, equivalence,
+crossings, routing, DRC, LVS, static IR drop and power; its electrical check
+failed only on a pending row that had nothing left under it, since removed.
+The rebuilt check fails, because the committed views are r11's and r14b's
+netlist is not the one a clean checkout now gives. The clean-checkout run
+r15 (`make signoff` on a fresh clone of commit 76d9b85, whose synthesis and
+scan stages give the same database in every run) had not finished when these
+figures were written. The last finished clean-checkout run is r12
+(`runs/r12_clean_checkout.rst`, `SIGNOFF FAIL`). Release 1.0 has not been
+made. Every miss stands in `signoff/pending` with its figure.
 
 ## RTL freeze
 
@@ -62,7 +60,7 @@ another run.
 | cells | about 50,000 (estimate) | 95,895 synthesized, 106,401 placed on the final layout | r14 |
 | setup at SS, all modes | met | +3.1 ps func_f1, +210.1 ps func_f2, +4,300 ps scan_shift | sign-off |
 | hold at FF (and TT, SS), all modes | met | +0.5 ps at FF, +11.9 ps at TT, +22.1 ps at SS in every mode | sign-off |
-| slew, capacitance | within the Liberty limits | 7 pins over 320 ps at SS, worst 348.4 ps (miss); none after the SLVT step's slew swaps on the same database by hand | sign-off |
+| slew, capacitance | within the Liberty limits | none over at SS in r14b; r14: 7 pins over 320 ps, worst 348.4 ps, before the SLVT step's slew swaps | sign-off |
 | SLVT share | at most 35% of cells | 8.09% (8,611 of 106,401 cells) on the final layout | `make check-slvt` |
 | starting utilization | 53% | 53.01% at the floorplan | r07 |
 | outline | twice as wide as tall, long side south; die area at most 47,889 um2 | 309.48 x 154.74 um die, 47,888.9 um2 | r07 |
@@ -80,7 +78,7 @@ another run.
 | four-state control outputs after reset | none unknown | none, divider starting at 0 and at 1 | `make check-four-state` |
 | bench coverage | 90% of lines and branches | 97.7% | CI |
 | mutants caught | 85% of all, 70% of control | 96.7% and 95% | CI |
-| sign-off in func_f1, func_f2, scan_shift at SS and FF | SIGNOFF PASS | SIGNOFF FAIL in r14 (slew, rebuilt; slack only on its stale pending row); SIGNOFF FAIL in the clean-checkout run r12; misses listed in `signoff/pending` | r12, r14 |
+| sign-off in func_f1, func_f2, scan_shift at SS and FF | SIGNOFF PASS | r14b: 26 checks pass, rebuilt fails (committed views are r11's); SIGNOFF FAIL in the clean-checkout run r12; misses listed in `signoff/pending` | r12, r14b |
 
 ## What is closed and what is open
 
@@ -92,8 +90,8 @@ Closed:
   net in a project run of the switch test (`make check-switch-clock`);
 - the flow from synthesis to GDS on one database, the ECO stage (clock pins,
   setup, hold one corner a session, a whole route, an SLVT swap on the
-  routed database), fill, GDS, netlists and SPEF; on r14's final layout:
-  setup and hold in every mode and corner, clock-pin slew, routing rules,
+  routed database), fill, GDS, netlists and SPEF; on r14b's final layout:
+  setup and hold in every mode and corner, signal and clock-pin slew, routing rules,
   static IR drop on both rails, DRC, LVS, the bounds of every crossing, the
   project's clock check, scan shift, four-state and SLVT;
 - a clock branch of its own for each channel of facing bank pins, which
@@ -109,12 +107,8 @@ Closed:
   with its order check), built from r11's final layout.
 
 Open (each in `signoff/pending`):
-- seven signal pins over the slew limit at SS in r14 (348.4 ps), on nets
-  that the ECO's hold steps changed; the ECO's SLVT step now swaps their
-  drivers on the routed database, which cleared them on r14's database by
-  hand, not yet judged by a sign-off run;
-- hold at FF passes by 0.5 ps in r14, although the ECO repairs it to 15 ps
-  in its own view;
+- hold at FF passes by 0.5 ps in r14 and r14b, although the ECO repairs it
+  to 15 ps in its own view;
 - release 1.0: views and a run agree only when both come from one build of
   one flow, and the committed views are r11's;
 - the scan_shift timing models have no on-chip variation derate, and all
@@ -154,7 +148,7 @@ both clock switches, in CI), and the pin order check inside `make handoff`. Each
 `build/` may be a link to a folder elsewhere. The SDC sets no clock-path
 transition limit, so there is no clock-path slew script; the sign-off checks
 clock-pin slew at the typical corner. `runs/signoff.csv` holds the figures of
-run r14, written by `signoff run --record`. CI took 14 minutes on a clean
+run r14b, written by `signoff run --record`. CI took 14 minutes on a clean
 clone of commit 76d9b85 at low priority beside two flow runs, one of them in
 its 12-thread detailed route (6 of 6 steps passed), and 18 minutes on b4956df
 with the machine to itself.
