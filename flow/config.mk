@@ -137,8 +137,10 @@ export BUMP_POINT_STEP = 4
 # corner, because the routing step lays every wire again
 export ECO_CLOCK_SLEW_PS = 45
 # the routing step lays every wire again, which took 15 pins up to 5% over
-# the 320 ps slew limit in r11
-export ECO_SLEW_MARGIN_PCT = 10
+# the 320 ps slew limit in r11; in r15 every net that ended over the limit
+# had read 281 to 283 ps on the detailed route's wires, just inside a 10%
+# margin, and grew 14 to 20% in the new route (worst 283.3 to 339.1 ps)
+export ECO_SLEW_MARGIN_PCT = 20
 # the same step moved the worst setup path by 5.6 ps in r12, so setup
 # repair keeps 10 ps
 export ECO_SETUP_MARGIN_PS = 10

@@ -102,9 +102,26 @@ foreach pattern $::env(SCAN_ROOT_ORDER) {
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] [$inst getName] $inst]
   }
+  set group {}
   foreach item [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed]]] {
-    lappend order [lindex $item 3]
+    lappend group [lindex $item 3]
   }
+  # the group's last flop launches into the lockup latch ahead of the next
+  # root, so it must not be a synchronizer stage: a first stage would then
+  # feed the latch as well as its second stage (run r15's crossings check
+  # failed on two). Its trailing synchronizer stages change places with the
+  # last other flop, which stood next to them in the serpentine.
+  set last [expr {[llength $group] - 1}]
+  while {$last >= 0 && [excluded_end [lindex $group $last]]} {
+    incr last -1
+  }
+  if {$last < 0} {
+    utl::error FLW 58 "every scan flop on root $pattern is a synchronizer stage"
+  }
+  if {$last < [llength $group] - 1} {
+    set group [concat [lrange $group 0 [expr {$last - 1}]] [lrange $group [expr {$last + 1}] end] [list [lindex $group $last]]]
+  }
+  lappend order {*}$group
 }
 
 # balanced chains; a chain that would end on a synchronizer stage hands
