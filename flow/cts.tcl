@@ -461,7 +461,6 @@ global_connect
 step_done repair_timing
 
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 check_macros
 estimate_parasitics -placement

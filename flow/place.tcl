@@ -103,9 +103,9 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns $::env(RE
 global_connect
 step_done repair_timing
 
-# legal placement
+# legal placement; optimize_mirroring is left out, because two runs of one
+# input came out with 1 to 4 cells mirrored differently by it
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 check_macros
 estimate_parasitics -placement
