@@ -166,3 +166,21 @@ Runs
      - 0 (global route)
      - 0 (deck, router check); no slew or capacitance miss
      - 14,708 um2 cells
+   * - r15 make signoff on a clean clone
+     - 76d9b85, ECO 1f966a1
+     - GDS, hand-off views, sign-off run with --record, project checks
+     - +3.4 (sign-off, func_f1 SS)
+     - 0
+     - +10.2 at FF (every mode)
+     - 0 (global route)
+     - 0 (deck, router check); 2 pins over the slew limit at SS; crossings fail
+     - 14,727 um2 cells
+   * - r16 repeat of r15's inputs, make signoff on a clean clone
+     - 8018ea3
+     - detailed route (stopped)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - clock-tree database differs from r15's in one cell's mirroring
