@@ -19,21 +19,19 @@ fills the south band above the sample pins, the correlator the north centre,
 and the least-squares accumulator and solver the middle band. Black lines are
 the clock trunk. The routed layout is `runs/layout.png`.
 
-**Status: not signed off.** The last full sign-off run, r14b
-(`runs/r14_latches_in_scan.rst`: r12's netlist and placement, lockup
-latches placed by the scan stage, the ECO ending in SLVT swaps on the routed
-database, then `make signoff` from the final stage), passes 26 checks, among
-them slack (setup and hold in every mode and corner: setup +3.1 ps at SS in
-func_f1, hold +0.5 ps at FF), electrical, clocks, function, equivalence,
-crossings, routing, DRC, LVS, static IR drop and power; its electrical check
-failed only on a pending row that had nothing left under it, since removed.
-The rebuilt check fails, because the committed views are r11's and r14b's
-netlist is not the one a clean checkout now gives. The clean-checkout run
-r15 (`make signoff` on a fresh clone of commit 76d9b85, whose synthesis and
-scan stages give the same database in every run) had not finished when these
-figures were written. The last finished clean-checkout run is r12
-(`runs/r12_clean_checkout.rst`, `SIGNOFF FAIL`). Release 1.0 has not been
-made. Every miss stands in `signoff/pending` with its figure.
+**Status: not signed off.** The last clean-checkout run, r15
+(`runs/r15_clean_checkout.rst`, `make signoff` on a fresh clone of commit
+76d9b85 with the ECO of 1f966a1), passes setup and hold in every mode and
+corner (setup +3.4 ps at SS in func_f1, hold +10.2 ps at FF) and every
+project check, with 24 sign-off checks passing. It fails crossings, because
+two synchronizer first stages fed scan lockup latches, and leaves two pins at
+339.1 ps against the 320 ps slew limit at SS; both are fixed in the flow
+(commit fad895c) and not yet judged by a sign-off run. The rebuilt check
+fails because the committed views are r11's. The best single database
+remains r14b (`runs/r14_latches_in_scan.rst`), on which every sign-off check
+but rebuilt passes, but its netlist is not the one a clean checkout gives.
+Release 1.0 has not been made. Every miss stands in `signoff/pending` with
+its figure.
 
 ## RTL freeze
 
@@ -107,8 +105,9 @@ Closed:
   with its order check), built from r11's final layout.
 
 Open (each in `signoff/pending`):
-- hold at FF passes by 0.5 ps in r14 and r14b, although the ECO repairs it
-  to 15 ps in its own view;
+- crossings and the slew limit, failed in r15 and fixed in the flow since,
+  wait for a sign-off run; hold at FF passed by 0.5 ps in r14 and r14b and
+  by 10.2 ps in r15, against 15 ps in the ECO's own view;
 - release 1.0: views and a run agree only when both come from one build of
   one flow, and the committed views are r11's;
 - the scan_shift timing models have no on-chip variation derate, and all
