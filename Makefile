@@ -32,7 +32,7 @@ FINAL_DB = $(BUILD_DIR)/final/$(DESIGN).odb
 FINAL_GDS = $(BUILD_DIR)/final/$(DESIGN).gds
 CI_DB = $(BUILD_DIR)/ci/$(DESIGN).odb
 
-.PHONY: synth floorplan pdn place scan cts groute droute eco final check-clocks check-scan ci-flow early check-floorplan ci ci-function ci-model ci-switch-clock check-switch-clock clean-flow bumps check-slvt check-four-state check-clocks-final check-scan-final signoff-run signoff handoff FORCE
+.PHONY: synth floorplan pdn place scan cts groute droute eco final check-clocks check-scan ci-flow early check-floorplan ci ci-function ci-model ci-switch-clock check-switch-clock clean-flow bumps check-slvt check-four-state check-clocks-final check-scan-final signoff-run signoff handoff integration-figures FORCE
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DB)
@@ -269,6 +269,24 @@ clean-flow:
 CHECK_SLVT_DB ?= $(FINAL_DB)
 check-slvt:
 	CHECK_SLVT_DB=$(CHECK_SLVT_DB) $(OPENROAD) -log $(BUILD_DIR)/check_slvt.log scripts/check_slvt.tcl
+
+# figures for the integration notes from a finished run: port margins and
+# reference arrivals one mode and corner a session, two sessions at a time,
+# then tables from the clock check, scan, sign-off and drop reports.
+# BUILD_DIR and SIGNOFF_DIR may name another run's folders
+SIGNOFF_DIR ?= build/signoff/$(DESIGN)
+INTEGRATION_DIR ?= $(BUILD_DIR)/integration
+INTEGRATION_SESSIONS = $(foreach mode,func_f1 func_f2 scan_shift,$(foreach corner,ss tt ff,$(mode).$(corner)))
+integration-figures:
+	mkdir -p $(INTEGRATION_DIR)
+	rm -f $(INTEGRATION_DIR)/*.txt $(INTEGRATION_DIR)/*.log
+	printf '%s\n' $(INTEGRATION_SESSIONS) | xargs -P 2 -I {} bash -c 'session={}; \
+	  INTEGRATION_MODE=$${session%.*} INTEGRATION_CORNER=$${session#*.} INTEGRATION_DB=$(BUILD_DIR)/final/$(DESIGN).odb \
+	  INTEGRATION_SPEF=$(BUILD_DIR)/final/$(DESIGN).spef INTEGRATION_SIGNOFF_DIR=$(SIGNOFF_DIR) INTEGRATION_DIR=$(INTEGRATION_DIR) \
+	  openroad -no_init -no_splash -threads 2 -exit scripts/integration_figures.tcl >$(INTEGRATION_DIR)/$$session.log 2>&1 || \
+	  { echo "integration-figures: $$session failed, $$(grep -m 1 "^Error" $(INTEGRATION_DIR)/$$session.log) ($(INTEGRATION_DIR)/$$session.log)"; exit 1; }'
+	INTEGRATION_SIGNOFF_DIR=$(SIGNOFF_DIR) INTEGRATION_DIR=$(INTEGRATION_DIR) $(PYTHON_EXE) scripts/integration_tables.py
+	@echo "integration-figures: tables in $(INTEGRATION_DIR)"
 
 # the static drop analysis's feed points, from the power grid
 bumps: $(PDN_DB)

@@ -7,10 +7,13 @@ Its south edge abuts the converter wrapper, which is already laid out, so the
 south pin order below is fixed by the wrapper and must not change.
 
 The figures in these notes are measured on the routed database of run |run|,
-which is not signed off (see the README for its open items). Each table names
-its run, and a release run replaces the figures table by table.
+which is not signed off (its open items stand in ``signoff/pending``). Each
+table names its run, and a release run replaces the figures table by table.
+``make integration-figures`` collected them from the run's build and sign-off
+folders into text tables in ``build/brora_dpd/integration/``. ``BUILD_DIR``
+and ``SIGNOFF_DIR`` on its command line name the folders of another run.
 
-.. |run| replace:: r11 (flow of commit fdcd9d6)
+.. |run| replace:: r15 (flow of commit 1f966a1, make signoff on a clean clone)
 
 Edges and pins
 --------------
@@ -84,7 +87,7 @@ Insertion delay
 One tree below the mux clocks every ``core_clk`` register, the banks and the
 register files' read ports, so the launch time at the DAC retimers is the same
 in both rate modes. The mean insertion delay from the selected pin differs
-between F1 and F2 by 4.9 ps at SS and 2.3 ps at FF (run |run|), so one
+between F1 and F2 by 1.6 ps at SS and 0.2 ps at FF (run |run|), so one
 balancing of the transceiver's tree serves both modes. The figures below come
 from ``make check-clocks-final``, which reads the final layout with its
 extracted parasitics, one corner a session, and measures the clock arrival
@@ -105,98 +108,98 @@ from the pin at every register and macro clock pin.
      - ``clk_f1``
      - ``core_clk``
      - 11,956
-     - 256.1
-     - 275.5
-     - 300.7
-     - 44.6
+     - 257.5
+     - 293.8
+     - 329.2
+     - 71.7
    * - func_f1, SS
      - ``clk_f1``
      - ``aclk``
      - 120
-     - 375.9
-     - 379.9
-     - 447.4
-     - 71.4
+     - 378.3
+     - 381.6
+     - 409.4
+     - 31.1
    * - func_f1, SS
      - ``orx_clk``
      - ``orx_clk``
      - 74
-     - 98.0
-     - 102.6
-     - 116.1
-     - 18.1
+     - 98.1
+     - 101.9
+     - 117.7
+     - 19.6
    * - func_f1, FF
      - ``clk_f1``
      - ``core_clk``
      - 11,956
-     - 166.5
-     - 182.2
-     - 209.4
-     - 42.9
+     - 171.8
+     - 191.8
+     - 218.6
+     - 46.8
    * - func_f1, FF
      - ``clk_f1``
      - ``aclk``
      - 120
-     - 229.0
-     - 232.7
-     - 287.7
-     - 58.7
+     - 226.9
+     - 229.4
+     - 248.0
+     - 21.1
    * - func_f1, FF
      - ``orx_clk``
      - ``orx_clk``
      - 74
-     - 64.4
-     - 69.0
-     - 77.2
-     - 12.8
+     - 65.8
+     - 68.8
+     - 79.0
+     - 13.2
    * - func_f2, SS
      - ``clk_f2``
      - ``core_clk``
      - 11,956
-     - 261.0
-     - 280.4
-     - 305.6
-     - 44.6
+     - 255.9
+     - 292.2
+     - 327.6
+     - 71.7
    * - func_f2, SS
      - ``clk_f2``
      - ``aclk``
      - 120
-     - 380.8
-     - 384.8
-     - 452.2
-     - 71.4
+     - 376.7
+     - 380.0
+     - 407.8
+     - 31.1
    * - func_f2, SS
      - ``orx_clk``
      - ``orx_clk``
      - 74
-     - 98.0
-     - 102.6
-     - 116.1
-     - 18.1
+     - 98.1
+     - 101.9
+     - 117.7
+     - 19.6
    * - func_f2, FF
      - ``clk_f2``
      - ``core_clk``
      - 11,956
-     - 168.8
-     - 184.6
-     - 211.7
-     - 42.9
+     - 172.0
+     - 192.0
+     - 218.8
+     - 46.8
    * - func_f2, FF
      - ``clk_f2``
      - ``aclk``
      - 120
-     - 231.3
-     - 235.0
-     - 290.0
-     - 58.7
+     - 227.2
+     - 229.6
+     - 248.2
+     - 21.1
    * - func_f2, FF
      - ``orx_clk``
      - ``orx_clk``
      - 74
-     - 64.4
-     - 69.0
-     - 77.2
-     - 12.8
+     - 65.8
+     - 68.8
+     - 79.0
+     - 13.2
 
 Each channel of facing bank pins has a clock branch of its own, so the banks'
 clock pins arrive within the spread of the registers. At SS the earliest
@@ -204,13 +207,11 @@ clock pins arrive within the spread of the registers. At SS the earliest
 ``core_clk`` meets the specification's 350 ps insertion and 80 ps skew in
 every mode and corner.
 
-The ``aclk`` maximum at SS, 447.4 ps in F1 and 452.2 ps in F2, misses the
-specification's 420 ps and is open in the README. It is the lockup latch
-``scan_lockup_1``, the latest ``aclk`` sink in every mode and corner. The
-latch stands 95 um from the nearest ``aclk`` leaf, and the clock buffer that
-the ECO gave it adds its own delay to that wire's. The port registers lie
-within 18.0 ps of their own mean in every mode and corner (the sign-off's port
-skew check), so the latch changes no port budget.
+The ``aclk`` maximum at SS is 409.4 ps in F1 and 407.8 ps in F2, within the
+specification's 420 ps. The latest ``aclk`` sink in every mode and corner is
+the reset synchronizer stage ``u_rst_core_aclk/release_q[0]_reg``. The port
+registers lie within 27.6 ps of their own mean in every mode and corner (the
+sign-off's port skew check).
 
 .. list-table:: Macro clock pins in ps, run |run|
    :header-rows: 1
@@ -220,42 +221,42 @@ skew check), so the latch changes no port budget.
      - register files, ``rclk`` (``core_clk``)
      - register files, ``wclk`` (``orx_clk``)
    * - func_f1, SS
-     - 256.1 to 283.5
-     - 292.0 to 295.5
-     - 112.2 to 114.6
+     - 257.5 to 290.1
+     - 309.0 to 310.7
+     - 113.4 to 115.5
    * - func_f1, FF
-     - 173.1 to 193.9
-     - 197.3 to 201.0
-     - 74.7 to 77.2
+     - 172.7 to 193.3
+     - 207.0 to 208.8
+     - 76.2 to 78.4
    * - func_f2, SS
-     - 261.0 to 288.4
-     - 296.9 to 300.4
-     - 112.2 to 114.6
+     - 255.9 to 288.5
+     - 307.4 to 309.1
+     - 113.4 to 115.5
    * - func_f2, FF
-     - 175.4 to 196.2
-     - 199.7 to 203.3
-     - 74.7 to 77.2
+     - 172.9 to 193.6
+     - 207.3 to 209.1
+     - 76.2 to 78.4
 
 In scan_shift every root takes ``clk_f2`` through its test mux, and the clock
 check times the clock gates open, with their test input held low and the
-enable free. The shift skew is 44.6 ps on ``core_clk``, 81.1 ps on ``aclk``
-and 31.2 ps on ``orx_clk`` at SS, and 42.9, 53.5 and 14.7 ps at FF. The
-``aclk`` figure at SS misses the specification's 80 ps, at the same lockup
-latch, and is open in the README. The sign-off's reference arrivals below
-cover scan_shift as well.
+enable free. The shift skew is 71.7 ps on ``core_clk``, 31.1 ps on ``aclk``
+and 31.0 ps on ``orx_clk`` at SS, and 46.8, 21.1 and 15.6 ps at FF, within the
+specification's 80 ps. The reference arrivals below cover scan_shift as well.
 
 Reference arrivals
 ~~~~~~~~~~~~~~~~~~
 
 Every port budget is counted from one register clock pin of the interface's
-domain, the one whose arrival is nearest the mean arrival at the port
+domain, the one whose arrival is nearest the mean arrival of the domain's
 registers. The transceiver balances its own launch and capture clocks for an
 interface to that reference arrival, not to the clock pin. ``axi_aclk`` leaves
 the block later than the ``aclk`` registers' mean, and the register bus budgets
-count from ``axi_aclk`` at the block's pin. The table gives the arrivals that
-the sign-off timing used, from the selected pin (``clk_f1`` in func_f1,
-``clk_f2`` in func_f2 and scan_shift) and from ``orx_clk`` in the functional
-modes.
+count from ``axi_aclk`` at the block's pin. The table gives the arrival at the
+reference registers that the sign-off's timing named, midway between early
+and late, from the selected pin (``clk_f1`` in func_f1, ``clk_f2`` in func_f2
+and scan_shift) and from ``orx_clk`` in the functional modes. Each mode and
+corner is read in a session of its own on the final layout with its extracted
+parasitics.
 
 .. list-table:: Reference arrivals in ps, run |run|
    :header-rows: 1
@@ -266,50 +267,50 @@ modes.
      - ``axi_aclk`` at its pin
      - ``orx_clk`` reference
    * - func_f1, SS
-     - 275.5
-     - 379.9
-     - 426.1
-     - 101.9
+     - 293.8
+     - 381.6
+     - 427.4
+     - 101.0
    * - func_f1, TT
-     - 213.5
-     - 283.6
-     - 314.6
-     - 79.9
+     - 226.2
+     - 282.0
+     - 313.7
+     - 79.4
    * - func_f1, FF
-     - 182.2
-     - 232.7
-     - 255.0
-     - 68.7
+     - 191.7
+     - 229.4
+     - 253.2
+     - 68.5
    * - func_f2, SS
-     - 280.4
-     - 384.8
-     - 431.0
-     - 101.9
+     - 292.2
+     - 380.0
+     - 425.8
+     - 101.0
    * - func_f2, TT
-     - 216.6
-     - 286.7
-     - 317.8
-     - 79.9
+     - 225.8
+     - 281.6
+     - 313.4
+     - 79.4
    * - func_f2, FF
-     - 184.5
-     - 235.0
-     - 257.4
-     - 68.7
+     - 192.0
+     - 229.6
+     - 253.4
+     - 68.5
    * - scan_shift, SS
-     - 280.4
-     - 334.0
-     - 380.1
-     - 282.4
+     - 292.2
+     - 301.6
+     - 347.3
+     - 262.0
    * - scan_shift, TT
-     - 216.6
-     - 258.0
-     - 289.0
-     - 220.8
+     - 225.8
+     - 232.4
+     - 264.1
+     - 205.0
    * - scan_shift, FF
-     - 184.5
-     - 219.7
-     - 242.0
-     - 190.0
+     - 192.0
+     - 197.5
+     - 221.3
+     - 176.6
 
 In scan_shift every root takes ``clk_f2``, so the ``orx_clk`` column there is
 counted from ``clk_f2`` as well.
@@ -322,7 +323,7 @@ block. The transceiver must meet the outside share in the table, counted from
 the reference edge of the interface. An input may change from 0 ps after that
 edge, and an output may change from 0 ps after it, so the transceiver provides
 its own hold margin at the capturing register. In F1 at SS, for example,
-``in_data`` must reach the block's pin within 275.5 + 361.7 = 637.2 ps after
+``in_data`` must reach the block's pin within 293.8 + 361.7 = 655.5 ps after
 the ``clk_f1`` edge at the pin.
 
 .. list-table:: Budgets outside the block in functional operation
@@ -382,13 +383,22 @@ registers, the observation ports from the ``orx_clk`` registers and the rest
 from ``core_clk``.
 
 The block's own side of each budget holds with the margins below. Each is the
-worst of the paths that the sign-off timing reports at the interface's ports,
-with extracted parasitics and 5% OCV. Inside the block, run |run| misses two
-sign-off limits that these figures do not show. One shift hold path at FF,
-from ``u_obs/ack_orx_reg`` to the first stage of ``u_obs/u_ack_sync``, misses
-by 3.5 ps, and 15 signal pins in the solver, the correlator and the stream
-lanes exceed the 320 ps slew limit at SS (at most 337.1 ps). Both are open in
-the README.
+worst slack of the paths that start or end at the interface's ports, timed on
+the final layout with its extracted parasitics, the mode's constraints, 5%
+OCV and the reference registers that the sign-off named. They come from the
+kit's Liberty and the flow's own extraction, not from the sign-off's reports.
+The functional hold column is the worse of func_f1 and func_f2.
+
+Inside the block, setup and hold pass in every mode and corner of run |run|,
+with setup +3.4 ps in func_f1 at SS and hold +10.2 ps at FF. The sign-off's
+slack check failed only on a pending row that had nothing left under it.
+Two other checks of the sign-off fail, neither at the ports. In the
+crossings check, two synchronizer first stages (``u_clock/u_sel_f2`` and
+``u_clock/u_rst_f2_f1``) also fed a scan lockup latch, because each stood last
+in its clock root's scan order. The scan stage now keeps synchronizer stages
+off the end of a root's group, which a new sign-off run has yet to confirm.
+Two pins in the solver exceed the 320 ps slew limit at SS in every mode
+(339.1 ps at most). Both stand in ``signoff/pending``.
 
 .. list-table:: Block margins at the ports in ps, run |run|
    :header-rows: 1
@@ -400,53 +410,53 @@ the README.
      - setup, scan_shift at SS
      - hold, scan_shift at FF
    * - sample input
-     - 108.3
-     - 255.6
-     - 11.2
-     - 5,292.9
-     - 11.5
+     - 151.6
+     - 298.8
+     - 18.9
+     - 5,336.2
+     - 18.9
    * - DAC output
-     - 340.0
-     - 487.3
-     - 34.9
-     - 5,524.6
-     - 34.9
+     - 338.2
+     - 485.5
+     - 29.8
+     - 5,522.8
+     - 30.5
    * - observation
-     - 1,951.9
-     - 1,951.9
-     - 15.5
-     - 5,539.9
-     - 18.3
+     - 1,943.8
+     - 1,943.8
+     - 17.0
+     - 5,531.6
+     - 19.7
    * - register bus inputs
-     - 531.7
-     - 774.6
-     - 43.7
-     - 5,337.1
-     - 16.6
+     - 502.0
+     - 744.8
+     - 45.7
+     - 5,393.4
+     - 19.3
    * - register bus outputs
-     - 351.2
-     - 594.0
-     - 16.2
-     - 5,503.7
-     - 46.5
+     - 319.1
+     - 561.9
+     - 15.5
+     - 5,507.6
+     - 45.9
    * - reset pins, recovery at the first synchronizer stage
-     - 109.1
-     - 258.4
+     - 77.0
+     - 233.0
      -
-     - 5,560.9
+     - 5,535.4
      -
    * - ``scan_in``
-     - 277.4
-     - 424.7
-     - 23.5
-     - 5,462.0
-     - 23.8
+     - 263.8
+     - 411.1
+     - 22.2
+     - 5,448.4
+     - 22.2
    * - ``scan_out``
      -
      -
      -
-     - 5,365.9
-     - 82.3
+     - 5,357.4
+     - 79.5
 
 The budgets assume the drivers and loads below. A weaker driver or a larger
 load at the transceiver's side takes time from the outside share.
@@ -608,7 +618,7 @@ and the array centred on the block.
 The power below is the sign-off's figure at TT (0.70 V, 25 C) in func_f1, with
 the switching activity of the testbench's workload run (``test=workload``),
 which carries sustained F1 traffic at eight samples per cycle through one full
-calibration update and a swap in 23,902 ns. Every one of the 361,529 pins is
+calibration update and a swap in 23,902 ns. Every one of the 361,236 pins is
 annotated. The activity comes from a simulation without cell delays, so glitch
 power is not included.
 
@@ -618,7 +628,7 @@ power is not included.
    * - group
      - power (mW)
    * - clock network
-     - 10.0
+     - 10.3
    * - registers
      - 13.5
    * - combinational logic
@@ -626,7 +636,7 @@ power is not included.
    * - macros (estimate)
      - 82.9
    * - total
-     - 120.7
+     - 120.9
    * - leakage, included above
      - 1.6, of which 1.4 in the macros
 
@@ -634,7 +644,7 @@ The macro figure adds the macros' Liberty power (36.9 mW) to the power stated
 for them in the drop analysis (5 mW for each 256x128 bank and 2 mW for each
 128x64 register file, 46 mW in all). Both macros have typical views only, so
 the macro figure and everything that rests on it are estimates. The energy of
-the workload run is 2,885 nJ.
+the workload run is 2,889 nJ.
 
 Static drop
 ~~~~~~~~~~~
@@ -673,11 +683,11 @@ the die's lower left corner.
      - drop
      - worst at
    * - VDD
-     - 2.42% (17.0 mV)
-     - ``u_obs/u_obs_ram_0`` at (6.34, 23.42) um
+     - 2.42% (16.9 mV)
+     - ``u_obs/u_obs_ram_0/u_macro`` at (6.34, 23.42) um
    * - VSS
-     - 1.64% (11.5 mV)
-     - ``u_obs/u_obs_ram_2`` at (36.36, 23.04) um
+     - 1.63% (11.4 mV)
+     - ``u_obs/u_obs_ram_2/u_macro`` at (36.36, 23.04) um
 
 The worst drop lies at the register files in the south-west corner. The limit
 of 3% is the block's own share, and the drop from the bumps upward belongs to
@@ -688,7 +698,9 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views from the final database of the run. The
-release run's views replace those of run |run|. Macros have typical timing
+views kept in ``views/`` are still those of run r11, so they differ from the
+views that run |run| wrote in its build folder, and the sign-off's rebuilt
+check is open. The release run's views replace them. Macros have typical timing
 views only, so every view that times a path through a bank or register file
 gives an estimate there.
 
@@ -751,5 +763,5 @@ registers behind every gate. Every arc of these models is related to
 arcs. The models carry no on-chip variation derate and keep only the latest
 clock-to-output path. Read back on r09's views, they gave setup at the
 outputs up to 55 ps better and output hold better than the flat design (same
-record, section Timing models). The views of run |run| have not been read
-back.
+record, section Timing models). Neither the committed views of run r11 nor
+the views of run |run| have been read back.

@@ -1,0 +1,131 @@
+# port margins and reference arrivals, one mode and corner a session: with
+# several corners loaded, opensta gives the generated clocks the slow
+# corner's latency at the fast corner too
+
+set mode $::env(INTEGRATION_MODE)
+set corner $::env(INTEGRATION_CORNER)
+set timing_dir $::env(INTEGRATION_SIGNOFF_DIR)/timing/$mode/[string toupper $corner]
+set inputs [list $::env(INTEGRATION_DB) $::env(INTEGRATION_SPEF) constraints/$mode.sdc $timing_dir/effective.sdc]
+foreach path $inputs {
+  if {![file exists $path]} {
+    error "$path is missing"
+  }
+}
+if {![dict exists {ss SS tt TT ff FF} $corner]} {
+  error "unknown corner $corner"
+}
+set kit_corner [dict get {ss SS tt TT ff FF} $corner]
+
+# libraries at the session's corner
+set lib_dir $::env(KIT_LIB_DIR)
+suppress_message STA 1212
+foreach vt $::env(VT_FLAVORS) {
+  set vt_name [string map {L LVT R RVT SL SLVT} $vt]
+  foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+    read_liberty $lib_dir/asap7sc7p5t_${group}_${vt_name}_${kit_corner}_nldm_$release.lib.gz
+  }
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt_name}_${kit_corner}_nldm_220123.lib
+}
+foreach macro $::env(MACROS) {
+  read_liberty $lib_dir/$macro.lib
+}
+read_db $::env(INTEGRATION_DB)
+read_spef $::env(INTEGRATION_SPEF)
+
+# reference registers as the sign-off resolved them
+set file [open $timing_dir/effective.sdc]
+set written [read $file]
+close $file
+set references {}
+foreach {line clock pin} [regexp -all -inline -line {\-clock \[get_clocks \{([^\}]+)\}\].* -reference_pin \[get_pins \{([^\}]+)\}\]} $written] {
+  dict set references $clock $pin 1
+}
+if {[dict size $references] == 0} {
+  error "$timing_dir/effective.sdc names no reference pin"
+}
+
+# a clock gate's test input held high makes opensta drop the kit gate's only
+# rising arc, so in shift it is held low with the enable free, as the gate
+# times when open. It is set ahead of the constraints, so that their mean
+# arrivals count the registers behind the gates as the sign-off's do.
+if {$mode eq "scan_shift"} {
+  set_case_analysis 1 [get_ports {test_mode scan_en}]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set gate [$inst getName]
+    if {![string match ICG* [[$inst getMaster] getName]] || [sta::pin_sim_logic_value [get_pins $gate/SE]] ne "1"} continue
+    if {[sta::pin_sim_logic_value [get_pins $gate/ENA]] ne "X"} {
+      error "$gate: enable held constant in shift, so the gate cannot be timed open"
+    }
+    set_case_analysis 0 [get_pins $gate/SE]
+  }
+}
+
+set ::clock_tree_built 1
+read_sdc constraints/$mode.sdc
+
+# every reference register must be the one that the sign-off named, or the
+# margins below would count from another edge
+dict for {clock pins} $references {
+  if {[dict size $pins] != 1} {
+    error "$clock has more than one reference pin in $timing_dir/effective.sdc: [dict keys $pins]"
+  }
+  set pin [lindex [dict keys $pins] 0]
+  if {![info exists ::clock_arrival::chosen($clock,$pin)]} {
+    error "the constraints counted $clock from [array names ::clock_arrival::chosen $clock,*], the sign-off from $pin"
+  }
+}
+
+# timing update
+sta::worst_slack_cmd max
+
+proc arrival {clock pin} {
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {![dict exists $arrivals $clock]} {
+    error "$clock does not reach [get_full_name $pin]"
+  }
+  return [sta::time_sta_ui [lindex [dict get $arrivals $clock] 1]]
+}
+
+# reference arrivals from the selected pin
+set lines {}
+dict for {clock pins} $references {
+  set pin [lindex [dict keys $pins] 0]
+  lappend lines [format "reference %s %s %.1f" $clock $pin [arrival $clock [get_pins $pin]]]
+}
+lappend lines [format "mean aclk %.1f" [mean_clock_arrival aclk]]
+lappend lines [format "pin axi_aclk %.1f" [arrival axi_aclk [sta::get_port_pin [get_ports axi_aclk]]]]
+
+# worst slack at each interface's ports
+proc worst_slack {direction ports side} {
+  set paths [find_timing_paths -$direction $ports -path_delay $side -group_path_count 1 -sort_by_slack]
+  if {[llength $paths] == 0} {
+    error "no [expr {$side eq "max" ? "setup" : "hold"}] path $direction [get_full_name [lindex $ports 0]] and the others"
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+set interfaces {
+  sample_input from {in_data* in_valid}
+  dac_output to {out_data* out_valid}
+  observation from {obs_data* obs_valid}
+  bus_inputs from {s_axi_awaddr* s_axi_awvalid s_axi_wdata* s_axi_wstrb* s_axi_wvalid s_axi_bready s_axi_araddr* s_axi_arvalid s_axi_rready}
+  bus_outputs to {s_axi_awready s_axi_wready s_axi_bresp* s_axi_bvalid s_axi_arready s_axi_rdata* s_axi_rresp* s_axi_rvalid irq}
+  scan_in from {scan_in*}
+  scan_out to {scan_out*}
+  resets from {rst_core_n rst_axi_n rst_orx_n}
+}
+foreach {name direction patterns} $interfaces {
+  # scan_en gates scan_out to 0 in operation
+  if {$name eq "scan_out" && $mode ne "scan_shift"} continue
+  set ports [get_ports $patterns]
+  lappend lines [format "setup %s %.1f" $name [worst_slack $direction $ports max]]
+  # the reset pins have no hold check
+  if {$name ne "resets"} {
+    lappend lines [format "hold %s %.1f" $name [worst_slack $direction $ports min]]
+  }
+}
+
+# written only once every figure is in
+set output [open $::env(INTEGRATION_DIR)/$mode.$corner.txt w]
+puts $output [join $lines \n]
+close $output
