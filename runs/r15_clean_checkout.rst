@@ -135,7 +135,13 @@ in its detailed route.
 Not run or not checked
 ----------------------
 
-r15's views are not committed, since the flow changed after it. Its
-detailed route and ECO were run once. A second detailed route of r15's
-global-route database, at the same 12 threads, was started to compare the
-two.
+r15's views are not committed, since the flow changed after it. Its ECO
+was run once.
+
+Detailed route repeated
+-----------------------
+
+r15's detailed-route stage was run a second time on r15's global-route
+database, with the same command, settings and 12 threads, beside another
+build (3,393 s). Its routed database and its filled database are byte for
+byte r15's, and its SPEF differs only in the ``*DATE`` line.
