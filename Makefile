@@ -32,7 +32,7 @@ FINAL_DB = $(BUILD_DIR)/final/$(DESIGN).odb
 FINAL_GDS = $(BUILD_DIR)/final/$(DESIGN).gds
 CI_DB = $(BUILD_DIR)/ci/$(DESIGN).odb
 
-.PHONY: synth floorplan pdn place scan cts groute droute eco final check-clocks check-scan ci-flow early check-floorplan ci ci-function ci-model ci-switch-clock check-switch-clock clean-flow bumps check-slvt check-four-state check-clocks-final check-scan-final signoff-run signoff handoff integration-figures FORCE
+.PHONY: synth floorplan pdn place scan cts groute droute eco final check-clocks check-scan ci-flow early check-floorplan ci ci-function ci-model ci-switch-clock check-switch-clock clean-flow bumps check-slvt check-four-state check-clocks-final check-scan-final signoff-run signoff handoff integration-figures readback FORCE
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DB)
@@ -287,6 +287,28 @@ integration-figures:
 	  { echo "integration-figures: $$session failed, $$(grep -m 1 "^Error" $(INTEGRATION_DIR)/$$session.log) ($(INTEGRATION_DIR)/$$session.log)"; exit 1; }'
 	INTEGRATION_SIGNOFF_DIR=$(SIGNOFF_DIR) INTEGRATION_DIR=$(INTEGRATION_DIR) $(PYTHON_EXE) scripts/integration_tables.py
 	@echo "integration-figures: tables in $(INTEGRATION_DIR)"
+
+# the hand-off views read as the transceiver top reads them: the abstract
+# routed in a small top, and each timing model in plain OpenSTA with the
+# mode's written constraints, against the flat figures of
+# integration-figures, which must be there. HANDOFF_DIR, BUILD_DIR,
+# INTEGRATION_DIR and READBACK_DIR may name another run's folders
+READBACK_DIR ?= $(BUILD_DIR)/readback
+READBACK_SESSIONS = abstract $(foreach mode,$(HANDOFF_MODES),$(mode).ss $(mode).ff)
+readback:
+	mkdir -p $(READBACK_DIR)
+	rm -f $(READBACK_DIR)/*.txt $(READBACK_DIR)/*.log $(READBACK_DIR)/*.v $(READBACK_DIR)/*.sdc $(READBACK_DIR)/*.rpt $(READBACK_DIR)/*.rst
+	printf '%s\n' $(READBACK_SESSIONS) | xargs -P 2 -I {} bash -c 'session={}; \
+	  export READBACK_HANDOFF_DIR=$(HANDOFF_DIR) READBACK_INTEGRATION_DIR=$(INTEGRATION_DIR) READBACK_DIR=$(READBACK_DIR); \
+	  if [ $$session = abstract ]; then \
+	    openroad -no_init -no_splash -threads 2 -exit scripts/readback_abstract.tcl; \
+	  else \
+	    READBACK_MODE=$${session%.*} READBACK_CORNER=$${session#*.} sta -no_splash -threads 2 -exit scripts/readback_model.tcl; \
+	  fi >$(READBACK_DIR)/$$session.log 2>&1 || \
+	  { echo "readback: $$session failed, $$(grep -m 1 "^Error" $(READBACK_DIR)/$$session.log) ($(READBACK_DIR)/$$session.log)"; exit 1; }'
+	READBACK_HANDOFF_DIR=$(HANDOFF_DIR) READBACK_INTEGRATION_DIR=$(INTEGRATION_DIR) READBACK_DIR=$(READBACK_DIR) \
+	  tclsh scripts/readback_table.tcl
+	@cat $(READBACK_DIR)/abstract.txt
 
 # the static drop analysis's feed points, from the power grid
 bumps: $(PDN_DB)
