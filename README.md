@@ -110,9 +110,12 @@ Open (each in `signoff/pending`):
   by 10.2 ps in r15, against 15 ps in the ECO's own view;
 - release 1.0: views and a run agree only when both come from one build of
   one flow, and the committed views are r11's;
-- the scan_shift timing models have no on-chip variation derate, and all
-  models keep only the latest clock-to-output path
-  (`runs/handoff_readback.rst`);
+- the timing models carry no on-chip variation inside the block and keep
+  only the latest clock-to-output path, so r15's read back inputs up to
+  23.5 ps better for hold and 59 ps better for setup than the flat design;
+  the scan_shift models give `axi_aclk` arcs below zero, and the functional
+  models have no arc from the clock pins to `axi_aclk`
+  (`runs/handoff_readback.rst`, `make readback`);
 - the cell count is 1.9 times the estimate; the lag ranking keeps up with 4
   and 8 lag lanes only.
 
