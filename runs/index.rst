@@ -184,3 +184,12 @@ Runs
      - 
      - 
      - clock-tree database differs from r15's in one cell's mirroring
+   * - r17 make signoff on a clean clone, scan order, ECO slew margin and placement without mirroring fixed
+     - f0da825
+     - GDS, hand-off views, sign-off run with --record, project checks
+     - +2.3 (sign-off, func_f1 SS)
+     - 0
+     - +9.2 at FF (every mode)
+     - 0 (global route)
+     - 0 (deck, router check); no slew or capacitance miss
+     - 14,735 um2 cells
