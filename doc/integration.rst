@@ -6,14 +6,15 @@ radio-unit transceiver, each copy ahead of one four-way time-interleaved DAC.
 Its south edge abuts the converter wrapper, which is already laid out, so the
 south pin order below is fixed by the wrapper and must not change.
 
-The figures in these notes are measured on the routed database of run |run|,
-which is not signed off (its open items stand in ``signoff/pending``). Each
-table names its run, and a release run replaces the figures table by table.
+The figures in these notes are measured on the routed database of run |run|.
+That run is not signed off. Its sign-off gave SIGNOFF OPEN, with 27 checks
+passed and the rebuilt check as the only open one (section Hand-off views). Each table names its run,
+and a release run replaces the figures table by table.
 ``make integration-figures`` collected them from the run's build and sign-off
 folders into text tables in ``build/brora_dpd/integration/``. ``BUILD_DIR``
 and ``SIGNOFF_DIR`` on its command line name the folders of another run.
 
-.. |run| replace:: r15 (flow of commit 1f966a1, make signoff on a clean clone)
+.. |run| replace:: r17 (make signoff on a clean clone of commit f0da825)
 
 Edges and pins
 --------------
@@ -87,7 +88,7 @@ Insertion delay
 One tree below the mux clocks every ``core_clk`` register, the banks and the
 register files' read ports, so the launch time at the DAC retimers is the same
 in both rate modes. The mean insertion delay from the selected pin differs
-between F1 and F2 by 1.6 ps at SS and 0.2 ps at FF (run |run|), so one
+between F1 and F2 by 3.3 ps at SS and 2.5 ps at FF (run |run|), so one
 balancing of the transceiver's tree serves both modes. The figures below come
 from ``make check-clocks-final``, which reads the final layout with its
 extracted parasitics, one corner a session, and measures the clock arrival
@@ -108,109 +109,111 @@ from the pin at every register and macro clock pin.
      - ``clk_f1``
      - ``core_clk``
      - 11,956
-     - 257.5
-     - 293.8
-     - 329.2
-     - 71.7
+     - 249.0
+     - 288.2
+     - 323.7
+     - 74.7
    * - func_f1, SS
      - ``clk_f1``
      - ``aclk``
      - 120
-     - 378.3
-     - 381.6
-     - 409.4
-     - 31.1
+     - 371.9
+     - 375.7
+     - 405.0
+     - 33.2
    * - func_f1, SS
      - ``orx_clk``
      - ``orx_clk``
      - 74
-     - 98.1
-     - 101.9
-     - 117.7
-     - 19.6
+     - 98.5
+     - 105.0
+     - 129.0
+     - 30.4
    * - func_f1, FF
      - ``clk_f1``
      - ``core_clk``
      - 11,956
-     - 171.8
-     - 191.8
-     - 218.6
-     - 46.8
+     - 166.7
+     - 188.6
+     - 218.2
+     - 51.6
    * - func_f1, FF
      - ``clk_f1``
      - ``aclk``
      - 120
-     - 226.9
-     - 229.4
-     - 248.0
-     - 21.1
+     - 223.2
+     - 226.1
+     - 245.9
+     - 22.7
    * - func_f1, FF
      - ``orx_clk``
      - ``orx_clk``
      - 74
-     - 65.8
-     - 68.8
-     - 79.0
-     - 13.2
+     - 66.0
+     - 71.5
+     - 86.3
+     - 20.3
    * - func_f2, SS
      - ``clk_f2``
      - ``core_clk``
      - 11,956
-     - 255.9
-     - 292.2
-     - 327.6
-     - 71.7
+     - 252.3
+     - 291.6
+     - 327.1
+     - 74.7
    * - func_f2, SS
      - ``clk_f2``
      - ``aclk``
      - 120
-     - 376.7
-     - 380.0
-     - 407.8
-     - 31.1
+     - 375.2
+     - 379.0
+     - 408.4
+     - 33.2
    * - func_f2, SS
      - ``orx_clk``
      - ``orx_clk``
      - 74
-     - 98.1
-     - 101.9
-     - 117.7
-     - 19.6
+     - 98.5
+     - 105.0
+     - 129.0
+     - 30.4
    * - func_f2, FF
      - ``clk_f2``
      - ``core_clk``
      - 11,956
-     - 172.0
-     - 192.0
-     - 218.8
-     - 46.8
+     - 169.2
+     - 191.1
+     - 220.8
+     - 51.6
    * - func_f2, FF
      - ``clk_f2``
      - ``aclk``
      - 120
-     - 227.2
-     - 229.6
-     - 248.2
-     - 21.1
+     - 225.7
+     - 228.6
+     - 248.4
+     - 22.7
    * - func_f2, FF
      - ``orx_clk``
      - ``orx_clk``
      - 74
-     - 65.8
-     - 68.8
-     - 79.0
-     - 13.2
+     - 66.0
+     - 71.5
+     - 86.3
+     - 20.3
 
 Each channel of facing bank pins has a clock branch of its own, so the banks'
-clock pins arrive within the spread of the registers. At SS the earliest
-``core_clk`` sink is a bank clock pin and the latest is a register, and
+clock pins arrive within the spread of the registers. In every mode and
+corner the earliest ``core_clk`` sink is a bank clock pin and the latest is a
+register, and
 ``core_clk`` meets the specification's 350 ps insertion and 80 ps skew in
 every mode and corner.
 
-The ``aclk`` maximum at SS is 409.4 ps in F1 and 407.8 ps in F2, within the
+The ``aclk`` maximum at SS is 405.0 ps in F1 and 408.4 ps in F2, within the
 specification's 420 ps. The latest ``aclk`` sink in every mode and corner is
-the reset synchronizer stage ``u_rst_core_aclk/release_q[0]_reg``. The port
-registers lie within 27.6 ps of their own mean in every mode and corner (the
+the reset synchronizer stage ``u_rst_core_aclk/release_q[0]_reg``, and the
+latest ``orx_clk`` sink is ``u_rst_orx/release_q[0]_reg``. The port
+registers lie within 29.2 ps of their own mean in every mode and corner (the
 sign-off's port skew check).
 
 .. list-table:: Macro clock pins in ps, run |run|
@@ -221,26 +224,26 @@ sign-off's port skew check).
      - register files, ``rclk`` (``core_clk``)
      - register files, ``wclk`` (``orx_clk``)
    * - func_f1, SS
-     - 257.5 to 290.1
-     - 309.0 to 310.7
-     - 113.4 to 115.5
+     - 249.0 to 285.6
+     - 303.9 to 305.6
+     - 114.0 to 116.0
    * - func_f1, FF
-     - 172.7 to 193.3
-     - 207.0 to 208.8
-     - 76.2 to 78.4
+     - 166.7 to 191.0
+     - 204.0 to 205.9
+     - 76.7 to 78.9
    * - func_f2, SS
-     - 255.9 to 288.5
-     - 307.4 to 309.1
-     - 113.4 to 115.5
+     - 252.3 to 288.9
+     - 307.2 to 308.9
+     - 114.0 to 116.0
    * - func_f2, FF
-     - 172.9 to 193.6
-     - 207.3 to 209.1
-     - 76.2 to 78.4
+     - 169.2 to 193.5
+     - 206.5 to 208.4
+     - 76.7 to 78.9
 
 In scan_shift every root takes ``clk_f2`` through its test mux, and the clock
 check times the clock gates open, with their test input held low and the
-enable free. The shift skew is 71.7 ps on ``core_clk``, 31.1 ps on ``aclk``
-and 31.0 ps on ``orx_clk`` at SS, and 46.8, 21.1 and 15.6 ps at FF, within the
+enable free. The shift skew is 74.7 ps on ``core_clk``, 33.2 ps on ``aclk``
+and 30.4 ps on ``orx_clk`` at SS, and 51.6, 22.7 and 20.3 ps at FF, within the
 specification's 80 ps. The reference arrivals below cover scan_shift as well.
 
 Reference arrivals
@@ -267,50 +270,50 @@ parasitics.
      - ``axi_aclk`` at its pin
      - ``orx_clk`` reference
    * - func_f1, SS
-     - 293.8
-     - 381.6
-     - 427.4
-     - 101.0
+     - 288.2
+     - 375.7
+     - 421.9
+     - 104.5
    * - func_f1, TT
-     - 226.2
-     - 282.0
-     - 313.7
-     - 79.4
+     - 222.2
+     - 277.8
+     - 310.1
+     - 82.2
    * - func_f1, FF
-     - 191.7
-     - 229.4
-     - 253.2
-     - 68.5
+     - 188.6
+     - 226.1
+     - 250.3
+     - 71.2
    * - func_f2, SS
-     - 292.2
-     - 380.0
-     - 425.8
-     - 101.0
+     - 291.6
+     - 379.0
+     - 425.3
+     - 104.5
    * - func_f2, TT
-     - 225.8
-     - 281.6
-     - 313.4
-     - 79.4
+     - 224.9
+     - 280.5
+     - 312.8
+     - 82.2
    * - func_f2, FF
-     - 192.0
-     - 229.6
-     - 253.4
-     - 68.5
+     - 191.1
+     - 228.6
+     - 252.8
+     - 71.2
    * - scan_shift, SS
-     - 292.2
+     - 291.6
      - 301.6
-     - 347.3
-     - 262.0
+     - 347.7
+     - 264.9
    * - scan_shift, TT
-     - 225.8
+     - 224.9
      - 232.4
-     - 264.1
-     - 205.0
+     - 264.6
+     - 207.5
    * - scan_shift, FF
-     - 192.0
-     - 197.5
-     - 221.3
-     - 176.6
+     - 191.1
+     - 197.6
+     - 221.9
+     - 179.0
 
 In scan_shift every root takes ``clk_f2``, so the ``orx_clk`` column there is
 counted from ``clk_f2`` as well.
@@ -323,7 +326,7 @@ block. The transceiver must meet the outside share in the table, counted from
 the reference edge of the interface. An input may change from 0 ps after that
 edge, and an output may change from 0 ps after it, so the transceiver provides
 its own hold margin at the capturing register. In F1 at SS, for example,
-``in_data`` must reach the block's pin within 293.8 + 361.7 = 655.5 ps after
+``in_data`` must reach the block's pin within 288.2 + 361.7 = 649.9 ps after
 the ``clk_f1`` edge at the pin.
 
 .. list-table:: Budgets outside the block in functional operation
@@ -390,15 +393,10 @@ kit's Liberty and the flow's own extraction, not from the sign-off's reports.
 The functional hold column is the worse of func_f1 and func_f2.
 
 Inside the block, setup and hold pass in every mode and corner of run |run|,
-with setup +3.4 ps in func_f1 at SS and hold +10.2 ps at FF. The sign-off's
-slack check failed only on a pending row that had nothing left under it.
-Two other checks of the sign-off fail, neither at the ports. In the
-crossings check, two synchronizer first stages (``u_clock/u_sel_f2`` and
-``u_clock/u_rst_f2_f1``) also fed a scan lockup latch, because each stood last
-in its clock root's scan order. The scan stage now keeps synchronizer stages
-off the end of a root's group, which a new sign-off run has yet to confirm.
-Two pins in the solver exceed the 320 ps slew limit at SS in every mode
-(339.1 ps at most). Both stand in ``signoff/pending``.
+with setup +2.3 ps in func_f1 at SS and hold +9.2 ps at FF. The sign-off's
+crossings, electrical, slack and clocks checks pass. Every synchronizer first
+stage feeds only its second stage, and no pin exceeds a slew or capacitance
+limit in any mode or corner.
 
 .. list-table:: Block margins at the ports in ps, run |run|
    :header-rows: 1
@@ -410,53 +408,53 @@ Two pins in the solver exceed the 320 ps slew limit at SS in every mode
      - setup, scan_shift at SS
      - hold, scan_shift at FF
    * - sample input
-     - 151.6
-     - 298.8
-     - 18.9
-     - 5,336.2
-     - 18.9
+     - 152.7
+     - 299.9
+     - 19.8
+     - 5,337.3
+     - 19.8
    * - DAC output
-     - 338.2
-     - 485.5
-     - 29.8
-     - 5,522.8
-     - 30.5
+     - 333.8
+     - 481.1
+     - 30.6
+     - 5,518.4
+     - 30.6
    * - observation
-     - 1,943.8
-     - 1,943.8
-     - 17.0
-     - 5,531.6
-     - 19.7
+     - 1,943.0
+     - 1,943.0
+     - 15.4
+     - 5,530.6
+     - 18.1
    * - register bus inputs
-     - 502.0
-     - 744.8
-     - 45.7
-     - 5,393.4
-     - 19.3
+     - 500.6
+     - 743.4
+     - 41.6
+     - 5,392.5
+     - 14.9
    * - register bus outputs
-     - 319.1
-     - 561.9
-     - 15.5
-     - 5,507.6
+     - 312.6
+     - 555.4
+     - 15.0
+     - 5,507.8
      - 45.9
    * - reset pins, recovery at the first synchronizer stage
-     - 77.0
-     - 233.0
+     - 78.7
+     - 229.5
      -
-     - 5,535.4
+     - 5,532.0
      -
    * - ``scan_in``
-     - 263.8
-     - 411.1
-     - 22.2
-     - 5,448.4
-     - 22.2
+     - 236.1
+     - 383.4
+     - 21.7
+     - 5,420.7
+     - 21.7
    * - ``scan_out``
      -
      -
      -
-     - 5,357.4
-     - 79.5
+     - 5,341.9
+     - 84.4
 
 The budgets assume the drivers and loads below. A weaker driver or a larger
 load at the transceiver's side takes time from the outside share.
@@ -618,7 +616,7 @@ and the array centred on the block.
 The power below is the sign-off's figure at TT (0.70 V, 25 C) in func_f1, with
 the switching activity of the testbench's workload run (``test=workload``),
 which carries sustained F1 traffic at eight samples per cycle through one full
-calibration update and a swap in 23,902 ns. Every one of the 361,236 pins is
+calibration update and a swap in 23,902 ns. Every one of the 361,430 pins is
 annotated. The activity comes from a simulation without cell delays, so glitch
 power is not included.
 
@@ -698,11 +696,12 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views from the final database of the run. The
-views kept in ``views/`` are still those of run r11, so they differ from the
-views that run |run| wrote in its build folder, and the sign-off's rebuilt
-check is open. The release run's views replace them. Macros have typical timing
-views only, so every view that times a path through a bank or register file
-gives an estimate there.
+views kept in ``views/`` are those that run |run| wrote. The sign-off of run
+|run| compared the views committed before it, which were run r11's, so its
+rebuilt check stayed open. That was its only open check, and the next sign-off
+run compares the views that it builds with run |run|'s. Macros have typical
+timing views only, so every view that times a path through a bank or register
+file gives an estimate there.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -752,7 +751,7 @@ extracted parasitics at SS. They name that register as the reference pin and
 give every period, budget, uncertainty and derate as a number, so plain
 OpenSTA reads them with the final netlist and SPEF. When r09's views were
 read back, a fresh choice of reference register at FF moved port slacks by at
-most 2.3 ps (run record Hand-off views read back, section Constraints).
+most 2.3 ps (run record Hand-off views read back, section Run r09).
 
 The functional timing models are related to the block's clock pins, and to
 the ``axi_aclk`` pin for the register bus, so a top that reads a model sets
@@ -761,7 +760,12 @@ gates' test input held low and the enable free, so the shift clock reaches the
 registers behind every gate. Every arc of these models is related to
 ``clk_f2``, and the stream, observation, register bus and scan ports all have
 arcs. The models carry no on-chip variation derate and keep only the latest
-clock-to-output path. Read back on r09's views, they gave setup at the
-outputs up to 55 ps better and output hold better than the flat design (same
-record, section Timing models). Neither the committed views of run r11 nor
-the views of run |run| have been read back.
+clock-to-output path. Read back on the views of run |run| with the written
+constraints, the models read every input 10.6 to 59.1 ps better for setup
+than the flat design and every output 9.0 to 24.2 ps worse. The stream,
+observation and scan inputs also read 3.0 to 25.5 ps better for hold, and at
+FF the sample input has 36.3 ps of hold in the model against 19.8 ps in the
+flat design, so a top that times against the FF model sees 16.5 ps more hold
+margin at ``in_data`` than the block has. In the functional modes the
+register bus inputs read up to 26.6 ps worse for hold and the bus outputs up
+to 42.2 ps better (same record, section Run r17).

@@ -96,6 +96,16 @@ lock check was not applicable in the clone's folder.
      - FAIL, 24 pass
      - OPEN, 27 pass, open rebuilt only
 
+Project checks
+--------------
+
+Every project check in ``make signoff`` passed: the clock check (core_clk
+insertion at most 327.1 ps at SS in F2, skew 74.7 ps at SS and 51.6 ps at
+FF, the two pins within 3.3 ps at SS and 2.5 ps at FF, aclk at most
+408.4 ps, the same skews in scan_shift), scan shift through every chain
+(1,758 cycles), four-state, SLVT (8,699 of 106,533 cells, 8.17%) and the
+clock switch.
+
 Not run or not checked
 ----------------------
 

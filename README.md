@@ -12,26 +12,23 @@ coefficients. The block is one flat ASAP7 level, `brora_dpd`, with eight
 
 ![floorplan](runs/floorplan.png)
 
-The floorplan of run r09's final layout, drawn by `make floorplan-image`:
+The floorplan of run r17's final layout, drawn by `make floorplan-image`:
 the banks stand along the north edge in facing pairs and the register files
 in the south-west corner above the observation pins. The stream corrector
 fills the south band above the sample pins, the correlator the north centre,
 and the least-squares accumulator and solver the middle band. Black lines are
 the clock trunk. The routed layout is `runs/layout.png`.
 
-**Status: not signed off.** The last clean-checkout run, r15
-(`runs/r15_clean_checkout.rst`, `make signoff` on a fresh clone of commit
-76d9b85 with the ECO of 1f966a1), passes setup and hold in every mode and
-corner (setup +3.4 ps at SS in func_f1, hold +10.2 ps at FF) and every
-project check, with 24 sign-off checks passing. It fails crossings, because
-two synchronizer first stages fed scan lockup latches, and leaves two pins at
-339.1 ps against the 320 ps slew limit at SS; both are fixed in the flow
-(commit fad895c) and not yet judged by a sign-off run. The rebuilt check
-fails because the committed views are r11's. The best single database
-remains r14b (`runs/r14_latches_in_scan.rst`), on which every sign-off check
-but rebuilt passes, but its netlist is not the one a clean checkout gives.
-Release 1.0 has not been made. Every miss stands in `signoff/pending` with
-its figure.
+**Status: not signed off.** The last clean-checkout run, r17
+(`runs/r17_clean_checkout.rst`, `make signoff` on a fresh clone of commit
+f0da825), gives `SIGNOFF OPEN` with 27 sign-off checks passing in every mode
+and corner: setup (+2.3 ps at SS in func_f1), hold (+9.2 ps at FF),
+electrical, clocks, crossings, function, equivalence, routing, DRC, LVS,
+static IR drop and power. The one open check is rebuilt, which compared the
+views committed before r17 (r11's). r17's views are now committed, and the
+signoff/pending list is empty, so the next clean-checkout run of this flow
+is the release candidate: it signs off if its views equal r17's. Release 1.0
+has not been made.
 
 ## RTL freeze
 
@@ -45,9 +42,8 @@ failing test.
 
 ## Targets
 
-Figures from run r14's final layout (scan stage and ECO of commits e8e6322
-and dc11066 on r12's netlist and placement, build folder), unless a row names
-another run.
+Figures from run r17 (`make signoff` on a clean clone of commit f0da825),
+unless a row names another run.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -55,28 +51,28 @@ another run.
 | latency, input pin to output pin | at most 10 core cycles | 10 | every bench run |
 | update length | 6,000 + 96,000 / lanes (30,000 at 4 lanes) | 22,846 in `test=workload` | bench |
 | lag lanes | 4 to 16 | 4 | r01 |
-| cells | about 50,000 (estimate) | 95,895 synthesized, 106,401 placed on the final layout | r14 |
-| setup at SS, all modes | met | +3.1 ps func_f1, +210.1 ps func_f2, +4,300 ps scan_shift | sign-off |
-| hold at FF (and TT, SS), all modes | met | +0.5 ps at FF, +11.9 ps at TT, +22.1 ps at SS in every mode | sign-off |
-| slew, capacitance | within the Liberty limits | none over at SS in r14b; r14: 7 pins over 320 ps, worst 348.4 ps, before the SLVT step's slew swaps | sign-off |
-| SLVT share | at most 35% of cells | 8.09% (8,611 of 106,401 cells) on the final layout | `make check-slvt` |
+| cells | about 50,000 (estimate) | 95,895 synthesized, 106,533 placed on the final layout | r17 |
+| setup at SS, all modes | met | +2.3 ps func_f1, +229.5 ps func_f2, +4,286.8 ps scan_shift | sign-off |
+| hold at FF (and TT, SS), all modes | met | +9.2 ps at FF, +18.6 ps at TT, +31.0 ps at SS in every mode | sign-off |
+| slew, capacitance | within the Liberty limits | none over in any mode or corner | sign-off |
+| SLVT share | at most 35% of cells | 8.17% (8,699 of 106,533 cells) on the final layout | `make check-slvt` |
 | starting utilization | 53% | 53.01% at the floorplan | r07 |
-| outline | twice as wide as tall, long side south; die area at most 47,889 um2 | 309.48 x 154.74 um die, 47,888.9 um2 | r07 |
-| signal routing | M1 to M7 | M2 to M7, pins on M1; 0 global-route overflow, 0 detailed-route violations, 0 markers in the sign-off's router check | r14 |
-| core_clk insertion from either pin | at most 350 ps | 333.0 ps at SS (F2), banks and register files included | `make check-clocks-final` |
-| insertion from clk_f1 and clk_f2 | within 20 ps | 8.5 ps at SS, 4.9 ps at FF | `make check-clocks-final` |
-| skew per domain | at most 80 ps | core_clk 70.2 ps, aclk 11.7 ps, orx_clk 34.6 ps at SS; in scan_shift 70.2, 24.5 and 34.6 ps | `make check-clocks-final` |
-| aclk insertion | at most 420 ps | 379.5 ps at SS in F2 | `make check-clocks-final` |
-| clock-pin slew at TT | at most 60 ps | 36.2 ps | sign-off |
-| static IR drop | at most 3% per rail | 2.42% on VDD, 1.64% on VSS | sign-off |
-| power at TT, workload | | 120.6 mW, of which the macros about 83 mW (estimate: typical-only macro views) | sign-off |
+| outline | twice as wide as tall, long side south; die area at most 47,889 um2 | 309.48 x 154.74 um die, 47,888.9 um2 | sign-off goals |
+| signal routing | M1 to M7 | M2 to M7, pins on M1; 0 global-route overflow, 0 detailed-route violations, 0 markers in the sign-off's router check | r17 |
+| core_clk insertion from either pin | at most 350 ps | 327.1 ps at SS (F2), banks and register files included | `make check-clocks-final` |
+| insertion from clk_f1 and clk_f2 | within 20 ps | 3.3 ps at SS, 2.5 ps at FF | `make check-clocks-final` |
+| skew per domain | at most 80 ps | core_clk 74.7 ps, aclk 33.2 ps, orx_clk 30.4 ps at SS, the same in scan_shift | `make check-clocks-final` |
+| aclk insertion | at most 420 ps | 408.4 ps at SS in F2 | `make check-clocks-final` |
+| clock-pin slew at TT | at most 60 ps | 39.7 ps | sign-off |
+| static IR drop | at most 3% per rail | 2.42% on VDD, 1.63% on VSS | sign-off |
+| power at TT, workload | | 120.9 mW, of which the macros about 83 mW (estimate: typical-only macro views) | sign-off |
 | clock switch, shortest core_clk phase | at least 452 ps | 452 ps high and low, both directions of the switch | `make check-switch-clock` (CI) |
 | scan chains | every flop but the reset synchronizers' first stages | 8 chains of 1,517 or 1,518 flops, 7 lockup latches | scan stage |
-| scan shift through every chain | passes | SCAN SHIFT PASS on the final netlist | `make check-scan-final` |
+| scan shift through every chain | passes | SCAN SHIFT PASS on the final netlist, 1,758 shift cycles | `make check-scan-final` |
 | four-state control outputs after reset | none unknown | none, divider starting at 0 and at 1 | `make check-four-state` |
 | bench coverage | 90% of lines and branches | 97.7% | CI |
 | mutants caught | 85% of all, 70% of control | 96.7% and 95% | CI |
-| sign-off in func_f1, func_f2, scan_shift at SS and FF | SIGNOFF PASS | r14b: 26 checks pass, rebuilt fails (committed views are r11's); SIGNOFF FAIL in the clean-checkout run r12; misses listed in `signoff/pending` | r12, r14b |
+| sign-off in func_f1, func_f2, scan_shift at SS and FF | SIGNOFF PASS | `SIGNOFF OPEN`: 27 checks pass, rebuilt open on the views committed before r17 (r11's) | r17 |
 
 ## What is closed and what is open
 
@@ -88,28 +84,31 @@ Closed:
   net in a project run of the switch test (`make check-switch-clock`);
 - the flow from synthesis to GDS on one database, the ECO stage (clock pins,
   setup, hold one corner a session, a whole route, an SLVT swap on the
-  routed database), fill, GDS, netlists and SPEF; on r14b's final layout:
-  setup and hold in every mode and corner, signal and clock-pin slew, routing rules,
-  static IR drop on both rails, DRC, LVS, the bounds of every crossing, the
-  project's clock check, scan shift, four-state and SLVT;
-- a clock branch of its own for each channel of facing bank pins, which
-  brings core_clk insertion and skew within their limits (r13: 306.3 and
-  45.9 ps; r14: 333.0 and 70.2 ps), lockup latches clocked from their
-  launching flop's leaf (aclk 379.5 ps in r14), and a clock check that
-  measures scan_shift too;
-- synthesis and a scan stage that give the same database on every run
-  (four synthesis runs in different environments, and two clean builds
-  through global route, compared byte for byte);
+  routed database), fill, GDS, netlists and SPEF; on r17's final layout,
+  built from a clean checkout: setup and hold in every mode and corner,
+  signal and clock-pin slew, routing rules, static IR drop on both rails,
+  DRC, LVS, every crossing, the project's clock check, scan shift,
+  four-state and SLVT;
+- a clock branch of its own for each channel of facing bank pins, lockup
+  latches clocked from their launching flop's leaf and never fed by a
+  synchronizer's first stage, and a clock check that measures scan_shift
+  too;
+- a flow that repeats: synthesis, floorplan, power grid, scan, clock tree
+  and global route gave byte-equal databases in two clean builds, and a
+  second detailed route of one input at 12 threads gave byte-equal
+  databases (`runs/r15_clean_checkout.rst`); the placement and clock-tree
+  stages no longer mirror cells, which was the one difference found;
 - hand-off views written by `make handoff` and kept in `views/` (abstract,
   timing models for three modes at SS and FF, written constraints, pin table
-  with its order check), built from r11's final layout.
+  with its order check), from r17's final layout, and read back as a top
+  would by `make readback` (on r15's views, `runs/handoff_readback.rst`).
 
-Open (each in `signoff/pending`):
-- crossings and the slew limit, failed in r15 and fixed in the flow since,
-  wait for a sign-off run; hold at FF passed by 0.5 ps in r14 and r14b and
-  by 10.2 ps in r15, against 15 ps in the ECO's own view;
-- release 1.0: views and a run agree only when both come from one build of
-  one flow, and the committed views are r11's;
+Open:
+- release 1.0: the next `make signoff` on a clean clone must rebuild r17's
+  views exactly for the rebuilt check to pass; r17's ECO and hand-off stages
+  have been run once only;
+- setup (+2.3 ps), hold at FF (+9.2 ps) and core_clk skew (74.7 ps against
+  80) pass with little margin;
 - the timing models carry no on-chip variation inside the block and keep
   only the latest clock-to-output path, so r15's read back inputs up to
   23.5 ps better for hold and 59 ps better for setup than the flat design;
@@ -135,6 +134,8 @@ make final          # GDS, netlists, SPEF and the layout picture
 make handoff        # abstract, pin table, timing models and written constraints
 make views          # copies the hand-off views into views/
 make floorplan-image  # runs/floorplan.png from the final layout
+make integration-figures  # the integration notes' tables from a finished run
+make readback       # the hand-off views read as the top reads them
 make signoff        # all of the above from a clean checkout, the sign-off run
                     # and the project's own checks (hours; outside CI)
 make ci             # what CI runs (the test command)
@@ -150,7 +151,8 @@ both clock switches, in CI), and the pin order check inside `make handoff`. Each
 `build/` may be a link to a folder elsewhere. The SDC sets no clock-path
 transition limit, so there is no clock-path slew script; the sign-off checks
 clock-pin slew at the typical corner. `runs/signoff.csv` holds the figures of
-run r14b, written by `signoff run --record`. CI took 14 minutes on a clean
+run r17, written by `signoff run --record`. CI took 12.4 minutes (744 s) on a clean checkout of
+commit 8018ea3, 14 minutes on a clean
 clone of commit 76d9b85 at low priority beside two flow runs, one of them in
 its 12-thread detailed route (6 of 6 steps passed), and 18 minutes on b4956df
 with the machine to itself.
