@@ -193,3 +193,12 @@ Runs
      - 0 (global route)
      - 0 (deck, router check); no slew or capacitance miss
      - 14,735 um2 cells
+   * - r18 make signoff on a clean clone, release candidate (stage inputs equal r17's)
+     - 32dd7c6
+     - running (placement) when recorded
+     - 
+     - 
+     - 
+     - 
+     - 
+     - synthesis, floorplan and power grid byte-equal to r17's

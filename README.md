@@ -27,8 +27,10 @@ electrical, clocks, crossings, function, equivalence, routing, DRC, LVS,
 static IR drop and power. The one open check is rebuilt, which compared the
 views committed before r17 (r11's). r17's views are now committed, and the
 signoff/pending list is empty, so the next clean-checkout run of this flow
-is the release candidate: it signs off if its views equal r17's. Release 1.0
-has not been made.
+is the release candidate: it signs off if its views equal r17's. That run,
+r18 on a fresh clone of commit 32dd7c6, had reached placement with
+synthesis, floorplan and power grid byte-equal to r17's when this was
+written. Release 1.0 has not been made.
 
 ## RTL freeze
 
@@ -151,8 +153,9 @@ both clock switches, in CI), and the pin order check inside `make handoff`. Each
 `build/` may be a link to a folder elsewhere. The SDC sets no clock-path
 transition limit, so there is no clock-path slew script; the sign-off checks
 clock-pin slew at the typical corner. `runs/signoff.csv` holds the figures of
-run r17, written by `signoff run --record`. CI took 12.4 minutes (744 s) on a clean checkout of
-commit 8018ea3, 14 minutes on a clean
+run r17, written by `signoff run --record`. CI took 14.1 minutes (846 s) on a clean clone of commit 32dd7c6 with an
+empty home folder beside a flow run, 12.4 minutes (744 s) on a clean
+checkout of commit 8018ea3, 14 minutes on a clean
 clone of commit 76d9b85 at low priority beside two flow runs, one of them in
 its 12-thread detailed route (6 of 6 steps passed), and 18 minutes on b4956df
 with the machine to itself.
