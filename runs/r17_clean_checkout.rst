@@ -109,7 +109,15 @@ clock switch.
 Not run or not checked
 ----------------------
 
-r17 was run once. Its detailed route is taken to repeat from r15's repeat
-(byte-equal databases at 12 threads), but r17's ECO, final stage and views
-have not been built twice, so the rebuilt check of the next clean run is the
-first comparison of two builds' views.
+r17's detailed route is taken to repeat from r15's repeat (byte-equal
+databases at 12 threads). Two repeats were started after r17:
+
+- run r18, ``make signoff`` on a fresh clone of commit 32dd7c6, whose stage
+  inputs equal r17's: its synthesis, floorplan, power grid, placement and
+  scan databases are byte for byte r17's, placement now included;
+- r17's ECO run again on a copy of r17's build folder up to the detailed
+  route, in a clone of f0da825 (``make handoff``): the databases of its
+  clock, setup, hold and both shift-hold steps are byte for byte r17's.
+
+The ECO's route and SLVT steps, the final stage and the views had not been
+built twice when this was written.
