@@ -109,10 +109,23 @@ if {$view eq "constraints"} {
   write_sdc -no_timestamp -digits 4 $out/$design.$mode.written.sdc
   set written [read_text $out/$design.$mode.written.sdc]
   set lines [list "# $generated, mode $mode, reference registers chosen at $session_corner"]
+
+  # write_sdc lists the macros' derates in an order that changed between two
+  # runs of one database, so they are sorted where the first one stood
+  set derates {}
+  set derate_line -1
   foreach line [split [string trimright $written \n] \n] {
-    if {![string match #* $line]} {
+    if {[string match {set_timing_derate -cell_delay *get_lib_cells*} $line]} {
+      if {$derate_line < 0} {
+        set derate_line [llength $lines]
+      }
+      lappend derates $line
+    } elseif {![string match #* $line]} {
       lappend lines $line
     }
+  }
+  if {$derate_line >= 0} {
+    set lines [linsert $lines $derate_line {*}[lsort $derates]]
   }
   write_text $out/${design}_$mode.sdc "[join $lines \n]\n"
   file delete $out/$design.$mode.written.sdc

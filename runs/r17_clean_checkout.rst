@@ -113,11 +113,22 @@ r17's detailed route is taken to repeat from r15's repeat (byte-equal
 databases at 12 threads). Two repeats were started after r17:
 
 - run r18, ``make signoff`` on a fresh clone of commit 32dd7c6, whose stage
-  inputs equal r17's: its synthesis, floorplan, power grid, placement and
-  scan databases are byte for byte r17's, placement now included;
-- r17's ECO run again on a copy of r17's build folder up to the detailed
-  route, in a clone of f0da825 (``make handoff``): the databases of its
-  clock, setup, hold and both shift-hold steps are byte for byte r17's.
+  inputs equal r17's: its synthesis, floorplan, power grid, placement,
+  scan, clock-tree and global-route databases are byte for byte r17's,
+  placement and clock tree now included; it was in its detailed route when
+  this was written;
+- r17's ECO, final stage and views built again (``make handoff``) on a copy
+  of r17's build folder up to the detailed route, in a clone of f0da825:
+  every ECO step's database, the routed ECO database, the final database
+  and both final netlists are byte for byte r17's, the SPEF differs only in
+  its date line, and the abstract, pin table and six timing models equal
+  r17's committed views. The GDS files differ and were not compared
+  further.
 
-The ECO's route and SLVT steps, the final stage and the views had not been
-built twice when this was written.
+The three written SDCs of the repeat differ from r17's in one place: the
+four ``set_timing_derate -cell_delay`` lines of the two macro types come in
+the other order. ``write_sdc`` lists them in an order that is not fixed, so
+the rebuilt check of a release run could fail on them by chance. The
+hand-off stage now sorts those lines where the first one stood (commit after
+32dd7c6), and the committed SDCs were written again from r17's final
+database with it.
