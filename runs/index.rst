@@ -195,10 +195,19 @@ Runs
      - 14,735 um2 cells
    * - r18 make signoff on a clean clone, release candidate (stage inputs equal r17's)
      - 32dd7c6
-     - running (placement) when recorded
+     - detailed route when recorded
      - 
      - 
      - 
      - 
      - 
-     - synthesis, floorplan and power grid byte-equal to r17's
+     - byte-equal to r17 through global route
+   * - r17 ECO and views built again on r17's routed database
+     - f0da825, then e814dae's hand-off stage
+     - hand-off views
+     - 
+     - 
+     - 
+     - 
+     - 
+     - databases, netlists and models byte-equal to r17's; SDCs differed in the order of four derate lines

@@ -129,6 +129,6 @@ The three written SDCs of the repeat differ from r17's in one place: the
 four ``set_timing_derate -cell_delay`` lines of the two macro types come in
 the other order. ``write_sdc`` lists them in an order that is not fixed, so
 the rebuilt check of a release run could fail on them by chance. The
-hand-off stage now sorts those lines where the first one stood (commit after
-32dd7c6), and the committed SDCs were written again from r17's final
+hand-off stage now sorts those lines where the first one stood (commit
+e814dae), and the committed SDCs were written again from r17's final
 database with it.

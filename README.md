@@ -27,10 +27,13 @@ electrical, clocks, crossings, function, equivalence, routing, DRC, LVS,
 static IR drop and power. The one open check is rebuilt, which compared the
 views committed before r17 (r11's). r17's views are now committed, and the
 signoff/pending list is empty, so the next clean-checkout run of this flow
-is the release candidate: it signs off if its views equal r17's. That run,
-r18 on a fresh clone of commit 32dd7c6, had reached placement with
-synthesis, floorplan and power grid byte-equal to r17's when this was
-written. Release 1.0 has not been made.
+is the release candidate: it signs off if its views equal r17's. A second
+build of r17's ECO, final stage and views gave byte-equal databases,
+netlists and models; its SDCs differed only in the order of four derate
+lines, which the hand-off stage now sorts (commit e814dae, SDC views written
+again from r17's layout). Run r18, on a fresh clone of commit 32dd7c6, was
+byte-equal to r17 through global route and in its detailed route when this
+was written; its clone predates that sort. Release 1.0 has not been made.
 
 ## RTL freeze
 
@@ -107,8 +110,10 @@ Closed:
 
 Open:
 - release 1.0: the next `make signoff` on a clean clone must rebuild r17's
-  views exactly for the rebuilt check to pass; r17's ECO and hand-off stages
-  have been run once only;
+  views exactly for the rebuilt check to pass; every stage has now been
+  built twice with byte-equal databases (r18 through global route, r15's
+  detailed route, r17's ECO, final stage and views), but no single run has
+  yet gone from a clean clone to a rebuilt check on views of its own flow;
 - setup (+2.3 ps), hold at FF (+9.2 ps) and core_clk skew (74.7 ps against
   80) pass with little margin;
 - the timing models carry no on-chip variation inside the block and keep
