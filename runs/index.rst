@@ -195,13 +195,13 @@ Runs
      - 14,735 um2 cells
    * - r18 make signoff on a clean clone, release candidate (stage inputs equal r17's)
      - 32dd7c6
-     - detailed route when recorded
+     - ECO starting when recorded
      - 
      - 
      - 
      - 
      - 
-     - byte-equal to r17 through global route
+     - byte-equal to r17 through detailed route
    * - r17 ECO and views built again on r17's routed database
      - f0da825, then e814dae's hand-off stage
      - hand-off views

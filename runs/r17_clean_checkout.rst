@@ -114,8 +114,8 @@ databases at 12 threads). Two repeats were started after r17:
 
 - run r18, ``make signoff`` on a fresh clone of commit 32dd7c6, whose stage
   inputs equal r17's: its synthesis, floorplan, power grid, placement,
-  scan, clock-tree and global-route databases are byte for byte r17's,
-  placement and clock tree now included; it was in its detailed route when
+  scan, clock-tree, global-route and detailed-route databases are byte for byte r17's,
+  placement and clock tree now included; it was starting its ECO when
   this was written;
 - r17's ECO, final stage and views built again (``make handoff``) on a copy
   of r17's build folder up to the detailed route, in a clone of f0da825:

@@ -32,7 +32,7 @@ build of r17's ECO, final stage and views gave byte-equal databases,
 netlists and models; its SDCs differed only in the order of four derate
 lines, which the hand-off stage now sorts (commit e814dae, SDC views written
 again from r17's layout). Run r18, on a fresh clone of commit 32dd7c6, was
-byte-equal to r17 through global route and in its detailed route when this
+byte-equal to r17 through detailed route and starting its ECO when this
 was written; its clone predates that sort. Release 1.0 has not been made.
 
 ## RTL freeze
