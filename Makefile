@@ -27,6 +27,7 @@ SCAN_DB = $(BUILD_DIR)/scan/$(DESIGN).odb
 CTS_DB = $(BUILD_DIR)/cts/$(DESIGN).odb
 GROUTE_DB = $(BUILD_DIR)/groute/$(DESIGN).odb
 DROUTE_DB = $(BUILD_DIR)/droute/$(DESIGN).odb
+DROUTE_SPEF = $(BUILD_DIR)/droute/$(DESIGN).spef
 ECO_DB = $(BUILD_DIR)/eco/$(DESIGN).odb
 FINAL_DB = $(BUILD_DIR)/final/$(DESIGN).odb
 FINAL_GDS = $(BUILD_DIR)/final/$(DESIGN).gds
@@ -164,7 +165,13 @@ $(DROUTE_DB): $(BUILD_DIR)/droute/inputs.sha
 	mkdir -p $(@D)/reports
 	STAGE_DIR=$(@D) $(MEASURE) openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit -log $(@D)/droute.log flow/droute.tcl
 
-$(ECO_DB): $(BUILD_DIR)/eco/inputs.sha
+# parasitics of the routed database, which the ECO stage reads. The
+# detailed-route stage writes them after the database, so they are made
+# again only where a run stopped between the two
+$(DROUTE_SPEF): $(DROUTE_DB)
+	$(MEASURE) $(OPENROAD) -log $(@D)/extract.log flow/droute_extract.tcl
+
+$(ECO_DB): $(BUILD_DIR)/eco/inputs.sha $(DROUTE_SPEF)
 	mkdir -p $(@D)/reports
 	for step in clock setup hold shift_hold_ff shift_hold_ss route setup_vt hold_vt_func_f1 hold_vt_func_f2 hold_vt_scan_shift; do \
 	  ECO_STEP=$$step STAGE_DIR=$(@D) $(MEASURE) openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit \
