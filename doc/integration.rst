@@ -6,15 +6,14 @@ radio-unit transceiver, each copy ahead of one four-way time-interleaved DAC.
 Its south edge abuts the converter wrapper, which is already laid out, so the
 south pin order below is fixed by the wrapper and must not change.
 
-The figures in these notes are measured on the routed database of run |run|.
-That run is not signed off. Its sign-off gave SIGNOFF OPEN, with 27 checks
-passed and the rebuilt check as the only open one (section Hand-off views). Each table names its run,
-and a release run replaces the figures table by table.
+The figures in these notes are measured on the routed database of run |run|,
+which is release 1.0. Its sign-off gave SIGNOFF PASS in every mode and
+corner, and each table names its run.
 ``make integration-figures`` collected them from the run's build and sign-off
 folders into text tables in ``build/brora_dpd/integration/``. ``BUILD_DIR``
 and ``SIGNOFF_DIR`` on its command line name the folders of another run.
 
-.. |run| replace:: r17 (make signoff on a clean clone of commit f0da825)
+.. |run| replace:: r18 (make signoff on a clean clone, release 1.0 at commit fbc4b8c)
 
 Edges and pins
 --------------
@@ -696,10 +695,8 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views from the final database of the run. The
-views kept in ``views/`` are those that run |run| wrote. The sign-off of run
-|run| compared the views committed before it, which were run r11's, so its
-rebuilt check stayed open. That was its only open check, and the next sign-off
-run compares the views that it builds with run |run|'s. Macros have typical
+views kept in ``views/`` are those that run |run| wrote, and its sign-off
+found them equal to the rebuild. Macros have typical
 timing views only, so every view that times a path through a bank or register
 file gives an estimate there.
 
@@ -751,7 +748,7 @@ extracted parasitics at SS. They name that register as the reference pin and
 give every period, budget, uncertainty and derate as a number, so plain
 OpenSTA reads them with the final netlist and SPEF. When r09's views were
 read back, a fresh choice of reference register at FF moved port slacks by at
-most 2.3 ps (run record Hand-off views read back, section Run r09).
+most 2.3 ps.
 
 The functional timing models are related to the block's clock pins, and to
 the ``axi_aclk`` pin for the register bus, so a top that reads a model sets
@@ -759,8 +756,9 @@ its own port constraints. The scan_shift models are written with the clock
 gates' test input held low and the enable free, so the shift clock reaches the
 registers behind every gate. Every arc of these models is related to
 ``clk_f2``, and the stream, observation, register bus and scan ports all have
-arcs. The models carry no on-chip variation derate and keep only the latest
-clock-to-output path. Read back on the views of run |run| with the written
+arcs. The models carry no on-chip variation derate, because OpenSTA's
+``write_timing_model`` sets every derate aside while it measures, and they
+keep only the latest clock-to-output path. Read back on the views of run |run| with the written
 constraints, the models read every input 10.6 to 59.1 ps better for setup
 than the flat design and every output 9.0 to 24.2 ps worse. The stream,
 observation and scan inputs also read 3.0 to 25.5 ps better for hold, and at
@@ -768,4 +766,4 @@ FF the sample input has 36.3 ps of hold in the model against 19.8 ps in the
 flat design, so a top that times against the FF model sees 16.5 ps more hold
 margin at ``in_data`` than the block has. In the functional modes the
 register bus inputs read up to 26.6 ps worse for hold and the bus outputs up
-to 42.2 ps better (same record, section Run r17).
+to 42.2 ps better (same record, section Run r18).

@@ -32,6 +32,27 @@ registers that the sign-off named at FF, which are not the ones in the written
 file (chosen at SS), and the model uses the same FF arrivals. A line of the
 written constraints that none of these rules covers stops the session.
 
+Run r18
+-------
+
+Run r18, the release run, wrote views byte-equal to r17's from a final
+database byte-equal to r17's. ``make integration-figures`` on r18's build and
+sign-off folders gave tables equal to r17's but for the sign-off verdict (PASS
+against OPEN), and ``make readback`` on them gave a byte-equal
+``comparison.rst``, ``abstract.txt`` and session tables:
+
+.. code-block:: text
+
+   make integration-figures INTEGRATION_DIR=/var/cache/integ_probe/r18
+   make readback INTEGRATION_DIR=/var/cache/integ_probe/r18 \
+     READBACK_DIR=/var/cache/readback_probe/r18
+
+Both ran in r18's clone with its build folder. The first stopped once with
+``build/brora_dpd/check_scan/scan_shift.log is missing``, because the scan
+check of ``make signoff`` had not yet run; its table step was run again once
+that log was there. The figures of the r17 section below are therefore
+r18's as well.
+
 Run r17
 -------
 
@@ -127,9 +148,10 @@ Every model input reads better than the flat design for setup, by 10.6 to
 59.1 ps, and the stream, observation and scan inputs read better for hold as
 well, by 3.0 to 25.5 ps. At FF the model gives the sample input 36.3 ps of
 hold where the flat design has 19.8 ps, so a top that times against the FF
-model sees 16.5 ps more hold margin at ``in_data`` than the block has. The
-likely cause is the one found on r15. The model carries no on-chip variation
-inside, while the flat design derates the block's clock tree by 5% both ways,
+model sees 16.5 ps more hold margin at ``in_data`` than the block has.
+OpenSTA's ``write_timing_model`` moves every derate aside while it measures
+(``MakeTimingModel::saveSdc`` in OpenSTA's source), so the
+model carries no on-chip variation inside, while the flat design derates the block's clock tree by 5% both ways,
 at the reference register and at the capturing register. The reference
 arrival is 288.2 ps at SS, and 5% of it is 14.4 ps. Taken once at each of the
 two registers, that accounts for about 29 ps of the 44.6 ps setup difference.

@@ -193,15 +193,15 @@ Runs
      - 0 (global route)
      - 0 (deck, router check); no slew or capacitance miss
      - 14,735 um2 cells
-   * - r18 make signoff on a clean clone, release candidate (stage inputs equal r17's)
-     - 32dd7c6
-     - ECO starting when recorded
-     - 
-     - 
-     - 
-     - 
-     - 
-     - byte-equal to r17 through detailed route
+   * - r18 make signoff on a clean clone, release 1.0 (stage inputs equal r17's; resumed once after a stop)
+     - 32dd7c6, resumed on fbc4b8c
+     - GDS, hand-off views, sign-off run with --record, project checks, sign-off run with --release
+     - +2.3 (sign-off, func_f1 SS)
+     - 0
+     - +9.2 at FF (every mode)
+     - 0 (global route)
+     - 0 (deck, router check); no slew or capacitance miss
+     - 14,735 um2 cells; SIGNOFF PASS (29 checks, 30 under --release); databases and views byte-equal to r17's
    * - r17 ECO and views built again on r17's routed database
      - f0da825, then e814dae's hand-off stage
      - hand-off views
@@ -211,3 +211,12 @@ Runs
      - 
      - 
      - databases, netlists and models byte-equal to r17's; SDCs differed in the order of four derate lines
+   * - r17 sign-off with --release, views built again in r17's build folder
+     - b376b00
+     - sign-off run with --release
+     - +2.3 (sign-off, func_f1 SS)
+     - 0
+     - +9.2 at FF (every mode)
+     - 
+     - 0 (deck, router check)
+     - SIGNOFF PASS, 30 checks; tried before r18 to see the release bars (runs/r18_release.rst)

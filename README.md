@@ -12,28 +12,28 @@ coefficients. The block is one flat ASAP7 level, `brora_dpd`, with eight
 
 ![floorplan](runs/floorplan.png)
 
-The floorplan of run r17's final layout, drawn by `make floorplan-image`:
+The floorplan of run r18's final layout (release 1.0), drawn by `make floorplan-image`:
 the banks stand along the north edge in facing pairs and the register files
 in the south-west corner above the observation pins. The stream corrector
 fills the south band above the sample pins, the correlator the north centre,
 and the least-squares accumulator and solver the middle band. Black lines are
 the clock trunk. The routed layout is `runs/layout.png`.
 
-**Status: not signed off.** The last clean-checkout run, r17
-(`runs/r17_clean_checkout.rst`, `make signoff` on a fresh clone of commit
-f0da825), gives `SIGNOFF OPEN` with 27 sign-off checks passing in every mode
-and corner: setup (+2.3 ps at SS in func_f1), hold (+9.2 ps at FF),
-electrical, clocks, crossings, function, equivalence, routing, DRC, LVS,
-static IR drop and power. The one open check is rebuilt, which compared the
-views committed before r17 (r11's). r17's views are now committed, and the
-signoff/pending list is empty, so the next clean-checkout run of this flow
-is the release candidate: it signs off if its views equal r17's. A second
-build of r17's ECO, final stage and views gave byte-equal databases,
-netlists and models; its SDCs differed only in the order of four derate
-lines, which the hand-off stage now sorts (commit e814dae, SDC views written
-again from r17's layout). Run r18, on a fresh clone of commit 32dd7c6, was
-byte-equal to r17 through detailed route and starting its ECO when this
-was written; its clone predates that sort. Release 1.0 has not been made.
+**Status: signed off, release 1.0.** Run r18 (`runs/r18_release.rst`),
+`make signoff` on a fresh clone with an empty build folder, gives
+`SIGNOFF PASS` for brora_dpd in func_f1, func_f2 and scan_shift at SS, TT
+and FF on one routed database, with 29 checks passing, and every project
+check in the target passes. `signoff run signoff/brora_dpd.toml --release`
+on the same build gives `SIGNOFF PASS` with 30 checks. The hand-off views
+that r18 rebuilt are byte for byte the ones in `views/`.
+
+Release 1.0 is commit fbc4b8c, the commit that r18 built. r18 was started on
+commit 32dd7c6, stopped once by the end of a session during the detailed
+route's extraction and resumed on fbc4b8c, which adds the rule that
+extracts a missing SPEF and changes no stage input. Every database of r18
+is byte for byte run r17's (`runs/r17_clean_checkout.rst`, the same flow on
+a clean clone of f0da825), the GDS but for its time stamps. The commits
+after fbc4b8c add records and documents only.
 
 ## RTL freeze
 
@@ -47,8 +47,9 @@ failing test.
 
 ## Targets
 
-Figures from run r17 (`make signoff` on a clean clone of commit f0da825),
-unless a row names another run.
+Figures from the release run r18 (`make signoff` on a clean clone, release
+1.0 at commit fbc4b8c), unless a row names another run. r17 gave the same
+figures.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -56,14 +57,14 @@ unless a row names another run.
 | latency, input pin to output pin | at most 10 core cycles | 10 | every bench run |
 | update length | 6,000 + 96,000 / lanes (30,000 at 4 lanes) | 22,846 in `test=workload` | bench |
 | lag lanes | 4 to 16 | 4 | r01 |
-| cells | about 50,000 (estimate) | 95,895 synthesized, 106,533 placed on the final layout | r17 |
+| cells | about 50,000 (estimate) | 95,895 synthesized, 106,533 placed on the final layout | r18 |
 | setup at SS, all modes | met | +2.3 ps func_f1, +229.5 ps func_f2, +4,286.8 ps scan_shift | sign-off |
 | hold at FF (and TT, SS), all modes | met | +9.2 ps at FF, +18.6 ps at TT, +31.0 ps at SS in every mode | sign-off |
 | slew, capacitance | within the Liberty limits | none over in any mode or corner | sign-off |
 | SLVT share | at most 35% of cells | 8.17% (8,699 of 106,533 cells) on the final layout | `make check-slvt` |
 | starting utilization | 53% | 53.01% at the floorplan | r07 |
 | outline | twice as wide as tall, long side south; die area at most 47,889 um2 | 309.48 x 154.74 um die, 47,888.9 um2 | sign-off goals |
-| signal routing | M1 to M7 | M2 to M7, pins on M1; 0 global-route overflow, 0 detailed-route violations, 0 markers in the sign-off's router check | r17 |
+| signal routing | M1 to M7 | M2 to M7, pins on M1; 0 global-route overflow, 0 detailed-route violations, 0 markers in the sign-off's router check | r18 |
 | core_clk insertion from either pin | at most 350 ps | 327.1 ps at SS (F2), banks and register files included | `make check-clocks-final` |
 | insertion from clk_f1 and clk_f2 | within 20 ps | 3.3 ps at SS, 2.5 ps at FF | `make check-clocks-final` |
 | skew per domain | at most 80 ps | core_clk 74.7 ps, aclk 33.2 ps, orx_clk 30.4 ps at SS, the same in scan_shift | `make check-clocks-final` |
@@ -77,7 +78,7 @@ unless a row names another run.
 | four-state control outputs after reset | none unknown | none, divider starting at 0 and at 1 | `make check-four-state` |
 | bench coverage | 90% of lines and branches | 97.7% | CI |
 | mutants caught | 85% of all, 70% of control | 96.7% and 95% | CI |
-| sign-off in func_f1, func_f2, scan_shift at SS and FF | SIGNOFF PASS | `SIGNOFF OPEN`: 27 checks pass, rebuilt open on the views committed before r17 (r11's) | r17 |
+| sign-off in func_f1, func_f2, scan_shift at SS and FF | SIGNOFF PASS | `SIGNOFF PASS`, 29 checks; 30 under `--release` | r18 |
 
 ## What is closed and what is open
 
@@ -89,39 +90,44 @@ Closed:
   net in a project run of the switch test (`make check-switch-clock`);
 - the flow from synthesis to GDS on one database, the ECO stage (clock pins,
   setup, hold one corner a session, a whole route, an SLVT swap on the
-  routed database), fill, GDS, netlists and SPEF; on r17's final layout,
-  built from a clean checkout: setup and hold in every mode and corner,
-  signal and clock-pin slew, routing rules, static IR drop on both rails,
-  DRC, LVS, every crossing, the project's clock check, scan shift,
-  four-state and SLVT;
+  routed database), fill, GDS, netlists and SPEF; on r18's final layout,
+  built from a clean checkout: every sign-off check in every mode and
+  corner (setup, hold, signal and clock-pin slew, routing rules, static IR
+  drop on both rails, DRC, LVS, crossings, function, equivalence, the
+  rebuilt views), the project's clock check, scan shift, four-state and
+  SLVT;
 - a clock branch of its own for each channel of facing bank pins, lockup
   latches clocked from their launching flop's leaf and never fed by a
   synchronizer's first stage, and a clock check that measures scan_shift
   too;
-- a flow that repeats: synthesis, floorplan, power grid, scan, clock tree
-  and global route gave byte-equal databases in two clean builds, and a
-  second detailed route of one input at 12 threads gave byte-equal
-  databases (`runs/r15_clean_checkout.rst`); the placement and clock-tree
-  stages no longer mirror cells, which was the one difference found;
+- a flow that repeats: r18 rebuilt r17's databases byte for byte, stage by
+  stage, and with them the committed views
+  (`runs/r18_release.rst`);
 - hand-off views written by `make handoff` and kept in `views/` (abstract,
   timing models for three modes at SS and FF, written constraints, pin table
-  with its order check), from r17's final layout, and read back as a top
-  would by `make readback` (on r15's views, `runs/handoff_readback.rst`).
+  with its order check), from r18's final layout, and read back as a top
+  would by `make readback` (`runs/handoff_readback.rst`);
+- release 1.0 (commit fbc4b8c), signed off by r18.
 
 Open:
-- release 1.0: the next `make signoff` on a clean clone must rebuild r17's
-  views exactly for the rebuilt check to pass; every stage has now been
-  built twice with byte-equal databases (r18 through global route, r15's
-  detailed route, r17's ECO, final stage and views), but no single run has
-  yet gone from a clean clone to a rebuilt check on views of its own flow;
-- setup (+2.3 ps), hold at FF (+9.2 ps) and core_clk skew (74.7 ps against
-  80) pass with little margin;
-- the timing models carry no on-chip variation inside the block and keep
-  only the latest clock-to-output path, so r15's read back inputs up to
-  23.5 ps better for hold and 59 ps better for setup than the flat design;
-  the scan_shift models give `axi_aclk` arcs below zero, and the functional
+- setup (+2.3 ps), hold at FF (+9.2 ps), core_clk skew (74.7 ps against
+  80) and aclk insertion (408.4 ps against 420) pass with little margin;
+- the timing models carry no on-chip variation inside the block, because
+  OpenSTA's `write_timing_model` sets every derate aside while it measures,
+  and they keep only the latest clock-to-output path. Read back against the
+  flat design, inputs come out up to 59.1 ps better for setup and 25.5 ps
+  better for hold, and bus outputs up to 42.2 ps better for hold. The
+  scan_shift models give `axi_aclk` arcs below zero, and the functional
   models have no arc from the clock pins to `axi_aclk`
   (`runs/handoff_readback.rst`, `make readback`);
+- two mutants of the sign-off's sample survive, the same two changes that
+  runs r03 and r05 recorded: the observation acknowledge one synchronizer stage short, which
+  moves the acknowledge one core cycle earlier where the interface gives no
+  latency, and a unit clock that keeps running after its tail, which
+  changes only power. No test at the ports sees either;
+- a stage that is stopped while it writes its database can leave a partial
+  database that make takes as done; only a missing detailed-route SPEF is
+  made again by a rule of its own;
 - the cell count is 1.9 times the estimate; the lag ranking keeps up with 4
   and 8 lag lanes only.
 
@@ -158,7 +164,7 @@ both clock switches, in CI), and the pin order check inside `make handoff`. Each
 `build/` may be a link to a folder elsewhere. The SDC sets no clock-path
 transition limit, so there is no clock-path slew script; the sign-off checks
 clock-pin slew at the typical corner. `runs/signoff.csv` holds the figures of
-run r17, written by `signoff run --record`. CI took 14.1 minutes (846 s) on a clean clone of commit 32dd7c6 with an
+run r18, written by `signoff run --record`. CI took 12.3 minutes (736 s) on a clean clone of commit fbc4b8c with an empty home folder, at low priority beside r18's ECO and a sign-off run, 14.1 minutes (846 s) on a clean clone of commit 32dd7c6 with an
 empty home folder beside a flow run, 12.4 minutes (744 s) on a clean
 checkout of commit 8018ea3, 14 minutes on a clean
 clone of commit 76d9b85 at low priority beside two flow runs, one of them in
