@@ -767,3 +767,56 @@ flat design, so a top that times against the FF model sees 16.5 ps more hold
 margin at ``in_data`` than the block has. In the functional modes the
 register bus inputs read up to 26.6 ps worse for hold and the bus outputs up
 to 42.2 ps better (same record, section Run r18).
+
+A top that times the block through the models must therefore keep extra
+margin at the block's pins. The table gives the largest amount by which a
+model read better than the flat design in any mode of run |run|. Where the
+model was never better, no margin is given. The read-back compares each
+group's worst slack, so a single pin can differ by more than its group. The margins are to be added to
+the top's setup and hold requirements at those pins, for example as clock
+uncertainty on the paths that end or start there.
+
+.. list-table:: Margin a top must add when it times the models, in ps, run |run|
+   :header-rows: 1
+
+   * - port group
+     - setup at SS
+     - setup at FF
+     - hold at SS
+     - hold at FF
+   * - sample input (``in_data``, ``in_valid``)
+     - 44.7
+     - 27.8
+     - 23.1
+     - 16.5
+   * - observation input
+     - 23.9
+     - 13.7
+     - 15.1
+     - 10.0
+   * - register bus inputs
+     - 59.1
+     - 29.2
+     - 2.8
+     - 1.2
+   * - register bus outputs
+     - 0
+     - 0
+     - 42.2
+     - 23.9
+   * - scan inputs
+     - 36.1
+     - 24.4
+     - 25.5
+     - 16.3
+   * - DAC and scan outputs
+     - 0
+     - 0
+     - 0
+     - 0
+
+The models have no arcs at 22 register bus inputs (``s_axi_wstrb[3:0]``,
+``s_axi_wdata[31:18]``, ``s_axi_araddr[1:0]``, ``s_axi_awaddr[1:0]``) or at
+the outputs ``s_axi_bresp[0]`` and ``s_axi_rresp[0]``. In the final netlist
+of run |run| those inputs connect to no cell, and both outputs are driven
+from a tie-low cell, so there is nothing to time at them.

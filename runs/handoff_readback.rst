@@ -173,10 +173,10 @@ the model at SS and 23.9 ps at FF.
 The model has no arc for the same 22 register bus inputs as in r15
 (``s_axi_wstrb[3:0]``, ``s_axi_wdata[31:18]``, ``s_axi_araddr[1:0]``,
 ``s_axi_awaddr[1:0]``) or for the two outputs ``s_axi_bresp[0]`` and
-``s_axi_rresp[0]``, as read from the func_f1 SS model. r17's final netlist
-does not use ``s_axi_wstrb[0]``, ``s_axi_wdata[20]`` or ``s_axi_araddr[0]``,
-the inputs that were looked up by name. The flat figures give one worst slack
-per group and cannot show whether the flat design times any of these ports.
+``s_axi_rresp[0]``, as read from the func_f1 SS model. In r18's final
+netlist, searched for every one of these 24 names, no cell pin connects to
+any of the 22 inputs, and both outputs are driven by buffers from one
+``TIELOx1_ASAP7_75t_L`` cell, so the model has nothing to time there.
 
 Fast models
 ~~~~~~~~~~~

@@ -119,7 +119,9 @@ Open:
   better for hold, and bus outputs up to 42.2 ps better for hold. The
   scan_shift models give `axi_aclk` arcs below zero, and the functional
   models have no arc from the clock pins to `axi_aclk`
-  (`runs/handoff_readback.rst`, `make readback`);
+  (`runs/handoff_readback.rst`, `make readback`). The integration notes
+  give the margin that a top must add at each port group until the models
+  carry that variation;
 - two mutants of the sign-off's sample survive, the same two changes that
   runs r03 and r05 recorded: the observation acknowledge one synchronizer stage short, which
   moves the acknowledge one core cycle earlier where the interface gives no
