@@ -54,6 +54,21 @@ define input_hash
 	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
+# a stage writes into its folder's name with .partial added, and that folder
+# takes the stage folder's place, with the stage's hash file, once the last
+# command has finished. A stage stopped at any point so leaves no file that
+# make takes as done, and runs again whole at the next make.
+define stage_start
+	rm -rf $(@D).partial
+	mkdir -p $(@D).partial/reports
+endef
+
+define stage_finish
+	cp -p $(@D)/inputs.sha $(@D).partial/
+	rm -rf $(@D)
+	mv $(@D).partial $(@D)
+endef
+
 COMMON_SETTINGS = DESIGN FLOW_HOME VT_FLAVORS MACROS FLOW_THREADS
 SYNTH_SETTINGS = $(COMMON_SETTINGS) DESIGN_SOURCES SYNTH_OPTIONS SYNTH_PERIOD_PS SYNTH_DRIVER SYNTH_LOAD_FF DONT_USE_CELLS TIE_LOW TIE_HIGH
 FLOORPLAN_SETTINGS = $(COMMON_SETTINGS) CORE_UTILIZATION DIE_ASPECT CORE_MARGIN_X CORE_MARGIN_Y PAIR_CHANNEL \
@@ -133,63 +148,75 @@ $(KIT_COPY_DIR)/done:
 	touch $@
 
 $(SYNTH_NETLIST): $(BUILD_DIR)/synth/inputs.sha $(KIT_COPY_DIR)/done
-	mkdir -p $(@D)/reports $(YOSYS_HOME)
-	STAGE_DIR=$(@D) $(MEASURE) $(YOSYS) -l $(@D)/synth.log -c flow/synth.tcl
+	$(stage_start)
+	mkdir -p $(YOSYS_HOME)
+	STAGE_DIR=$(@D).partial $(MEASURE) $(YOSYS) -l $(@D).partial/synth.log -c flow/synth.tcl
+	$(stage_finish)
 
 $(FLOORPLAN_DB): $(BUILD_DIR)/floorplan/inputs.sha
-	mkdir -p $(@D)/reports
-	STAGE_DIR=$(@D) $(MEASURE) $(OPENROAD) -log $(@D)/floorplan.log flow/floorplan.tcl
+	$(stage_start)
+	STAGE_DIR=$(@D).partial $(MEASURE) $(OPENROAD) -log $(@D).partial/floorplan.log flow/floorplan.tcl
+	$(stage_finish)
 
 $(PDN_DB): $(BUILD_DIR)/pdn/inputs.sha
-	mkdir -p $(@D)/reports
-	STAGE_DIR=$(@D) $(MEASURE) $(OPENROAD) -log $(@D)/pdn.log flow/pdn.tcl
+	$(stage_start)
+	STAGE_DIR=$(@D).partial $(MEASURE) $(OPENROAD) -log $(@D).partial/pdn.log flow/pdn.tcl
+	$(stage_finish)
 
 $(PLACE_DB): $(BUILD_DIR)/place/inputs.sha
-	mkdir -p $(@D)/reports
-	STAGE_DIR=$(@D) PLACE_STEPS=all $(MEASURE) $(OPENROAD) -log $(@D)/place.log flow/place.tcl
-	LAYOUT_DEF=$(@D)/$(DESIGN).def LAYOUT_PNG=$(@D)/reports/layout.png $(PYTHON_EXE) flow/layout_image.py
+	$(stage_start)
+	STAGE_DIR=$(@D).partial PLACE_STEPS=all $(MEASURE) $(OPENROAD) -log $(@D).partial/place.log flow/place.tcl
+	LAYOUT_DEF=$(@D).partial/$(DESIGN).def LAYOUT_PNG=$(@D).partial/reports/layout.png $(PYTHON_EXE) flow/layout_image.py
+	$(stage_finish)
 
 $(SCAN_DB): $(BUILD_DIR)/scan/inputs.sha
-	mkdir -p $(@D)/reports
-	STAGE_DIR=$(@D) $(MEASURE) $(OPENROAD) -log $(@D)/scan.log flow/scan.tcl
+	$(stage_start)
+	STAGE_DIR=$(@D).partial $(MEASURE) $(OPENROAD) -log $(@D).partial/scan.log flow/scan.tcl
+	$(stage_finish)
 
 $(CTS_DB): $(BUILD_DIR)/cts/inputs.sha
-	mkdir -p $(@D)/reports
-	STAGE_DIR=$(@D) $(MEASURE) $(OPENROAD) -log $(@D)/cts.log flow/cts.tcl
+	$(stage_start)
+	STAGE_DIR=$(@D).partial $(MEASURE) $(OPENROAD) -log $(@D).partial/cts.log flow/cts.tcl
+	$(stage_finish)
 
 $(GROUTE_DB): $(BUILD_DIR)/groute/inputs.sha
-	mkdir -p $(@D)/reports
-	STAGE_DIR=$(@D) $(MEASURE) $(OPENROAD) -log $(@D)/groute.log flow/route.tcl
+	$(stage_start)
+	STAGE_DIR=$(@D).partial $(MEASURE) $(OPENROAD) -log $(@D).partial/groute.log flow/route.tcl
+	$(stage_finish)
 
 $(DROUTE_DB): $(BUILD_DIR)/droute/inputs.sha
-	mkdir -p $(@D)/reports
-	STAGE_DIR=$(@D) $(MEASURE) openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit -log $(@D)/droute.log flow/droute.tcl
+	$(stage_start)
+	STAGE_DIR=$(@D).partial $(MEASURE) openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit -log $(@D).partial/droute.log flow/droute.tcl
+	$(stage_finish)
 
 # parasitics of the routed database, which the ECO stage reads. The
 # detailed-route stage writes them after the database, so they are made
-# again only where a run stopped between the two
+# again only in a build folder whose stage stopped between the two before
+# stages took their place whole
 $(DROUTE_SPEF): $(DROUTE_DB)
 	$(MEASURE) $(OPENROAD) -log $(@D)/extract.log flow/droute_extract.tcl
 
 $(ECO_DB): $(BUILD_DIR)/eco/inputs.sha $(DROUTE_SPEF)
-	mkdir -p $(@D)/reports
+	$(stage_start)
 	for step in clock setup hold shift_hold_ff shift_hold_ss route setup_vt hold_vt_func_f1 hold_vt_func_f2 hold_vt_scan_shift; do \
-	  ECO_STEP=$$step STAGE_DIR=$(@D) $(MEASURE) openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit \
-	    -log $(@D)/eco_$$step.log flow/eco.tcl || exit 1; \
+	  ECO_STEP=$$step STAGE_DIR=$(@D).partial $(MEASURE) openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit \
+	    -log $(@D).partial/eco_$$step.log flow/eco.tcl || exit 1; \
 	done
-	cp $(@D)/setup_vt.odb $@
+	cp $(@D).partial/setup_vt.odb $(@D).partial/$(DESIGN).odb
+	$(stage_finish)
 
 # the layout in GDS, with the kit's cell layouts merged in
 GDS_LEFS = $(KIT_LEF_DIR)/asap7_tech_1x_201209.lef $(foreach vt,$(VT_FLAVORS),$(KIT_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach macro,$(MACROS),$(KIT_LEF_DIR)/$(macro).lef)
 GDS_CELLS = $(foreach vt,$(VT_FLAVORS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 $(FINAL_GDS): $(BUILD_DIR)/final/inputs.sha
-	mkdir -p $(@D)/reports
-	STAGE_DIR=$(@D) $(MEASURE) $(OPENROAD) -log $(@D)/final.log flow/final.tcl
-	GDS_DEF=$(@D)/$(DESIGN).def GDS_OUT=$@ GDS_LEFS="$(GDS_LEFS)" GDS_CELLS="$(GDS_CELLS)" \
-	  $(MEASURE) klayout -b -r flow/gds.py >$(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
-	tail -3 $(@D)/gds.log
-	LAYOUT_DEF=$(@D)/$(DESIGN).def LAYOUT_PNG=$(@D)/reports/layout.png $(PYTHON_EXE) flow/layout_image.py
+	$(stage_start)
+	STAGE_DIR=$(@D).partial $(MEASURE) $(OPENROAD) -log $(@D).partial/final.log flow/final.tcl
+	GDS_DEF=$(@D).partial/$(DESIGN).def GDS_OUT=$(@D).partial/$(@F) GDS_LEFS="$(GDS_LEFS)" GDS_CELLS="$(GDS_CELLS)" \
+	  $(MEASURE) klayout -b -r flow/gds.py >$(@D).partial/gds.log 2>&1 || { tail -20 $(@D).partial/gds.log; exit 1; }
+	tail -3 $(@D).partial/gds.log
+	LAYOUT_DEF=$(@D).partial/$(DESIGN).def LAYOUT_PNG=$(@D).partial/reports/layout.png $(PYTHON_EXE) flow/layout_image.py
+	$(stage_finish)
 
 # shift through every chain of the stitched netlist; CHECK_SCAN_NETLIST
 # names another netlist, such as one with a broken chain
@@ -216,8 +243,9 @@ check-switch-clock:
 
 # continuous integration: through global placement, with the flow's checks
 $(CI_DB): $(BUILD_DIR)/ci/inputs.sha
-	mkdir -p $(@D)/reports
-	STAGE_DIR=$(@D) PLACE_STEPS=global $(MEASURE) $(OPENROAD) -log $(@D)/ci.log flow/place.tcl
+	$(stage_start)
+	STAGE_DIR=$(@D).partial PLACE_STEPS=global $(MEASURE) $(OPENROAD) -log $(@D).partial/ci.log flow/place.tcl
+	$(stage_finish)
 
 ci-flow: $(CI_DB)
 
@@ -319,7 +347,8 @@ readback:
 
 # the static drop analysis's feed points, from the power grid
 bumps: $(PDN_DB)
-	BUMPS_DB=$(PDN_DB) BUMPS_OUT=signoff/brora_dpd.bumps.toml $(OPENROAD) -log $(BUILD_DIR)/pdn/bumps.log flow/bumps.tcl
+	BUMPS_DB=$(PDN_DB) BUMPS_OUT=signoff/brora_dpd.bumps.toml.partial $(OPENROAD) -log $(BUILD_DIR)/pdn/bumps.log flow/bumps.tcl
+	mv signoff/brora_dpd.bumps.toml.partial signoff/brora_dpd.bumps.toml
 
 # the whole sign-off: the layout from a clean checkout to GDS, the sign-off
 # run in every mode and corner, and the project's own checks on the final
@@ -366,27 +395,29 @@ HANDOFF_MODES = func_f1 func_f2 scan_shift
 HANDOFF_VIEWS = $(DESIGN).lef $(DESIGN).pins.tsv \
   $(foreach mode,$(HANDOFF_MODES),$(DESIGN)_$(mode).sdc $(DESIGN)_$(mode)_ss.lib $(DESIGN)_$(mode)_ff.lib)
 handoff: $(FINAL_GDS)
-	mkdir -p $(HANDOFF_DIR)
-	rm -f $(HANDOFF_DIR)/*.status
+	rm -rf $(HANDOFF_DIR).partial
+	mkdir -p $(HANDOFF_DIR).partial
 	for mode in $(HANDOFF_MODES); do \
 	  for session in constraints.ss model.ss model.ff; do \
-	    ( HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_VIEW=$${session%.*} HANDOFF_CORNER=$${session#*.} HANDOFF_MODE=$$mode \
-	      $(OPENROAD) -log $(HANDOFF_DIR)/$$mode.$$session.log flow/handoff.tcl >/dev/null 2>&1; \
-	      echo $$? >$(HANDOFF_DIR)/$$mode.$$session.status ) & \
+	    ( HANDOFF_DIR=$(HANDOFF_DIR).partial HANDOFF_VIEW=$${session%.*} HANDOFF_CORNER=$${session#*.} HANDOFF_MODE=$$mode \
+	      $(OPENROAD) -log $(HANDOFF_DIR).partial/$$mode.$$session.log flow/handoff.tcl >/dev/null 2>&1; \
+	      echo $$? >$(HANDOFF_DIR).partial/$$mode.$$session.status ) & \
 	  done; \
 	done; \
 	wait; \
 	failed=0; \
 	for mode in $(HANDOFF_MODES); do \
 	  for session in constraints.ss model.ss model.ff; do \
-	    if [ "$$(cat $(HANDOFF_DIR)/$$mode.$$session.status 2>/dev/null)" != 0 ]; then \
-	      echo "handoff: $$mode $$session failed ($(HANDOFF_DIR)/$$mode.$$session.log)"; failed=1; \
+	    if [ "$$(cat $(HANDOFF_DIR).partial/$$mode.$$session.status 2>/dev/null)" != 0 ]; then \
+	      echo "handoff: $$mode $$session failed ($(HANDOFF_DIR).partial/$$mode.$$session.log)"; failed=1; \
 	    fi; \
 	  done; \
 	done; \
 	test $$failed = 0
-	tclsh scripts/check_pin_order.tcl $(HANDOFF_DIR)/$(DESIGN).pins.tsv
-	cp $(FINAL_GDS) $(BUILD_DIR)/final/$(DESIGN).v $(BUILD_DIR)/final/$(DESIGN).pwr.v $(BUILD_DIR)/final/$(DESIGN).spef $(HANDOFF_DIR)/
+	tclsh scripts/check_pin_order.tcl $(HANDOFF_DIR).partial/$(DESIGN).pins.tsv
+	cp $(FINAL_GDS) $(BUILD_DIR)/final/$(DESIGN).v $(BUILD_DIR)/final/$(DESIGN).pwr.v $(BUILD_DIR)/final/$(DESIGN).spef $(HANDOFF_DIR).partial/
+	rm -rf $(HANDOFF_DIR)
+	mv $(HANDOFF_DIR).partial $(HANDOFF_DIR)
 
 # the views that the repository keeps, from the last make handoff
 

@@ -197,8 +197,13 @@ proc worst_setup {} {
   return [sta::time_sta_ui [sta::worst_slack_cmd max]]
 }
 
-set input [dict get $session input]
-read_db $::env(BUILD_DIR)/[string map [list brora_dpd $design] $input].odb
+# earlier steps of this stage are read from the stage's own folder
+set input [string map [list brora_dpd $design] [dict get $session input]]
+if {[string match eco/* $input]} {
+  read_db $out/[file tail $input].odb
+} else {
+  read_db $::env(BUILD_DIR)/$input.odb
+}
 set_dont_use [get_lib_cells $::env(DONT_USE_CELLS)]
 set block [ord::get_db_block]
 
