@@ -33,7 +33,7 @@ FINAL_DB = $(BUILD_DIR)/final/$(DESIGN).odb
 FINAL_GDS = $(BUILD_DIR)/final/$(DESIGN).gds
 CI_DB = $(BUILD_DIR)/ci/$(DESIGN).odb
 
-.PHONY: synth floorplan pdn place scan cts groute droute eco final check-clocks check-scan ci-flow early check-floorplan ci ci-function ci-model ci-switch-clock check-switch-clock clean-flow bumps check-slvt check-four-state check-clocks-final check-scan-final signoff-run signoff handoff integration-figures readback FORCE
+.PHONY: handoff-correct synth floorplan pdn place scan cts groute droute eco final check-clocks check-scan ci-flow early check-floorplan ci ci-function ci-model ci-switch-clock check-switch-clock clean-flow bumps check-slvt check-four-state check-clocks-final check-scan-final signoff-run signoff handoff integration-figures readback FORCE
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DB)
@@ -316,7 +316,7 @@ integration-figures:
 	mkdir -p $(INTEGRATION_DIR)
 	rm -f $(INTEGRATION_DIR)/*.txt $(INTEGRATION_DIR)/*.log
 	printf '%s\n' $(INTEGRATION_SESSIONS) | xargs -P 2 -I {} bash -c 'session={}; \
-	  INTEGRATION_MODE=$${session%.*} INTEGRATION_CORNER=$${session#*.} INTEGRATION_DB=$(BUILD_DIR)/final/$(DESIGN).odb \
+	  INTEGRATION_MODE=$${session%.*} INTEGRATION_CORNER=$${session#*.} INTEGRATION_REFERENCES=signoff INTEGRATION_DB=$(BUILD_DIR)/final/$(DESIGN).odb \
 	  INTEGRATION_SPEF=$(BUILD_DIR)/final/$(DESIGN).spef INTEGRATION_SIGNOFF_DIR=$(SIGNOFF_DIR) INTEGRATION_DIR=$(INTEGRATION_DIR) \
 	  openroad -no_init -no_splash -threads 2 -exit scripts/integration_figures.tcl >$(INTEGRATION_DIR)/$$session.log 2>&1 || \
 	  { echo "integration-figures: $$session failed, $$(grep -m 1 "^Error" $(INTEGRATION_DIR)/$$session.log) ($(INTEGRATION_DIR)/$$session.log)"; exit 1; }'
@@ -325,9 +325,11 @@ integration-figures:
 
 # the hand-off views read as the transceiver top reads them: the abstract
 # routed in a small top, and each timing model in plain OpenSTA with the
-# mode's written constraints, against the flat figures of
-# integration-figures, which must be there. HANDOFF_DIR, BUILD_DIR,
-# INTEGRATION_DIR and READBACK_DIR may name another run's folders
+# mode's written constraints, port by port against the flat figures of
+# integration-figures, which must be there. It fails where a model reads a
+# port more than 1 ps better than the flat design, a group's worst port more
+# than 10 ps worse, or the forwarded clock's arrival 2 ps off. HANDOFF_DIR,
+# BUILD_DIR, INTEGRATION_DIR and READBACK_DIR may name another run's folders
 READBACK_DIR ?= $(BUILD_DIR)/readback
 READBACK_SESSIONS = abstract $(foreach mode,$(HANDOFF_MODES),$(mode).ss $(mode).ff)
 readback:
@@ -354,8 +356,11 @@ bumps: $(PDN_DB)
 # run in every mode and corner, and the project's own checks on the final
 # layout. Every step runs; any failure fails the target at the end.
 # the hand-off views come ahead of the sign-off run, which compares them with
-# the committed ones
-SIGNOFF_STEPS = final bumps handoff signoff-run check-clocks-final check-scan-final check-four-state check-slvt check-switch-clock
+# the committed ones, and the read-back of the views comes last, since its
+# flat figures need the sign-off's reference registers and the clock and
+# scan checks' reports
+SIGNOFF_STEPS = final bumps handoff signoff-run check-clocks-final check-scan-final check-four-state check-slvt check-switch-clock \
+  integration-figures readback
 signoff-run: $(FINAL_GDS)
 	signoff run signoff/$(DESIGN).toml --record --out build/signoff/$(DESIGN)
 
@@ -394,30 +399,43 @@ HANDOFF_DIR = $(BUILD_DIR)/handoff
 HANDOFF_MODES = func_f1 func_f2 scan_shift
 HANDOFF_VIEWS = $(DESIGN).lef $(DESIGN).pins.tsv \
   $(foreach mode,$(HANDOFF_MODES),$(DESIGN)_$(mode).sdc $(DESIGN)_$(mode)_ss.lib $(DESIGN)_$(mode)_ff.lib)
+# HANDOFF_JOBS sessions at a time, each with the final layout loaded (about
+# 2.5 GB)
+HANDOFF_JOBS ?= 9
+HANDOFF_SESSIONS = $(foreach mode,$(HANDOFF_MODES),$(mode).constraints.ss $(mode).model.ss $(mode).model.ff)
 handoff: $(FINAL_GDS)
 	rm -rf $(HANDOFF_DIR).partial
 	mkdir -p $(HANDOFF_DIR).partial
-	for mode in $(HANDOFF_MODES); do \
-	  for session in constraints.ss model.ss model.ff; do \
-	    ( HANDOFF_DIR=$(HANDOFF_DIR).partial HANDOFF_VIEW=$${session%.*} HANDOFF_CORNER=$${session#*.} HANDOFF_MODE=$$mode \
-	      $(OPENROAD) -log $(HANDOFF_DIR).partial/$$mode.$$session.log flow/handoff.tcl >/dev/null 2>&1; \
-	      echo $$? >$(HANDOFF_DIR).partial/$$mode.$$session.status ) & \
-	  done; \
-	done; \
-	wait; \
-	failed=0; \
-	for mode in $(HANDOFF_MODES); do \
-	  for session in constraints.ss model.ss model.ff; do \
-	    if [ "$$(cat $(HANDOFF_DIR).partial/$$mode.$$session.status 2>/dev/null)" != 0 ]; then \
-	      echo "handoff: $$mode $$session failed ($(HANDOFF_DIR).partial/$$mode.$$session.log)"; failed=1; \
-	    fi; \
-	  done; \
-	done; \
-	test $$failed = 0
+	printf '%s\n' $(HANDOFF_SESSIONS) | xargs -P $(HANDOFF_JOBS) -I {} bash -c 'session={}; mode=$${session%%.*}; rest=$${session#*.}; \
+	  HANDOFF_DIR=$(HANDOFF_DIR).partial HANDOFF_VIEW=$${rest%.*} HANDOFF_CORNER=$${rest#*.} HANDOFF_MODE=$$mode \
+	    $(OPENROAD) -log $(HANDOFF_DIR).partial/$$session.log flow/handoff.tcl >/dev/null 2>&1 || \
+	  { echo "handoff: $$session failed ($(HANDOFF_DIR).partial/$$session.log)"; exit 1; }'
+	$(MAKE) --no-print-directory handoff-correct HANDOFF_WORK=$(HANDOFF_DIR).partial
 	tclsh scripts/check_pin_order.tcl $(HANDOFF_DIR).partial/$(DESIGN).pins.tsv
 	cp $(FINAL_GDS) $(BUILD_DIR)/final/$(DESIGN).v $(BUILD_DIR)/final/$(DESIGN).pwr.v $(BUILD_DIR)/final/$(DESIGN).spef $(HANDOFF_DIR).partial/
 	rm -rf $(HANDOFF_DIR)
 	mv $(HANDOFF_DIR).partial $(HANDOFF_DIR)
+
+# the models corrected for on-chip variation: the flat design's slack at
+# every port, with the reference registers that the constraints choose, one
+# mode and corner a session, three at a time, then each raw model against
+# it. HANDOFF_WORK is the folder of a hand-off being written
+HANDOFF_CORRECT_SESSIONS = $(foreach mode,$(HANDOFF_MODES),$(mode).ss $(mode).ff)
+handoff-correct:
+	test -n "$(HANDOFF_WORK)"
+	mkdir -p $(HANDOFF_WORK)/work
+	printf '%s\n' $(HANDOFF_CORRECT_SESSIONS) | xargs -P 3 -I {} bash -c 'session={}; \
+	  INTEGRATION_MODE=$${session%.*} INTEGRATION_CORNER=$${session#*.} INTEGRATION_REFERENCES=constraints \
+	  INTEGRATION_DB=$(BUILD_DIR)/final/$(DESIGN).odb INTEGRATION_SPEF=$(BUILD_DIR)/final/$(DESIGN).spef \
+	  INTEGRATION_DIR=$(HANDOFF_WORK)/work \
+	  openroad -no_init -no_splash -threads 2 -exit scripts/integration_figures.tcl >$(HANDOFF_WORK)/work/$$session.flat.log 2>&1 || \
+	  { echo "handoff: flat figures $$session failed ($(HANDOFF_WORK)/work/$$session.flat.log)"; exit 1; }'
+	printf '%s\n' $(HANDOFF_CORRECT_SESSIONS) | xargs -P 6 -I {} bash -c 'session={}; \
+	  for step in forwarded ports; do \
+	    HANDOFF_DIR=$(HANDOFF_WORK) HANDOFF_MODE=$${session%.*} HANDOFF_CORNER=$${session#*.} HANDOFF_STEP=$$step \
+	    sta -no_splash -threads 1 -exit flow/model_correct.tcl >$(HANDOFF_WORK)/work/$$session.$$step.log 2>&1 || \
+	    { echo "handoff: model correction $$session $$step failed ($(HANDOFF_WORK)/work/$$session.$$step.log)"; exit 1; }; \
+	  done'
 
 # the views that the repository keeps, from the last make handoff
 

@@ -724,8 +724,9 @@ file gives an estimate there.
      -
    * - timing models
      - Liberty, one for each mode at each corner, with arcs at the block's
-       pins counted from the clock pins, so the block's own insertion lies
-       inside the arcs
+       pins counted from the clock pins, so the block's own insertion and
+       on-chip variation lie inside the arcs, and arcs from the source pin
+       to ``axi_aclk``
      - SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
    * - written constraints
      - one SDC for each mode, readable without the sign-off's helpers
@@ -750,70 +751,61 @@ OpenSTA reads them with the final netlist and SPEF. When r09's views were
 read back, a fresh choice of reference register at FF moved port slacks by at
 most 2.3 ps.
 
+Timing models
+~~~~~~~~~~~~~
+
 The functional timing models are related to the block's clock pins, and to
 the ``axi_aclk`` pin for the register bus, so a top that reads a model sets
 its own port constraints. The scan_shift models are written with the clock
 gates' test input held low and the enable free, so the shift clock reaches the
-registers behind every gate. Every arc of these models is related to
-``clk_f2``, and the stream, observation, register bus and scan ports all have
-arcs. The models carry no on-chip variation derate, because OpenSTA's
-``write_timing_model`` sets every derate aside while it measures, and they
-keep only the latest clock-to-output path. Read back on the views of run |run| with the written
-constraints, the models read every input 10.6 to 59.1 ps better for setup
-than the flat design and every output 9.0 to 24.2 ps worse. The stream,
-observation and scan inputs also read 3.0 to 25.5 ps better for hold, and at
-FF the sample input has 36.3 ps of hold in the model against 19.8 ps in the
-flat design, so a top that times against the FF model sees 16.5 ps more hold
-margin at ``in_data`` than the block has. In the functional modes the
-register bus inputs read up to 26.6 ps worse for hold and the bus outputs up
-to 42.2 ps better (same record, section Run r18).
+registers behind every gate, and every arc of these models is related to
+``clk_f2``. Each model carries the block's on-chip variation (5% on cells
+and nets, 10% on the macros): OpenSTA's ``write_timing_model`` measures the
+arcs with the derates set aside, and the hand-off moves every arc of a timed
+port onto the flat design's slack at that port and edge, with a second,
+earlier clock-to-output arc for hold (``views/README.rst`` gives the method
+and where it stops holding).
 
-A top that times the block through the models must therefore keep extra
-margin at the block's pins. The table gives the largest amount by which a
-model read better than the flat design in any mode of run |run|. Where the
-model was never better, no margin is given. The read-back compares each
-group's worst slack, so a single pin can differ by more than its group. The margins are to be added to
-the top's setup and hold requirements at those pins, for example as clock
-uncertainty on the paths that end or start there.
+A top that times the block through the models does three things, and the
+read-back does the same:
 
-.. list-table:: Margin a top must add when it times the models, in ps, run |run|
+- it stops its own derates at the block, since the model's arcs already hold
+  the block's: ``set_timing_derate -cell_delay -early 1.0`` and
+  ``-late 1.0`` on the block's instance;
+- it defines ``axi_aclk`` as a clock generated at the block's ``axi_aclk``
+  pin from the mode's source pin, divided by two from ``clk_f1`` (func_f1)
+  or ``clk_f2`` (func_f2) and combinational from ``clk_f2`` in scan_shift,
+  and propagates it. The model's arcs from the source pin to ``axi_aclk``
+  give its latency at the pin, with its load;
+- it counts each port budget from the block's clock pin and the reference
+  arrival in section Reference arrivals, as the written constraints do with
+  a register inside the block.
+
+Read back that way on the views written from run |run|'s final layout,
+with the written constraints, every timed port and edge in every mode at SS
+and FF gives the flat design's slack within 0.01 ps, and both edges of the
+forwarded clock arrive at the pin within 0.01 ps of the flat design
+(``runs/handoff_readback.rst``, section Corrected models). The margin that a
+top adds at the block's pins is therefore the read-back's rounding:
+
+.. list-table:: Margin a top adds when it times the models, in ps, from the read-back of the corrected models on run |run|'s layout
    :header-rows: 1
 
    * - port group
-     - setup at SS
-     - setup at FF
-     - hold at SS
-     - hold at FF
-   * - sample input (``in_data``, ``in_valid``)
-     - 44.7
-     - 27.8
-     - 23.1
-     - 16.5
-   * - observation input
-     - 23.9
-     - 13.7
-     - 15.1
-     - 10.0
-   * - register bus inputs
-     - 59.1
-     - 29.2
-     - 2.8
-     - 1.2
-   * - register bus outputs
-     - 0
-     - 0
-     - 42.2
-     - 23.9
-   * - scan inputs
-     - 36.1
-     - 24.4
-     - 25.5
-     - 16.3
-   * - DAC and scan outputs
-     - 0
-     - 0
-     - 0
-     - 0
+     - setup
+     - hold
+   * - sample input, observation input, register bus inputs, scan inputs
+     - 0.0
+     - 0.0
+   * - DAC outputs, register bus outputs, scan outputs
+     - 0.0
+     - 0.0
+
+A
+top whose input slews or output loads lie far from the written constraints'
+(BUFx4 drivers, 5 fF at the DAC outputs and 10 fF at the register bus) sees
+the block's first or last stage move without its 5% derate, about 0.1 ps per
+fF of extra load.
 
 The models have no arcs at 22 register bus inputs (``s_axi_wstrb[3:0]``,
 ``s_axi_wdata[31:18]``, ``s_axi_araddr[1:0]``, ``s_axi_awaddr[1:0]``) or at

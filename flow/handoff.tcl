@@ -161,6 +161,53 @@ if {$mode eq "scan_shift"} {
   }
 }
 
+# forwarded clock: its delay from the source pin to the axi_aclk pin at
+# each load of the model's table, earliest and latest, with the derates and
+# no driver at the source pin. The model correction moves these arcs onto the
+# flat design's arrival at the pin. opensta keeps a generated clock's
+# latency at its own pin from the first timing update, whatever the load, so
+# axi_aclk is taken off and aclk, which the forwarding buffers carry to the
+# pin, is read there; the loads rise from none, since a lower load than the
+# last one set did not reach the delays in a trial. Both edges lie half a
+# period apart, as the divider toggles on every rise of its source and shift
+# passes clk_f2 as it is
+source scripts/port_slacks.tcl
+set forwarded_port [get_ports axi_aclk]
+set forwarded_pin [sta::get_port_pin $forwarded_port]
+set forwarded_source [expr {$mode eq "func_f1" ? "clk_f1" : "clk_f2"}]
+delete_generated_clock [get_clocks axi_aclk]
+set half_period [expr {[get_property [get_clocks aclk] period] / 2.0}]
+set forwarded {}
+foreach load $forwarded_loads {
+  set_load -pin_load $load $forwarded_port
+  foreach edge {rise fall} edge_time [list 0.0 $half_period] {
+    foreach side {min max} {
+      dict lappend forwarded "$side cell_$edge" [format %.5f [expr {[clock_arrival $forwarded_pin aclk $edge $side] - $edge_time}]]
+      dict lappend forwarded "$side ${edge}_transition" [format %.5f [get_property $forwarded_pin slew_${side}_$edge]]
+    }
+  }
+}
+set_load -pin_load 0 $forwarded_port
+set forwarded_arcs {}
+foreach side {max min} {
+  lappend forwarded_arcs "      timing() \{" "        related_pin : \"$forwarded_source\";"
+  if {$mode eq "scan_shift"} {
+    lappend forwarded_arcs "        timing_sense : positive_unate;" "        timing_type : combinational;"
+  } else {
+    lappend forwarded_arcs "        timing_type : rising_edge;"
+  }
+  # the earliest arc needs a condition of its own, or opensta keeps only
+  # the first of the two
+  if {$side eq "min"} {
+    lappend forwarded_arcs "        sdf_cond : \"early\";"
+  }
+  foreach table {cell_rise rise_transition cell_fall fall_transition} {
+    lappend forwarded_arcs "        $table\(forwarded_load\) \{" "          index_1(\"[join $forwarded_loads {, }]\");" \
+      "          values(\"[join [dict get $forwarded "$side $table"] ,]\");" "        \}"
+  }
+  lappend forwarded_arcs "      \}"
+}
+
 # write_timing_model relates a check only to a clock that is defined on a
 # port, so the clocks that the mode defines on the mux, divider and test
 # mux outputs are taken off: their source pin's clock then reaches the
@@ -206,21 +253,25 @@ if {$divided} {
 }
 
 set library ${design}_${mode}_$session_corner
-write_timing_model -scene $session_corner -library_name $library -cell_name $design $out/$library.model.lib
+file mkdir $out/work
+write_timing_model -scene $session_corner -library_name $library -cell_name $design $out/work/$library.model.lib
 
 # the model relates the axi_aclk port to itself through its own clock
-# definition; that arc is taken out. write_timing_model counts a clock's
+# definition, or in shift to clk_f2 as a data output; those arcs are taken
+# out, and the forwarded clock's measured arcs stand in their place.
+# write_timing_model counts a clock's
 # delay from where the clock is defined, so the register bus's arcs are
 # measured from the divider output, which leads the axi_aclk pin by the
 # forwarding delay: setup values grow by it, and hold values and
 # clock-to-output delays shrink by it
 set shift [expr {$divided ? $forwarding : 0.0}]
-set model [split [read_text $out/$library.model.lib] \n]
+set model [split [read_text $out/work/$library.model.lib] \n]
 set kept {}
 set pin ""
 set related ""
 set type ""
 set table ""
+set forwarded_written 0
 for {set index 0} {$index < [llength $model]} {incr index} {
   set line [lindex $model $index]
   regexp {^\s*pin\("([^"]+)"\)} $line -> pin
@@ -236,10 +287,8 @@ for {set index 0} {$index < [llength $model]} {incr index} {
         incr depth [expr {[regexp -all {\{} $text] - [regexp -all {\}} $text]}]
         if {$depth == 0} break
       }
-      if {[regexp {related_pin : "axi_aclk"} [join $group \n]]} {
-        set index $last
-        continue
-      }
+      set index $last
+      continue
     }
   }
   regexp {related_pin : "([^"]+)"} $line -> related
@@ -259,11 +308,23 @@ for {set index 0} {$index < [llength $model]} {incr index} {
     }
   }
   lappend kept $line
+  if {$pin eq "axi_aclk" && [regexp {^\s*capacitance :} $line]} {
+    lappend kept {*}$forwarded_arcs
+    set forwarded_written 1
+  }
+}
+if {!$forwarded_written} {
+  utl::error FLW 46 "the model has no axi_aclk pin"
 }
 set text [join $kept \n]
 set named [regsub {comment\s*: "";} $text "comment : \"$generated, mode $mode\";" text]
 if {!$named} {
   utl::error FLW 44 "the model has no comment attribute"
 }
-write_text $out/$library.lib $text
-file delete $out/$library.model.lib
+set template_start [string first "\n  lu_table_template(" $text]
+if {$template_start < 0} {
+  utl::error FLW 47 "the model has no table template"
+}
+set text "[string range $text 0 $template_start]  lu_table_template(forwarded_load) \{\n    variable_1 : total_output_net_capacitance;\n    index_1(\"[join $forwarded_loads {, }]\");\n  \}[string range $text $template_start end]"
+write_text $out/work/$library.raw.lib $text
+file delete $out/work/$library.model.lib

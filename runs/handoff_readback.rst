@@ -7,33 +7,142 @@ them. ``scripts/readback_abstract.tcl`` places the abstract as a macro in a
 a top pin to the first, middle and last pin of each edge of the pin table.
 ``scripts/readback_model.tcl`` reads each mode's timing model at SS and FF in
 plain OpenSTA (``sta``), on a netlist that holds only the block, with that
-mode's written constraints. ``scripts/readback_table.tcl`` compares the worst
-setup and hold slack of each port group with the flat design's figures, which
-``make integration-figures`` must already have written for the run. It also
-compares each FF model's clock-to-output arcs with the SS model's. The results
-go to ``comparison.rst`` and ``abstract.txt`` in ``READBACK_DIR``, by default
-``$(BUILD_DIR)/readback``. ``HANDOFF_DIR``, ``BUILD_DIR``, ``INTEGRATION_DIR``
-and ``READBACK_DIR`` can name another run's folders on make's command line.
+mode's written constraints as a top uses them (``scripts/model_top.tcl``).
+``scripts/readback_table.tcl`` compares the model's setup and hold slack at
+every timed port, for each edge at the port, with the flat design's figures,
+which ``make integration-figures`` must already have written for the run,
+and the forwarded clock's arrival at the ``axi_aclk`` pin with the flat
+design's. It fails where a model reads a port more than 1 ps better than the
+flat design, a group's worst port more than 10 ps worse, or either edge of
+the forwarded clock more than 2 ps off. It also compares each FF model's
+clock-to-output arcs with the SS model's. The results go to
+``comparison.rst`` and ``abstract.txt`` in ``READBACK_DIR``, by default
+``$(BUILD_DIR)/readback``. ``HANDOFF_DIR``, ``BUILD_DIR``,
+``INTEGRATION_DIR`` and ``READBACK_DIR`` can name another run's folders on
+make's command line. ``make signoff`` runs ``make integration-figures`` and
+``make readback`` after the sign-off run.
 
 The written constraints name objects inside the block, so the top session
-reads a copy of them changed in three ways. A clock that the block defines
-inside (``core_clk``, and in scan_shift also ``aclk`` and ``orx_clk``) is
-replaced by the clock of its source pin. A budget counted from a reference
-register gets that register's arrival from the flat figures of the same mode
-and corner, added to an input delay and subtracted from an output delay.
-``axi_aclk`` is defined on the block's pin with the ``aclk`` period, because
-the functional models have no arc to that pin. Lines that name pins, cells or
-library cells inside the block are left out, and so are exceptions between
-the block's inner clocks. That is 23 of 1,419 commands in the functional
-modes and 19 of 1,407 in scan_shift. Loads, driving cells, uncertainties and
-the 5% derate are kept, so the derate also acts on the model's
-clock-to-output arcs. At FF the flat figures count from the reference
-registers that the sign-off named at FF, which are not the ones in the written
-file (chosen at SS), and the model uses the same FF arrivals. A line of the
-written constraints that none of these rules covers stops the session.
+reads a copy of them changed as the integration notes tell a top to do (section
+Timing models). A clock that the block defines inside (``core_clk``, and in
+scan_shift also ``aclk`` and ``orx_clk``) is replaced by the clock of its
+source pin. A budget counted from a reference register gets that register's
+arrival from the flat figures of the same mode and corner, added to an input
+delay and subtracted from an output delay. ``axi_aclk`` is generated at the
+block's pin from the mode's source pin, divided by two in the functional modes
+and combinational in scan_shift, and propagated through the model's arcs to
+that pin. The top's derates stop at the block's instance (1.0 early and
+late), since the models carry the block's own. Lines that name pins, cells or
+library cells inside the block are left out, and so are exceptions between the
+block's inner clocks. A line of the written constraints that none of these
+rules covers stops the session.
+
+Corrected models
+----------------
+
+The models of release 1.1 were written by ``make handoff`` from run r18's
+final layout (``BUILD_DIR=/var/cache/r18_build/brora_dpd``,
+``HANDOFF_DIR=build/h4/handoff``, three sessions at a time) and copied to
+``views/``. The abstract, pin table and written constraints it wrote are
+byte-equal to release 1.0's. ``make readback`` read them against the flat
+figures that the hand-off itself wrote from r18's layout, which count from the
+reference registers that the constraints chose at each corner; at SS and FF
+these are the registers that r18's sign-off named.
+
+.. code-block:: text
+
+   make readback HANDOFF_DIR=build/h4/handoff INTEGRATION_DIR=build/h4/handoff/work \
+     READBACK_DIR=build/h4/readback
+   readback: every timed port within the bounds
+
+Every port and edge agrees with the flat design within 0.01 ps, 1,592 port
+edges in each functional model and 1,624 in each scan_shift model, for setup
+and hold. The worst slack of each group therefore equals the flat design's,
+for example in func_f1 at SS:
+
+============  =====  ===========  ==========  ===========
+ports         check  ports timed  worst flat  worst model
+============  =====  ===========  ==========  ===========
+sample input  setup  129          152.7       152.7
+sample input  hold   129          70.0        70.0
+DAC output    setup  129          333.8       333.8
+DAC output    hold   129          74.4        74.4
+observation   setup  49           1943.0      1943.0
+observation   hold   49           55.4        55.4
+bus inputs    setup  43           500.6       500.6
+bus inputs    hold   43           102.8       102.8
+bus outputs   setup  40           312.6       312.6
+bus outputs   hold   40           43.4        43.4
+scan in       setup  8            236.1       236.1
+scan in       hold   8            51.5        51.5
+============  =====  ===========  ==========  ===========
+
+The forwarded clock arrives at the block's pin, in ps from its own edge:
+
+==========  ======  ====  =============  ==============  ===========  ============
+mode        corner  edge  flat earliest  model earliest  flat latest  model latest
+==========  ======  ====  =============  ==============  ===========  ============
+func_f1     SS      rise  389.1          389.1           454.8        454.8
+func_f1     SS      fall  391.6          391.6           465.3        465.3
+func_f1     FF      rise  231.3          231.3           269.2        269.2
+func_f1     FF      fall  236.7          236.7           281.1        281.1
+func_f2     SS      rise  391.7          391.7           458.9        458.9
+func_f2     SS      fall  394.1          394.1           469.5        469.5
+func_f2     FF      rise  233.3          233.3           272.2        272.2
+func_f2     FF      fall  238.7          238.7           284.1        284.1
+scan_shift  SS      rise  322.2          322.2           373.3        373.3
+scan_shift  SS      fall  336.3          336.3           394.6        394.6
+scan_shift  FF      rise  205.9          205.9           237.9        237.9
+scan_shift  FF      fall  209.9          209.9           246.7        246.7
+==========  ======  ====  =============  ==============  ===========  ============
+
+The hand-off moved the raw forwarded arcs by -1.5 to +0.7 ps in the
+functional modes and by +2.3 to +5.4 ps in scan_shift at SS. The raw arcs are
+measured without a driver at the source pin, and the flat design's BUFx8
+driver slows the first clock stage most in scan_shift, where ``clk_f2``
+carries the larger load.
+
+The agreement is by construction at the written constraints' drivers, loads
+and port delays: the hand-off corrects each arc with the same top and the same
+flat figures. What the read-back shows is that the corrected models as
+written (rounded to 10 fs, with the earliest clock-to-output arcs beside the
+latest) give those figures back in plain OpenSTA, and that the forwarded
+clock's latency reaches the register bus's arcs through the generated clock.
+The flat figures of the release run's own ``make integration-figures`` count
+from the reference registers that its sign-off named, which the figures check.
+
+Models written the old way
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The same read-back on release 1.0's models (r18's hand-off folder), against
+the same flat figures, fails:
+
+.. code-block:: text
+
+   make readback HANDOFF_DIR=/var/cache/r18_build/brora_dpd/handoff \
+     INTEGRATION_DIR=build/h4/handoff/work READBACK_DIR=build/h4/readback_old
+   readback: 7252 ports outside the bounds
+     func_f1 ss: setup in_data[127] rise reads 37.66 ps better through the model
+     ...
+   make: *** [Makefile:339: readback] Error 1
+
+The forwarded clock has no arrival at the pin in the functional models, and
+in every mode the old models read up to 59.1 ps better for setup (bus inputs)
+and, port by port, up to 442.5 ps better for hold at the bus outputs
+(``s_axi_arready``, whose only arc was the latest path) in func_f1 at SS. The
+group comparison of the earlier read-back had given that group 42.2 ps, since
+it compared worst slacks only. The margins that the old read-back derived are
+in the sections below.
+
+Earlier read-backs
+------------------
+
+The sections below used the earlier read-back, which compared each port
+group's worst slack and defined ``axi_aclk`` as a clock at the block's pin
+with no latency, on the models written without the correction.
 
 Run r18
--------
+~~~~~~~
 
 Run r18, the release run, wrote views byte-equal to r17's from a final
 database byte-equal to r17's. ``make integration-figures`` on r18's build and
@@ -54,7 +163,7 @@ that log was there. The figures of the r17 section below are therefore
 r18's as well.
 
 Run r17
--------
+~~~~~~~
 
 The views are those that ``make handoff`` wrote from r17's final layout, in
 r17's build folder, and they are byte-equal to the views now kept in
@@ -73,7 +182,7 @@ threads each. The model sessions kept 1,396 of 1,419 written commands in the
 functional modes and 1,388 of 1,407 in scan_shift.
 
 Abstract
-~~~~~~~~
+^^^^^^^^
 
 r17's abstract and pin table are byte-equal to r15's, and the session gave the
 same result. The block was placed at (45.36, 54) um in R0, and 10 nets were
@@ -100,7 +209,7 @@ none. The count is the router's own, and no separate DRC or connectivity
 check was run on the top.
 
 Timing models against the flat design
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 Worst slack in ps, func_f1. The difference is the model's slack less the flat
 design's. A positive difference means that the model is optimistic.
@@ -179,7 +288,7 @@ any of the 22 inputs, and both outputs are driven by buffers from one
 ``TIELOx1_ASAP7_75t_L`` cell, so the model has nothing to time there.
 
 Fast models
-~~~~~~~~~~~
+^^^^^^^^^^^
 
 Every clock-to-output value above 0 ps in each FF model is below the SS
 model's value for the same arc and load.
@@ -211,7 +320,7 @@ bus budgets count from an ``aclk`` register. A top that times the shift clock
 through ``axi_aclk`` would take them as delays.
 
 Not read back
-~~~~~~~~~~~~~
+^^^^^^^^^^^^^
 
 The GDS, the two netlists and the SPEF were not read. The top's supply
 connection to the M9 pins was not routed. The written constraints were not
@@ -223,7 +332,7 @@ integration notes (421.9 ps at SS in F1). The bad-input runs and the session
 without the top's derate were done on r15 only.
 
 Run r15
--------
+~~~~~~~
 
 r15's views were read with r15's flat figures, with the same command on r15's
 folders (``READBACK_DIR=/var/cache/readback_probe/r15``). The target took 39
@@ -280,7 +389,7 @@ at SS against 338.2 ps flat, and 89.5 ps of hold at SS against 72.6 ps and
 better for output hold, because each arc keeps only its latest path.
 
 Run r09
--------
+~~~~~~~
 
 The first read-back was done by hand on r09's views and found three faults,
 all fixed since in ``flow/handoff.tcl``. The stock abstract blocked M9 over

@@ -2,10 +2,21 @@
 # several corners loaded, opensta gives the generated clocks the slow
 # corner's latency at the fast corner too
 
+# INTEGRATION_REFERENCES names whose reference registers count: signoff
+# (those that the sign-off resolved, which these figures must repeat) or
+# constraints (those that the constraints choose here, for the hand-off,
+# which comes before the sign-off)
 set mode $::env(INTEGRATION_MODE)
 set corner $::env(INTEGRATION_CORNER)
-set timing_dir $::env(INTEGRATION_SIGNOFF_DIR)/timing/$mode/[string toupper $corner]
-set inputs [list $::env(INTEGRATION_DB) $::env(INTEGRATION_SPEF) constraints/$mode.sdc $timing_dir/effective.sdc]
+set reference_source $::env(INTEGRATION_REFERENCES)
+if {$reference_source ni {signoff constraints}} {
+  error "unknown reference source $reference_source"
+}
+set inputs [list $::env(INTEGRATION_DB) $::env(INTEGRATION_SPEF) constraints/$mode.sdc]
+if {$reference_source eq "signoff"} {
+  set timing_dir $::env(INTEGRATION_SIGNOFF_DIR)/timing/$mode/[string toupper $corner]
+  lappend inputs $timing_dir/effective.sdc
+}
 foreach path $inputs {
   if {![file exists $path]} {
     error "$path is missing"
@@ -33,15 +44,17 @@ read_db $::env(INTEGRATION_DB)
 read_spef $::env(INTEGRATION_SPEF)
 
 # reference registers as the sign-off resolved them
-set file [open $timing_dir/effective.sdc]
-set written [read $file]
-close $file
 set references {}
-foreach {line clock pin} [regexp -all -inline -line {\-clock \[get_clocks \{([^\}]+)\}\].* -reference_pin \[get_pins \{([^\}]+)\}\]} $written] {
-  dict set references $clock $pin 1
-}
-if {[dict size $references] == 0} {
-  error "$timing_dir/effective.sdc names no reference pin"
+if {$reference_source eq "signoff"} {
+  set file [open $timing_dir/effective.sdc]
+  set written [read $file]
+  close $file
+  foreach {line clock pin} [regexp -all -inline -line {\-clock \[get_clocks \{([^\}]+)\}\].* -reference_pin \[get_pins \{([^\}]+)\}\]} $written] {
+    dict set references $clock $pin 1
+  }
+  if {[dict size $references] == 0} {
+    error "$timing_dir/effective.sdc names no reference pin"
+  }
 }
 
 # a clock gate's test input held high makes opensta drop the kit gate's only
@@ -65,6 +78,15 @@ read_sdc constraints/$mode.sdc
 
 # every reference register must be the one that the sign-off named, or the
 # margins below would count from another edge
+if {$reference_source eq "constraints"} {
+  foreach chosen [array names ::clock_arrival::chosen] {
+    lassign [split $chosen ,] clock pin
+    dict set references $clock $pin 1
+  }
+  if {[dict size $references] == 0} {
+    error "the constraints chose no reference register"
+  }
+}
 dict for {clock pins} $references {
   if {[dict size $pins] != 1} {
     error "$clock has more than one reference pin in $timing_dir/effective.sdc: [dict keys $pins]"
@@ -95,7 +117,11 @@ dict for {clock pins} $references {
 lappend lines [format "mean aclk %.1f" [mean_clock_arrival aclk]]
 lappend lines [format "pin axi_aclk %.1f" [arrival axi_aclk [sta::get_port_pin [get_ports axi_aclk]]]]
 
-# worst slack at each interface's ports
+# the forwarded clock at its pin, earliest and latest
+source scripts/port_slacks.tcl
+lappend lines {*}[forwarded_lines [sta::get_port_pin [get_ports axi_aclk]]]
+
+# worst slack at each interface's ports, then at each port
 proc worst_slack {direction ports side} {
   set paths [find_timing_paths -$direction $ports -path_delay $side -group_path_count 1 -sort_by_slack]
   if {[llength $paths] == 0} {
@@ -104,19 +130,8 @@ proc worst_slack {direction ports side} {
   return [get_property [lindex $paths 0] slack]
 }
 
-set interfaces {
-  sample_input from {in_data* in_valid}
-  dac_output to {out_data* out_valid}
-  observation from {obs_data* obs_valid}
-  bus_inputs from {s_axi_awaddr* s_axi_awvalid s_axi_wdata* s_axi_wstrb* s_axi_wvalid s_axi_bready s_axi_araddr* s_axi_arvalid s_axi_rready}
-  bus_outputs to {s_axi_awready s_axi_wready s_axi_bresp* s_axi_bvalid s_axi_arready s_axi_rdata* s_axi_rresp* s_axi_rvalid irq}
-  scan_in from {scan_in*}
-  scan_out to {scan_out*}
-  resets from {rst_core_n rst_axi_n rst_orx_n}
-}
-foreach {name direction patterns} $interfaces {
-  # scan_en gates scan_out to 0 in operation
-  if {$name eq "scan_out" && $mode ne "scan_shift"} continue
+foreach {name direction patterns} [concat $port_groups {resets from {rst_core_n rst_axi_n rst_orx_n}}] {
+  if {![port_group_timed $name $mode]} continue
   set ports [get_ports $patterns]
   lappend lines [format "setup %s %.1f" $name [worst_slack $direction $ports max]]
   # the reset pins have no hold check
@@ -124,6 +139,7 @@ foreach {name direction patterns} $interfaces {
     lappend lines [format "hold %s %.1f" $name [worst_slack $direction $ports min]]
   }
 }
+lappend lines {*}[port_slack_lines $mode]
 
 # written only once every figure is in
 set output [open $::env(INTEGRATION_DIR)/$mode.$corner.txt w]

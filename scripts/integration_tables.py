@@ -110,6 +110,9 @@ for mode in ("func_f1", "func_f2", "scan_shift"):
         path = out / f"{mode}.{corner}.txt"
         values = {}
         for line in read(path).splitlines():
+            # port and forwarded-clock lines are the read-back's
+            if re.fullmatch(r"(port (setup|hold) \w+ \S+|forwarded) (rise|fall) (min |max )?-?[0-9.]+", line):
+                continue
             match = re.fullmatch(r"(reference|mean|pin|setup|hold) (\S+)(?: \S+)? (-?[0-9.]+)", line)
             if not match:
                 fail(f"{path}: unread line '{line}'")
