@@ -220,3 +220,21 @@ Runs
      - 
      - 0 (deck, router check)
      - SIGNOFF PASS, 30 checks; tried before r18 to see the release bars (runs/r18_release.rst)
+   * - r20 mutant survivors 25 and 104 at the ports (copy of ca510dc)
+     - ca510dc
+     - function: bench and mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 29 of 30 and 19 of 20 caught; both survivors change nothing at the ports at the interface's clocks (runs/r20_mutant_survivors.rst)
+   * - r21 stages stopped while writing their layout (copies of r18's build)
+     - f596096
+     - floorplan, final
+     - 
+     - 
+     - 
+     - 
+     - 
+     - the next make ran each stopped stage again whole; floorplan database byte-equal to r18's (runs/r21_stopped_stage.rst)

@@ -105,31 +105,36 @@ Closed:
   (`runs/r18_release.rst`);
 - hand-off views written by `make handoff` and kept in `views/` (abstract,
   timing models for three modes at SS and FF, written constraints, pin table
-  with its order check), from r18's final layout, and read back as a top
-  would by `make readback` (`runs/handoff_readback.rst`);
+  with its order check), read back as a top would by `make readback`
+  (`runs/handoff_readback.rst`);
+- timing models that carry the block's on-chip variation: the hand-off moves
+  every arc of a timed port onto the flat design's slack at that port and
+  edge and adds the earliest clock-to-output arcs, and `axi_aclk` has arcs
+  from its source pin in every mode, so a top generates it at the block's
+  pin with its latency (`views/README.rst`). On r18's layout every timed port
+  and edge reads within 0.01 ps of the flat design in every mode at SS and
+  FF, and `make readback`, which compares port by port and fails outside
+  1 ps better or 10 ps worse, fails on release 1.0's models at 7,252 port
+  edges;
+- stages, the hand-off and the supply bump file write under another name
+  and take their place when whole, so a stage stopped at any point runs
+  again at the next make (`runs/r21_stopped_stage.rst`);
 - release 1.0 (commit fbc4b8c), signed off by r18.
 
 Open:
 - setup (+2.3 ps), hold at FF (+9.2 ps), core_clk skew (74.7 ps against
   80) and aclk insertion (408.4 ps against 420) pass with little margin;
-- the timing models carry no on-chip variation inside the block, because
-  OpenSTA's `write_timing_model` sets every derate aside while it measures,
-  and they keep only the latest clock-to-output path. Read back against the
-  flat design, inputs come out up to 59.1 ps better for setup and 25.5 ps
-  better for hold, and bus outputs up to 42.2 ps better for hold. The
-  scan_shift models give `axi_aclk` arcs below zero, and the functional
-  models have no arc from the clock pins to `axi_aclk`
-  (`runs/handoff_readback.rst`, `make readback`). The integration notes
-  give the margin that a top must add at each port group until the models
-  carry that variation;
 - two mutants of the sign-off's sample survive, the same two changes that
-  runs r03 and r05 recorded: the observation acknowledge one synchronizer stage short, which
-  moves the acknowledge one core cycle earlier where the interface gives no
-  latency, and a unit clock that keeps running after its tail, which
-  changes only power. No test at the ports sees either;
-- a stage that is stopped while it writes its database can leave a partial
-  database that make takes as done; only a missing detailed-route SPEF is
-  made again by a rule of its own;
+  runs r03 and r05 recorded: the observation acknowledge one synchronizer
+  stage short, and a unit clock that keeps running after its tail. At the
+  clocks that the interface allows neither changes any port in any cycle:
+  the reference capture always ends after the observation capture, and an
+  idle unit's results hold while its clock runs, so only power changes
+  (`runs/r20_mutant_survivors.rst`). No test was written;
+- the model correction holds at the written constraints' drivers and loads;
+  a top with other input slews or output loads sees the block's first or
+  last stage move without its 5% derate (about 0.1 ps per fF of load). The
+  reset pins' arcs are left as written, uncorrected;
 - the cell count is 1.9 times the estimate; the lag ranking keeps up with 4
   and 8 lag lanes only.
 
