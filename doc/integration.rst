@@ -801,11 +801,13 @@ top adds at the block's pins is therefore the read-back's rounding:
      - 0.0
      - 0.0
 
-A
-top whose input slews or output loads lie far from the written constraints'
-(BUFx4 drivers, 5 fF at the DAC outputs and 10 fF at the register bus) sees
-the block's first or last stage move without its 5% derate, about 0.1 ps per
-fF of extra load.
+The models follow the block's own side exactly only at the written constraints' drivers and
+loads, which are the specification's (BUFx4 drivers, 5 fF at the DAC and scan
+outputs, 10 fF at the register bus). With BUFx2 drivers and 15 and 20 fF
+loads, in a trial on run |run|'s layout at func_f1 SS, every group's worst
+slack stayed within 1.6 ps of the flat design's, but single DAC outputs read
+up to 16.5 ps better for hold (``views/README.rst``). A top that departs from
+those drivers and loads times the block flat or adds that margin.
 
 The models have no arcs at 22 register bus inputs (``s_axi_wstrb[3:0]``,
 ``s_axi_wdata[31:18]``, ``s_axi_araddr[1:0]``, ``s_axi_awaddr[1:0]``) or at

@@ -111,6 +111,44 @@ clock's latency reaches the register bus's arcs through the generated clock.
 The flat figures of the release run's own ``make integration-figures`` count
 from the reference registers that its sign-off named, which the figures check.
 
+Other drivers and loads
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A trial on the same layout, func_f1 at SS only, set BUFx2 drivers at the
+stream and observation inputs and 15 fF at the DAC outputs and 20 fF at the
+register bus outputs, in both a flat session with the mode's constraints
+and the model top above, and compared every port and edge. Both sessions
+read the constraints as before and then ran these commands and
+``port_slack_lines`` of ``scripts/port_slacks.tcl``:
+
+.. code-block:: tcl
+
+   set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {in_data* in_valid obs_data* obs_valid}]
+   set_load -pin_load 15 [get_ports {out_data* out_valid}]
+   set_load -pin_load 20 [get_ports {s_axi_awready s_axi_wready s_axi_bresp* s_axi_bvalid s_axi_arready s_axi_rdata* s_axi_rresp* s_axi_rvalid irq}]
+
+
+============  =====  ==========  ===========  ====================
+ports         check  worst flat  worst model  single ports, model
+                                              less flat
+============  =====  ==========  ===========  ====================
+sample input  setup  152.5       151.6        -1.6 to +3.8
+sample input  hold   70.0        71.3         -3.1 to +1.7
+DAC output    setup  310.3       310.9        -15.5 to +0.8
+DAC output    hold   93.0        94.4         +1.4 to +16.5
+observation   setup  1943.7      1942.1       -1.6 to +2.5
+observation   hold   58.4        58.5         -2.0 to +1.7
+bus outputs   setup  286.7       287.0        0.0 to +0.7
+bus outputs   hold   61.4        63.0         +1.5 to +2.2
+============  =====  ==========  ===========  ====================
+
+The bus and scan inputs, whose drivers did not change, agree within 0.01 ps.
+The largest differences sit at DAC outputs with long output wires
+(``out_data[78]``, ``[94]``, ``[76]``): the model's table, taken from the last
+buffer's Liberty table against a lumped load, rises about 2.6 ps per fF, more
+than the routed net does. The sample inputs move because the models' input
+constraints are scalar and do not follow the input slew.
+
 Models written the old way
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -131,10 +131,13 @@ Open:
   the reference capture always ends after the observation capture, and an
   idle unit's results hold while its clock runs, so only power changes
   (`runs/r20_mutant_survivors.rst`). No test was written;
-- the model correction holds at the written constraints' drivers and loads;
-  a top with other input slews or output loads sees the block's first or
-  last stage move without its 5% derate (about 0.1 ps per fF of load). The
-  reset pins' arcs are left as written, uncorrected;
+- the model correction holds at the written constraints' drivers and loads,
+  which are the specification's. With BUFx2 drivers and 15 and 20 fF loads
+  (a trial at func_f1 SS) every group's worst slack stays within 1.6 ps of
+  the flat design's, but single DAC outputs read up to 16.5 ps better for
+  hold, because the models' input constraints are scalar and their output
+  tables follow the last driver cell against a lumped load. The reset pins'
+  arcs are left as written, uncorrected;
 - the cell count is 1.9 times the estimate; the lag ranking keeps up with 4
   and 8 lag lanes only.
 
