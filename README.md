@@ -154,13 +154,14 @@ make groute         # global route with repair
 make droute         # detailed route and fill
 make eco            # clock pins, setup, hold one corner a session, routing, SLVT swap
 make final          # GDS, netlists, SPEF and the layout picture
-make handoff        # abstract, pin table, timing models and written constraints
+make handoff        # abstract, pin table, corrected timing models and written constraints
+                    # (HANDOFF_JOBS sessions at a time, 9 by default)
 make views          # copies the hand-off views into views/
 make floorplan-image  # runs/floorplan.png from the final layout
 make integration-figures  # the integration notes' tables from a finished run
-make readback       # the hand-off views read as the top reads them
-make signoff        # all of the above from a clean checkout, the sign-off run
-                    # and the project's own checks (hours; outside CI)
+make readback       # the hand-off views read as the top reads them, port by port
+make signoff        # all of the above from a clean checkout, the sign-off run,
+                    # the project's own checks and the read-back (hours; outside CI)
 make ci             # what CI runs (the test command)
 ```
 
@@ -170,11 +171,13 @@ at SS and FF in every mode), `make check-four-state` (no control output
 unknown after reset), `make check-slvt`, `make check-floorplan` (floorplan
 and scan targets, in CI), `make check-switch-clock` (core_clk phases through
 both clock switches, in CI), and the pin order check inside `make handoff`. Each stage keeps a checkpoint under
-`build/brora_dpd/<stage>/` and reruns when the content of its inputs changes.
+`build/brora_dpd/<stage>/`, written in `<stage>.partial/` and moved into place
+when the stage has finished, and reruns when the content of its inputs
+changes.
 `build/` may be a link to a folder elsewhere. The SDC sets no clock-path
 transition limit, so there is no clock-path slew script; the sign-off checks
 clock-pin slew at the typical corner. `runs/signoff.csv` holds the figures of
-run r18, written by `signoff run --record`. CI took 12.1 minutes (723 s) on a clean clone of commit fc82be4 with an empty home folder and the machine otherwise idle, 12.3 minutes (736 s) on a clean clone of commit fbc4b8c with an empty home folder, at low priority beside r18's ECO and a sign-off run, 14.1 minutes (846 s) on a clean clone of commit 32dd7c6 with an
+run r18, written by `signoff run --record`. CI took 12.6 minutes (758 s) on a clean clone of commit cc993fc with an empty home folder, at low priority beside r19's detailed route and four DRC runs, 12.1 minutes (723 s) on a clean clone of commit fc82be4 with an empty home folder and the machine otherwise idle, 12.3 minutes (736 s) on a clean clone of commit fbc4b8c with an empty home folder, at low priority beside r18's ECO and a sign-off run, 14.1 minutes (846 s) on a clean clone of commit 32dd7c6 with an
 empty home folder beside a flow run, 12.4 minutes (744 s) on a clean
 checkout of commit 8018ea3, 14 minutes on a clean
 clone of commit 76d9b85 at low priority beside two flow runs, one of them in
