@@ -238,3 +238,12 @@ Runs
      - 
      - 
      - the next make ran each stopped stage again whole; floorplan database byte-equal to r18's (runs/r21_stopped_stage.rst)
+   * - r22 DRC with ten more seeds on release 1.0's GDS
+     - 5123f7e (r18's build)
+     - sign-off drc check, seeds 1 to 10
+     - 
+     - 
+     - 
+     - 
+     - 0 in every run
+     - 321 of 496 windows checked at least once over eleven runs (runs/r22_drc_seeds.rst)
