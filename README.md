@@ -139,8 +139,8 @@ Open:
   tables follow the last driver cell against a lumped load. The reset pins'
   arcs are left as written, uncorrected;
 - DRC has been run on 321 of the die's 496 windows: the sign-off draws 100
-  a run, and ten more seeds on release 1.0's GDS found nothing to judge but
-  drew no new windows after the 321. Of the 175 never drawn, 139 lie half or
+  a run, and ten more seeds on release 1.0's GDS found nothing to judge,
+  with only two new windows in the tenth. Of the 175 never drawn, 139 lie half or
   more over the SRAM macros, which are empty cells in the GDS, and 36 hold no
   macro (`runs/r22_drc_seeds.rst`);
 - the cell count is 1.9 times the estimate; the lag ranking keeps up with 4
