@@ -19,21 +19,23 @@ fills the south band above the sample pins, the correlator the north centre,
 and the least-squares accumulator and solver the middle band. Black lines are
 the clock trunk. The routed layout is `runs/layout.png`.
 
-**Status: signed off, release 1.0.** Run r18 (`runs/r18_release.rst`),
-`make signoff` on a fresh clone with an empty build folder, gives
-`SIGNOFF PASS` for brora_dpd in func_f1, func_f2 and scan_shift at SS, TT
-and FF on one routed database, with 29 checks passing, and every project
-check in the target passes. `signoff run signoff/brora_dpd.toml --release`
-on the same build gives `SIGNOFF PASS` with 30 checks. The hand-off views
-that r18 rebuilt are byte for byte the ones in `views/`.
+**Status: release 1.0 signed off; release 1.1 in its sign-off run.**
+Release 1.0 is commit fbc4b8c. Run r18 (`runs/r18_release.rst`), `make
+signoff` on a fresh clone with an empty build folder, gives `SIGNOFF PASS`
+for brora_dpd in func_f1, func_f2 and scan_shift at SS, TT and FF on one
+routed database, with 29 checks passing and every project check passing,
+and `signoff run signoff/brora_dpd.toml --release` on the same build gives
+`SIGNOFF PASS` with 30 checks.
 
-Release 1.0 is commit fbc4b8c, the commit that r18 built. r18 was started on
-commit 32dd7c6, stopped once by the end of a session during the detailed
-route's extraction and resumed on fbc4b8c, which adds the rule that
-extracts a missing SPEF and changes no stage input. Every database of r18
-is byte for byte run r17's (`runs/r17_clean_checkout.rst`, the same flow on
-a clean clone of f0da825), the GDS but for its time stamps. The commits
-after fbc4b8c add records and documents only.
+Release 1.1 keeps release 1.0's layout and changes the hand-off and the
+flow around it: timing models that carry the block's on-chip variation,
+arcs for the forwarded clock `axi_aclk`, a read-back that compares every
+port, and stages that are written whole. The timing models in `views/` are
+release 1.1's; the abstract, pin table and written constraints are release
+1.0's. Run r19 (`runs/r19_release.rst`), `make signoff` on a fresh clone of
+f596096 fast-forwarded to cc993fc before its hand-off, rebuilt every
+database of r18 byte for byte and every committed view, and its sign-off
+runs were not finished when this was written.
 
 ## RTL freeze
 
