@@ -51,4 +51,11 @@ record):
 The whole-stage rule of f596096 moves each stage's folder into place when the
 stage ends; the databases show that it changes nothing in them.
 
-RESULTS
+The sign-off
+------------
+
+The sign-off run of ``make signoff`` (``--record``) and the release run
+(``signoff run signoff/brora_dpd.toml --release -j 6 --out
+build/signoff_release``, started when the hand-off folder was in place)
+were running side by side at 16:09, with lock, rebuilt, grid, bench and
+equivalence passed in both.
