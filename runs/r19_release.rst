@@ -54,8 +54,75 @@ stage ends; the databases show that it changes nothing in them.
 The sign-off
 ------------
 
-The sign-off run of ``make signoff`` (``--record``) and the release run
-(``signoff run signoff/brora_dpd.toml --release -j 6 --out
-build/signoff_release``, started when the hand-off folder was in place)
-were running side by side at 16:09, with lock, rebuilt, grid, bench and
-equivalence passed in both.
+``make signoff`` runs the sign-off with ``--record``. Its runs/signoff.csv
+equals the committed one (r18's), and every figure on its figures line
+equals r18's.
+
+.. code-block:: text
+
+   signoff run signoff/brora_dpd.toml --record --out build/signoff/brora_dpd
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      11 of 11 items passed, 2 s
+   PASS  crossings    10 of 10 items passed, 280 s
+   PASS  slack        63 of 63 items passed, 947 s
+   PASS  ir           2 of 2 items passed, 1740 s
+   PASS  drc          3 of 3 items passed, 1825 s
+   PASS  clocks       33 of 33 items passed, 2171 s
+   SIGNOFF PASS brora_dpd: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+.. code-block:: text
+
+   setup/func_f1/SS 0.002299 ns (at least 0), u_corr/u_rank/operand_b[9]_reg/QN to u_corr/u_rank/u_mul/rank_rows[52]_reg/D
+   hold/func_f1/FF 0.009213 ns (at least 0), u_ls/xbar_rd_base[7]_reg/QN to u_ls/xbar_rd_base[5]_reg/SI
+   drop/VDD 2.4209 % (at most 3), 16.9 mV at u_obs/u_obs_ram_0/u_macro (6.34, 23.424)
+   drop/VSS 1.6341 % (at most 3), 11.4 mV at u_obs/u_obs_ram_2/u_macro (36.364, 23.04)
+
+The release run was started at 15:56, when the hand-off folder was in
+place, beside the ``--record`` run, in the same clone and build folder with
+its own output folder. It took 4,015 s at six cores.
+
+.. code-block:: text
+
+   signoff run signoff/brora_dpd.toml --release -j 6 --out build/signoff_release
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      11 of 11 items passed, 3 s
+   PASS  slack        63 of 63 items passed, 2177 s
+   PASS  drc          3 of 3 items passed, 3700 s
+   PASS  mutants      2 of 2 items passed, 3831 s
+   PASS  clocks       33 of 33 items passed, 3990 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS brora_dpd: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r18
+     - r19
+   * - setup, func_f1 SS
+     - +2.3 ps
+     - +2.3 ps
+   * - hold, FF (every mode)
+     - +9.2 ps
+     - +9.2 ps
+   * - cells, cell area
+     - 106,533, 14,735.3 um2
+     - 106,533, 14,735.3 um2
+   * - power at TT
+     - 120.9 mW
+     - 120.9 mW
+   * - static drop, VDD and VSS
+     - 2.42% and 1.63%
+     - 2.42% and 1.63%
+   * - timing models read back, worst port against the flat design
+     - up to 59.1 ps better (groups only)
+     - within 0.01 ps at every port and edge
+   * - sign-off
+     - PASS, 29 pass; PASS under ``--release``, 30 pass
+     - PASS, 29 pass; PASS under ``--release``, 30 pass
+
+PROJECT
