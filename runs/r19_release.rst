@@ -125,4 +125,71 @@ Figures
      - PASS, 29 pass; PASS under ``--release``, 30 pass
      - PASS, 29 pass; PASS under ``--release``, 30 pass
 
-PROJECT
+Project checks, figures and read-back
+-------------------------------------
+
+Every step of ``make signoff`` passed, and so did the two steps run by hand
+after it in the same clone:
+
+.. code-block:: text
+
+   == signoff results
+     final pass
+     bumps pass
+     handoff pass
+     signoff-run pass
+     check-clocks-final pass
+     check-scan-final pass
+     check-four-state pass
+     check-slvt pass
+     check-switch-clock pass
+
+.. code-block:: text
+
+   pin order check: pass, 310 south pins in the converter wrapper's order, 439 pins on their planned edges
+   pass func_f2 ss core_clk_max_ps          327.1 ps  limit  350 ps
+   pass func_f2 ss aclk_max_ps              408.4 ps  limit  420 ps
+   pass func_f2 ss core_clk_skew_ps          74.7 ps  limit   80 ps
+   pass both    ss mode_difference            3.3 ps  limit   20 ps
+   pass both    ff mode_difference            2.5 ps  limit   20 ps
+   SCAN SHIFT PASS
+   four-state: pass with the divider starting at 0 and at 1
+   pass SLVT 8699 of 106533 cells, 8.17%, limit 35%
+
+.. code-block:: text
+
+   make integration-figures     771 s, exit 0
+   integration-figures: tables in build/brora_dpd/integration
+   make readback                 49 s, exit 0
+   readback: every timed port within the bounds
+
+The first ``make integration-figures`` was started by hand while
+``check-scan-final`` was still running, to save time, and its table step
+stopped on the scan log that was not yet written
+(``integration-figures: check_scan/scan_shift.log has no cycle count or
+verdict``). It was run again whole once the scan check had passed, with the
+result above. Every table it wrote equals r18's (insertion, macro clock pins,
+port margins, reference arrivals, shift skew, scan chains, power, static
+drop, bumps, sign-off), and the read-back's ``comparison.rst`` equals the
+one that the hand-off trial on r18's layout gave
+(``runs/handoff_readback.rst``, section Corrected models).
+
+Release 1.1
+-----------
+
+Release 1.1 is commit cc993fc, the commit at which r19's hand-off, sign-off
+and read-back ran; the stages before the hand-off ran at f596096, and no
+stage input differs between the two. Later commits add records and
+documents only. Release 1.0 stays at fbc4b8c, and its views are the ones in
+that commit.
+
+Not run or not checked
+----------------------
+
+``make integration-figures`` and ``make readback`` were not run by the
+outer ``make signoff``, whose step list was read from f596096's Makefile at
+the start; they were run by hand with cc993fc's rules in the same clone.
+The GDS was compared with r18's record by record, not by a layout tool. The
+sign-off's DRC checked the 100 windows of its default seed; ten more seeds
+on the same layout are in ``runs/r22_drc_seeds.rst``. The two surviving
+mutants of the sign-off's sample are those of ``runs/r20_mutant_survivors.rst``.
