@@ -7,13 +7,13 @@ Its south edge abuts the converter wrapper, which is already laid out, so the
 south pin order below is fixed by the wrapper and must not change.
 
 The figures in these notes are measured on the routed database of run |run|,
-which is release 1.0. Its sign-off gave SIGNOFF PASS in every mode and
-corner, and each table names its run.
+which is release 1.1 and the same layout as release 1.0. Its sign-off gave
+SIGNOFF PASS in every mode and corner, and each table names its run.
 ``make integration-figures`` collected them from the run's build and sign-off
 folders into text tables in ``build/brora_dpd/integration/``. ``BUILD_DIR``
 and ``SIGNOFF_DIR`` on its command line name the folders of another run.
 
-.. |run| replace:: r18 (make signoff on a clean clone, release 1.0 at commit fbc4b8c)
+.. |run| replace:: r19 (make signoff on a clean clone, release 1.1 at commit cc993fc)
 
 Edges and pins
 --------------
@@ -781,7 +781,7 @@ read-back does the same:
   arrival in section Reference arrivals, as the written constraints do with
   a register inside the block.
 
-Read back that way on the views written from run |run|'s final layout,
+Read back that way on the views that run |run| wrote,
 with the written constraints, every timed port and edge in every mode at SS
 and FF gives the flat design's slack within 0.01 ps, and both edges of the
 forwarded clock arrive at the pin within 0.01 ps of the flat design
@@ -804,7 +804,7 @@ top adds at the block's pins is therefore the read-back's rounding:
 The models follow the block's own side exactly only at the written constraints' drivers and
 loads, which are the specification's (BUFx4 drivers, 5 fF at the DAC and scan
 outputs, 10 fF at the register bus). With BUFx2 drivers and 15 and 20 fF
-loads, in a trial on run |run|'s layout at func_f1 SS, every group's worst
+loads, in a trial on the same layout (run r18's build) at func_f1 SS, every group's worst
 slack stayed within 1.6 ps of the flat design's, but single DAC outputs read
 up to 16.5 ps better for hold (``views/README.rst``). A top that departs from
 those drivers and loads times the block flat or adds that margin.

@@ -55,6 +55,12 @@ these are the registers that r18's sign-off named.
      READBACK_DIR=build/h4/readback
    readback: every timed port within the bounds
 
+Run r19 (``runs/r19_release.rst``) wrote the same views from its own layout
+and ran ``make integration-figures`` and ``make readback`` in its clone, with
+flat figures that count from the reference registers that its sign-off
+named. Its ``comparison.rst`` is byte-equal to the one described here, and
+the target passed in 49 s.
+
 Every port and edge agrees with the flat design within 0.01 ps, 1,592 port
 edges in each functional model and 1,624 in each scan_shift model, for setup
 and hold. The worst slack of each group therefore equals the flat design's,

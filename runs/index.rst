@@ -247,3 +247,12 @@ Runs
      - 
      - 0 in every run
      - 321 of 496 windows checked at least once over eleven runs (runs/r22_drc_seeds.rst)
+   * - r19 make signoff on a clean clone, release 1.1 (stage inputs equal r18's; hand-off with corrected models)
+     - f596096, fast-forwarded to cc993fc before the hand-off
+     - GDS, hand-off views, sign-off run with --record, project checks, integration figures, read-back, sign-off run with --release
+     - +2.3 (sign-off, func_f1 SS)
+     - 0
+     - +9.2 at FF (every mode)
+     - 0 (global route)
+     - 0 (deck, router check); no slew or capacitance miss
+     - 14,735 um2 cells; SIGNOFF PASS (29 checks, 30 under --release); databases byte-equal to r18's; every timed port of the models within 0.01 ps of flat

@@ -12,30 +12,30 @@ coefficients. The block is one flat ASAP7 level, `brora_dpd`, with eight
 
 ![floorplan](runs/floorplan.png)
 
-The floorplan of run r18's final layout (release 1.0), drawn by `make floorplan-image`:
+The floorplan of run r18's final layout (release 1.0, the same layout as release 1.1), drawn by `make floorplan-image`:
 the banks stand along the north edge in facing pairs and the register files
 in the south-west corner above the observation pins. The stream corrector
 fills the south band above the sample pins, the correlator the north centre,
 and the least-squares accumulator and solver the middle band. Black lines are
 the clock trunk. The routed layout is `runs/layout.png`.
 
-**Status: release 1.0 signed off; release 1.1 in its sign-off run.**
-Release 1.0 is commit fbc4b8c. Run r18 (`runs/r18_release.rst`), `make
-signoff` on a fresh clone with an empty build folder, gives `SIGNOFF PASS`
-for brora_dpd in func_f1, func_f2 and scan_shift at SS, TT and FF on one
-routed database, with 29 checks passing and every project check passing,
-and `signoff run signoff/brora_dpd.toml --release` on the same build gives
-`SIGNOFF PASS` with 30 checks.
+**Status: signed off, release 1.1.** Run r19 (`runs/r19_release.rst`),
+`make signoff` on a fresh clone with an empty build folder and home, gives
+`SIGNOFF PASS` for brora_dpd in func_f1, func_f2 and scan_shift at SS, TT
+and FF on one routed database, with 29 checks passing, and every project
+check passes, the read-back of the hand-off views included.
+`signoff run signoff/brora_dpd.toml --release` on the same build gives
+`SIGNOFF PASS` with 30 checks. r19 rebuilt release 1.0's layout byte for
+byte (the GDS but for its time stamps) and every view in `views/`.
 
-Release 1.1 keeps release 1.0's layout and changes the hand-off and the
-flow around it: timing models that carry the block's on-chip variation,
-arcs for the forwarded clock `axi_aclk`, a read-back that compares every
-port, and stages that are written whole. The timing models in `views/` are
-release 1.1's; the abstract, pin table and written constraints are release
-1.0's. Run r19 (`runs/r19_release.rst`), `make signoff` on a fresh clone of
-f596096 fast-forwarded to cc993fc before its hand-off, rebuilt every
-database of r18 byte for byte and every committed view, and its sign-off
-runs were not finished when this was written.
+Release 1.1 is commit cc993fc. It keeps release 1.0's layout and changes the
+hand-off and the flow around it: timing models that carry the block's
+on-chip variation, arcs for the forwarded clock `axi_aclk`, a read-back
+that compares every port, and stages that are written whole. r19 was started
+on f596096 and fast-forwarded to cc993fc during its detailed route; no stage
+input differs between the two. Release 1.0 (commit fbc4b8c, run r18,
+`runs/r18_release.rst`) stays buildable from its commit. The commits after
+cc993fc add records and documents only.
 
 ## RTL freeze
 
@@ -49,9 +49,9 @@ failing test.
 
 ## Targets
 
-Figures from the release run r18 (`make signoff` on a clean clone, release
-1.0 at commit fbc4b8c), unless a row names another run. r17 gave the same
-figures.
+Figures from the release run r19 (`make signoff` on a clean clone, release
+1.1 at commit cc993fc), unless a row names another run. r17 and r18 gave the
+same figures.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -59,14 +59,14 @@ figures.
 | latency, input pin to output pin | at most 10 core cycles | 10 | every bench run |
 | update length | 6,000 + 96,000 / lanes (30,000 at 4 lanes) | 22,846 in `test=workload` | bench |
 | lag lanes | 4 to 16 | 4 | r01 |
-| cells | about 50,000 (estimate) | 95,895 synthesized, 106,533 placed on the final layout | r18 |
+| cells | about 50,000 (estimate) | 95,895 synthesized, 106,533 placed on the final layout | r19 |
 | setup at SS, all modes | met | +2.3 ps func_f1, +229.5 ps func_f2, +4,286.8 ps scan_shift | sign-off |
 | hold at FF (and TT, SS), all modes | met | +9.2 ps at FF, +18.6 ps at TT, +31.0 ps at SS in every mode | sign-off |
 | slew, capacitance | within the Liberty limits | none over in any mode or corner | sign-off |
 | SLVT share | at most 35% of cells | 8.17% (8,699 of 106,533 cells) on the final layout | `make check-slvt` |
 | starting utilization | 53% | 53.01% at the floorplan | r07 |
 | outline | twice as wide as tall, long side south; die area at most 47,889 um2 | 309.48 x 154.74 um die, 47,888.9 um2 | sign-off goals |
-| signal routing | M1 to M7 | M2 to M7, pins on M1; 0 global-route overflow, 0 detailed-route violations, 0 markers in the sign-off's router check | r18 |
+| signal routing | M1 to M7 | M2 to M7, pins on M1; 0 global-route overflow, 0 detailed-route violations, 0 markers in the sign-off's router check | r19 |
 | core_clk insertion from either pin | at most 350 ps | 327.1 ps at SS (F2), banks and register files included | `make check-clocks-final` |
 | insertion from clk_f1 and clk_f2 | within 20 ps | 3.3 ps at SS, 2.5 ps at FF | `make check-clocks-final` |
 | skew per domain | at most 80 ps | core_clk 74.7 ps, aclk 33.2 ps, orx_clk 30.4 ps at SS, the same in scan_shift | `make check-clocks-final` |
@@ -80,7 +80,8 @@ figures.
 | four-state control outputs after reset | none unknown | none, divider starting at 0 and at 1 | `make check-four-state` |
 | bench coverage | 90% of lines and branches | 97.7% | CI |
 | mutants caught | 85% of all, 70% of control | 96.7% and 95% | CI |
-| sign-off in func_f1, func_f2, scan_shift at SS and FF | SIGNOFF PASS | `SIGNOFF PASS`, 29 checks; 30 under `--release` | r18 |
+| sign-off in func_f1, func_f2, scan_shift at SS and FF | SIGNOFF PASS | `SIGNOFF PASS`, 29 checks; 30 under `--release` | r19 |
+| timing models against the flat design | | every timed port and edge within 0.01 ps, every mode at SS and FF | `make readback` in r19 |
 
 ## What is closed and what is open
 
@@ -92,7 +93,7 @@ Closed:
   net in a project run of the switch test (`make check-switch-clock`);
 - the flow from synthesis to GDS on one database, the ECO stage (clock pins,
   setup, hold one corner a session, a whole route, an SLVT swap on the
-  routed database), fill, GDS, netlists and SPEF; on r18's final layout,
+  routed database), fill, GDS, netlists and SPEF; on r19's final layout,
   built from a clean checkout: every sign-off check in every mode and
   corner (setup, hold, signal and clock-pin slew, routing rules, static IR
   drop on both rails, DRC, LVS, crossings, function, equivalence, the
@@ -103,8 +104,8 @@ Closed:
   synchronizer's first stage, and a clock check that measures scan_shift
   too;
 - a flow that repeats: r18 rebuilt r17's databases byte for byte, stage by
-  stage, and with them the committed views
-  (`runs/r18_release.rst`);
+  stage, and with them the committed views (`runs/r18_release.rst`), and r19
+  rebuilt r18's and the views of release 1.1 (`runs/r19_release.rst`);
 - hand-off views written by `make handoff` and kept in `views/` (abstract,
   timing models for three modes at SS and FF, written constraints, pin table
   with its order check), read back as a top would by `make readback`
@@ -113,7 +114,7 @@ Closed:
   every arc of a timed port onto the flat design's slack at that port and
   edge and adds the earliest clock-to-output arcs, and `axi_aclk` has arcs
   from its source pin in every mode, so a top generates it at the block's
-  pin with its latency (`views/README.rst`). On r18's layout every timed port
+  pin with its latency (`views/README.rst`). On r18's and r19's layout every timed port
   and edge reads within 0.01 ps of the flat design in every mode at SS and
   FF, and `make readback`, which compares port by port and fails outside
   1 ps better or 10 ps worse, fails on release 1.0's models at 7,252 port
@@ -121,7 +122,8 @@ Closed:
 - stages, the hand-off and the supply bump file write under another name
   and take their place when whole, so a stage stopped at any point runs
   again at the next make (`runs/r21_stopped_stage.rst`);
-- release 1.0 (commit fbc4b8c), signed off by r18.
+- release 1.0 (commit fbc4b8c), signed off by r18, and release 1.1 (commit
+  cc993fc), signed off by r19.
 
 Open:
 - setup (+2.3 ps), hold at FF (+9.2 ps), core_clk skew (74.7 ps against
@@ -184,7 +186,7 @@ changes.
 `build/` may be a link to a folder elsewhere. The SDC sets no clock-path
 transition limit, so there is no clock-path slew script; the sign-off checks
 clock-pin slew at the typical corner. `runs/signoff.csv` holds the figures of
-run r18, written by `signoff run --record`. CI took 12.6 minutes (758 s) on a clean clone of commit cc993fc with an empty home folder, at low priority beside r19's detailed route and three DRC runs, 12.1 minutes (723 s) on a clean clone of commit fc82be4 with an empty home folder and the machine otherwise idle, 12.3 minutes (736 s) on a clean clone of commit fbc4b8c with an empty home folder, at low priority beside r18's ECO and a sign-off run, 14.1 minutes (846 s) on a clean clone of commit 32dd7c6 with an
+runs r18 and r19, written by `signoff run --record`. CI took 12.6 minutes (758 s) on a clean clone of commit cc993fc with an empty home folder, at low priority beside r19's detailed route and three DRC runs, 12.1 minutes (723 s) on a clean clone of commit fc82be4 with an empty home folder and the machine otherwise idle, 12.3 minutes (736 s) on a clean clone of commit fbc4b8c with an empty home folder, at low priority beside r18's ECO and a sign-off run, 14.1 minutes (846 s) on a clean clone of commit 32dd7c6 with an
 empty home folder beside a flow run, 12.4 minutes (744 s) on a clean
 checkout of commit 8018ea3, 14 minutes on a clean
 clone of commit 76d9b85 at low priority beside two flow runs, one of them in
