@@ -35,7 +35,8 @@ that compares every port, and stages that are written whole. r19 was started
 on f596096 and fast-forwarded to cc993fc during its detailed route; no stage
 input differs between the two. Release 1.0 (commit fbc4b8c, run r18,
 `runs/r18_release.rst`) stays buildable from its commit. The commits after
-cc993fc add records and documents only.
+cc993fc add records, documents and the script that places DRC windows in the
+die's grid (`scripts/drc_windows.py`), which no make target runs.
 
 ## RTL freeze
 
