@@ -10,6 +10,7 @@
     "rtl/brora_clock_ctrl.sv",
     "rtl/brora_sram_256x128.sv",
     "rtl/brora_sram_128x64.sv",
+    "rtl/brora_tie.sv",
     "rtl/brora_stream_lane.sv",
     "rtl/brora_stream.sv",
     "rtl/brora_coef_bank.sv",

@@ -5,7 +5,8 @@ The plan was reviewed before design work by reviewers who had no part in it
 and read only the requirements and the plan. Each finding below gives the
 failing case they worked through, its severity, the fix now in the plan, and
 the test or run that covers it. A second reading of the plan and the
-requirements added cases S1 to S4. Bench runs are named by their plusargs
+requirements added cases S1 to S4, and the review of the first release added
+case S5. Bench runs are named by their plusargs
 (Verilator testbench ``brora_dpd_tb``).
 
 .. list-table::
@@ -156,3 +157,14 @@ requirements added cases S1 to S4. Bench runs are named by their plusargs
      - the update aborts when ``obs_valid`` is low in any of the 384 capture
        cycles, the first included
      - bench run ``test=abort``
+   * - S5
+     - a change after tape-out needed new base layers, since the layout had
+       no spare cells, and software could not tell one metal revision of the
+       block from another; a metal bit taken from synthesis's constants
+       would share one tie cell with every constant of the block
+     - minor
+     - spare clusters within 25 um of every register; a ``REVISION``
+       register whose metal field comes from one kit tie cell a bit, each
+       with a tie of the other value placed beside it
+     - bench reads of ``REVISION`` after reset and under traffic; the
+       project's spare check on the placed and final layouts

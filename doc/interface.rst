@@ -261,6 +261,12 @@ bits.
      - RO
      - 0
      - bits 31..0 and 47..32 of the observation word
+   * - 0x050
+     - ``REVISION``
+     - RO
+     - 0x00000100
+     - [3:0] ``metal``: metal revision. [15:8] ``base``: base-layer
+       revision
    * - 0x100 + 16p
      - ``ACTIVE_GAIN[p]``
      - RO
@@ -309,6 +315,11 @@ bits.
 
 The phase index ``p`` runs from 0 to 3. The reset values of the active and
 shadow sets are the identity (gain 2^17, delay and offset 0).
+
+``REVISION`` is a constant of the layout and ignores reset. The base field
+changes only with new base layers. The metal field is set by metal alone, so
+it tells apart layouts that share their base layers. This release reads base
+1 and metal 0.
 
 Calibration update
 ------------------

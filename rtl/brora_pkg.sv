@@ -7,6 +7,11 @@ package brora_pkg;
   localparam int XBAR_WINDOW = (LAG_LANES > 5) ? LAG_LANES : 5;
   localparam int XBAR_WORDS = (XBAR_WINDOW + 14) / 8;
 
+  // revision register: the base field changes with the base layers, the
+  // metal field with a metal-only change
+  localparam logic [7:0] BASE_REVISION = 8'd1;
+  localparam logic [3:0] METAL_REVISION = 4'd0;
+
   // stream
   localparam int LANES = 8;
   localparam int PHASES = 4;

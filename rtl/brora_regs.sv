@@ -72,6 +72,7 @@ module brora_regs
   localparam logic [9:0] WORD_OBS_ADDR = 10'h011;
   localparam logic [9:0] WORD_OBS_DATA0 = 10'h012;
   localparam logic [9:0] WORD_OBS_DATA1 = 10'h013;
+  localparam logic [9:0] WORD_REVISION = 10'h014;
 
   // coefficient and fit blocks: 0x100 active, 0x200 shadow, 0x300 fit
   localparam logic [3:0] BLOCK_ACTIVE = 4'h1;
@@ -164,6 +165,17 @@ module brora_regs
     end
   end
 
+  // metal revision, one tie cell per bit
+  logic [3:0] metal_revision;
+
+  for (genvar bit_index = 0; bit_index < 4; bit_index++) begin : gen_metal
+    brora_tie #(
+      .VALUE (METAL_REVISION[bit_index])
+    ) u_tie (
+      .value (metal_revision[bit_index])
+    );
+  end
+
   // read data
   logic [31:0] single_rdata;
   logic [31:0] block_rdata;
@@ -197,6 +209,7 @@ module brora_regs
       WORD_OBS_ADDR:      single_rdata = {23'd0, obs_addr};
       WORD_OBS_DATA0:     single_rdata = obs_data[31:0];
       WORD_OBS_DATA1:     single_rdata = {16'd0, obs_data[47:32]};
+      WORD_REVISION:      single_rdata = {16'd0, BASE_REVISION, 4'd0, metal_revision};
       default:            single_rdata = '0;
     endcase
   end

@@ -20,9 +20,13 @@ module brora_dpd_tb;
   localparam logic [11:0] A_REF_DATA = 12'h034;
   localparam logic [11:0] A_OBS_ADDR = 12'h044;
   localparam logic [11:0] A_OBS_DATA = 12'h048;
+  localparam logic [11:0] A_REVISION = 12'h050;
   localparam logic [11:0] A_ACTIVE = 12'h100;
   localparam logic [11:0] A_SHADOW = 12'h200;
   localparam logic [11:0] A_FIT = 12'h300;
+
+  // base 1, metal 0
+  localparam logic [31:0] REVISION = 32'h0000_0100;
 
   localparam logic [1:0] OKAY = 2'd0;
   localparam logic [1:0] SLVERR = 2'd2;
@@ -1338,6 +1342,7 @@ module brora_dpd_tb;
     orx_anchor(1100);
     wait_steps(30);
     rd_check(A_ID, 32'h42524F44, "ID");
+    rd_check(A_REVISION, REVISION, "REVISION");
 
     case (test_name)
       "workload": test_workload();

@@ -38,10 +38,27 @@
     rd_check(A_OBS_ADDR, 0, "OBS_ADDR");
     rd_check(A_OBS_DATA, 0, "OBS_DATA0");
     rd_check(A_OBS_DATA + 12'd4, 0, "OBS_DATA1");
+    rd_check(A_REVISION, REVISION, "REVISION");
     check_set(A_ACTIVE, identity_set(), "ACTIVE after reset");
     check_set(A_SHADOW, identity_set(), "SHADOW after reset");
     for (int i = 0; i < 12; i++) rd_check(A_FIT + 12'(16 * (i / 3) + 4 * (i % 3)), 0, "FIT after reset");
     if (irq !== 1'b0) fail("irq high after reset");
+  endtask
+
+  // REVISION reads over the next n core cycles
+  task automatic revision_reads(input int n, input int spacing, input string what, input bit busy_expected);
+    int last;
+    logic [31:0] status;
+    last = step + n;
+    while (step + spacing + 40 < last) begin
+      rd_check(A_REVISION, REVISION, what);
+      wait_steps(spacing);
+    end
+    if (busy_expected) begin
+      rd(A_STATUS, status);
+      if (status[0] !== 1'b1) fail($sformatf("STATUS %08h: the update ended before the REVISION reads did", status));
+    end
+    while (step < last) @(step_ev);
   endtask
 
   // a write that resets meet once it is presented
@@ -73,10 +90,10 @@
     marker_every = 256;
     wait_steps(600);
     start_update(1100);
-    wait_steps(2200);
+    revision_reads(2200, 150, "REVISION in the first 2,200 cycles of an update", 1);
     sustain = 1;
     s0 = step + 1;
-    wait_steps(4096);
+    revision_reads(4096, 250, "REVISION under sustained traffic", 1);
     sustain = 0;
     wait_done(UPDATE_LIMIT);
     finish_update(END_MODEL, 0);
@@ -122,16 +139,19 @@
     switch_clock(1);
     wait_steps(300);
     rd_check(A_CONFIG, 1, "CONFIG after the switch to F2");
+    rd_check(A_REVISION, REVISION, "REVISION after the switch to F2");
     start_update(1100);
     wait_steps(2500);
     rd(A_STATUS, status);
     if (status[0] !== 1'b1) fail($sformatf("STATUS %08h, expected busy during the update", status));
+    rd_check(A_REVISION, REVISION, "REVISION during an update in F2");
     switch_clock(0);
     wait_done(UPDATE_LIMIT);
     note($sformatf("clk_sel change: done seen %0d core cycles after the start", upd_measured));
     finish_update(END_ABORT, 2);
     wait_steps(400);
     rd_check(A_CONFIG, 0, "CONFIG after the switch to F1");
+    rd_check(A_REVISION, REVISION, "REVISION after the switch to F1");
 
     // core_clk phases in both directions, where the run has the probe
     if (core_probe_built) begin
@@ -161,6 +181,7 @@
     reset_into_write(A_COMMAND, 32'h1, 0, 1, 0, 0, 0.3);
     wr(A_START_DELAY, 77);
     rd_check(A_START_DELAY, 77, "START_DELAY written in the first cycle after rst_core_n");
+    rd_check(A_REVISION, REVISION, "REVISION after rst_core_n during a start");
     m_start_delay = 77;
     for (int i = 0; i < 3; i++) begin
       rd_check(A_STATUS, 0, "STATUS after rst_core_n during a start");
@@ -179,6 +200,7 @@
       reset_into_write(A_CONFIG, 32'h1, k, 1, 0, 0, (k % 2) ? 0.3 : 0.0);
       sw_hi[sw_count - 1] = step + 1;
       rd_check(A_CONFIG, 0, "CONFIG after rst_core_n met a switch to F2");
+      rd_check(A_REVISION, REVISION, "REVISION after rst_core_n met a switch to F2");
       wait_steps(160);
     end
 
@@ -188,7 +210,10 @@
     do_swap();
     wait_steps(200);
     pulse_resets(1, 0, 0);
-    wr(shadow_addr(2, 0), 32'h1F000);
+    fork
+      wr(shadow_addr(2, 0), 32'h1F000);
+      rd_check(A_REVISION, REVISION, "REVISION read in the first cycle after rst_core_n");
+    join
     m_shadow[2].gain = 18'h1F000;
     rd_check(shadow_addr(2, 0), 32'h1F000, "SHADOW_GAIN[2] written in the first cycle after rst_core_n");
     check_set(A_ACTIVE, identity_set(), "ACTIVE after rst_core_n");
@@ -202,6 +227,7 @@
     setup(200, 128, 1);
     rd_check(A_EVENTS, 0, "EVENTS after rst_core_n during an update");
     rd_check(A_STATUS, 0, "STATUS after rst_core_n during an update");
+    rd_check(A_REVISION, REVISION, "REVISION after rst_core_n in mid-capture");
     run_update(1100);
     wait_steps(200);
   endtask
@@ -215,6 +241,7 @@
     logic [1:0] resp;
     bit dropped;
     bit seen;
+    bit orx_read_done;
     set_watchdog(2, 4000);
     setup(200, 128, 5);
     coefs = random_set(6000, 3000, 800);
@@ -230,6 +257,7 @@
     new_offset = 32'h0002_2345;
     reset_into_write(shadow_addr(2, 2), new_offset, 0, 0, 0, 1, 0.3);
     rd_check(A_START_DELAY, 200, "START_DELAY read in the first cycle after rst_axi_n");
+    rd_check(A_REVISION, REVISION, "REVISION after rst_axi_n met a write");
     wait_aclk(16);
     if (irq !== 1'b1) fail("irq did not return after rst_axi_n with EVENTS.swapped set");
     rd(shadow_addr(2, 2), value);
@@ -255,6 +283,7 @@
     pulse_resets(0, 0, 1);
     wait (!rd_busy);
     rd_check(A_STEP, 128, "STEP read in the first cycle after rst_axi_n");
+    rd_check(A_REVISION, REVISION, "REVISION after rst_axi_n met a read");
     clear_events();
     wait_aclk(6);
     if (irq !== 1'b0) fail("irq high after EVENTS was cleared");
@@ -264,11 +293,17 @@
     m_irq_enable = 1;
     start_update(1100);
     wait_steps(700);
+    orx_read_done = 0;
     fork
-      pulse_resets(0, 1, 0);
+      begin
+        pulse_resets(0, 1, 0);
+        rd_check(A_REVISION, REVISION, "REVISION read in the first cycle after rst_orx_n");
+        orx_read_done = 1;
+      end
     join_none
     wait_irq(UPDATE_LIMIT, seen);
     if (!seen) fail("no done event after rst_orx_n during an update");
+    wait (orx_read_done);
     note($sformatf("rst_orx_n: done seen %0d core cycles after the start", upd_measured));
     rd_check(A_ABORT_CAUSE, 1, "ABORT_CAUSE after rst_orx_n");
     rd(A_STATUS, value);
@@ -293,6 +328,7 @@
     wait_aclk(1);
     pulse_resets(0, 0, 1);
     wait (!rd_busy);
+    rd_check(A_REVISION, REVISION, "REVISION read in the first cycle after rst_axi_n during an update");
     rd(A_STATUS, value);
     if (value[0] !== 1'b1) fail($sformatf("STATUS %08h, the update stopped at rst_axi_n", value));
     wait_done(UPDATE_LIMIT);
@@ -393,8 +429,18 @@
     int last_clear;
     int n;
     bit phys;
+    logic [1:0] resp;
+    bit dropped;
     set_watchdog(2, 4000);
     setup(200, 200, 1);
+
+    // a write to REVISION leaves it unchanged. The interface gives no response
+    // for a write to a read-only register, so the response is only printed
+    axi_write(A_REVISION, ~REVISION, resp, dropped);
+    if (dropped) fail("write to REVISION dropped");
+    note($sformatf("write to REVISION answered %0d", resp));
+    rd_check(A_REVISION, REVISION, "REVISION after a write to it");
+
     coefs = random_set(4000, 3000, 600);
     write_shadow(coefs);
     do_swap();

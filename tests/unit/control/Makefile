@@ -11,7 +11,7 @@ CLOCK_RTL := $(CLOCK_CTRL) $(RTL)/brora_clock_mux.sv $(RTL)/brora_clock_gate.sv 
              $(RTL)/brora_clock_or.sv $(RTL)/brora_sync.sv $(RTL)/brora_reset_sync.sv
 REGS ?= $(RTL)/brora_regs.sv
 SLAVE ?= $(RTL)/brora_axi_slave.sv
-BUS_RTL := $(RTL)/brora_pkg.sv $(REGS) $(SLAVE)
+BUS_RTL := $(RTL)/brora_pkg.sv $(RTL)/brora_tie.sv $(REGS) $(SLAVE)
 
 .PHONY: all clock axi lint mutants clean
 
@@ -34,9 +34,11 @@ clock: $(OUT)/tb_clock_ctrl.vvp
 	  grep -q "^PASS" $(OUT)/tb_clock_ctrl.$$s.log || exit 1; \
 	done
 
+# brora_tie holds kit tie cells, read from the kit's models
 $(OUT)/tb_axi_regs.vvp: tb_axi_regs.sv $(BUS_RTL) $(RTL)/brora_reset_sync.sv
 	mkdir -p $(OUT)
-	iverilog -g2012 -o $@ $(BUS_RTL) $(RTL)/brora_reset_sync.sv tb_axi_regs.sv 2> $(OUT)/tb_axi_regs.build.log || \
+	iverilog -g2012 -o $@ $(BUS_RTL) $(RTL)/brora_reset_sync.sv tb_axi_regs.sv \
+	  -l $(KIT_MODELS)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v 2> $(OUT)/tb_axi_regs.build.log || \
 	  (cat $(OUT)/tb_axi_regs.build.log; exit 1)
 
 axi: $(OUT)/tb_axi_regs.vvp

@@ -11,6 +11,14 @@ module OR2x2_ASAP7_75t_SL (input A, input B, output Y);
   assign Y = A | B;
 endmodule
 
+module TIEHIx1_ASAP7_75t_R (output H);
+  assign H = 1'b1;
+endmodule
+
+module TIELOx1_ASAP7_75t_R (output L);
+  assign L = 1'b0;
+endmodule
+
 // two-clock macro, ports as the project's macro view gives them
 module fakeregfile_128x64 (
   input         wclk,

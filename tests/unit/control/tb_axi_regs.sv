@@ -23,6 +23,10 @@ module tb_axi_regs;
   localparam logic [11:0] A_OBS_ADDR = 12'h044;
   localparam logic [11:0] A_OBS_DATA0 = 12'h048;
   localparam logic [11:0] A_OBS_DATA1 = 12'h04C;
+  localparam logic [11:0] A_REVISION = 12'h050;
+
+  // base 1, metal 0
+  localparam logic [31:0] REVISION = 32'h0000_0100;
 
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
@@ -392,6 +396,7 @@ module tb_axi_regs;
     read(A_STEP, 32'd128, OKAY);
     read(A_STATUS, 32'd0, OKAY);
     read(A_COMMAND, 32'd0, OKAY);
+    read(A_REVISION, REVISION, OKAY);
 
     // plain registers
     write(A_CONFIG, 32'hFFFF_FFFF, OKAY);
@@ -411,6 +416,10 @@ module tb_axi_regs;
     read(A_ABORT_CAUSE, 32'd5, OKAY);
     write(A_LAG, 32'd1, OKAY);
     read(A_LAG, 32'd777, OKAY);
+    write(A_REVISION, 32'hFFFF_FFFF, OKAY);
+    read(A_REVISION, REVISION, OKAY);
+    write(A_REVISION, 32'd0, OKAY);
+    read(A_REVISION, REVISION, OKAY);
 
     // status fields
     busy = 1'b1;
@@ -422,7 +431,7 @@ module tb_axi_regs;
     result = 3'd1;
 
     // unlisted addresses
-    read(12'h050, 32'd0, OKAY);
+    read(12'h054, 32'd0, OKAY);
     read(12'h10C, 32'd0, OKAY);
     read(12'h140, 32'd0, OKAY);
     read(12'hFFC, 32'd0, OKAY);
@@ -519,6 +528,7 @@ module tb_axi_regs;
     if (start_count + swap_count != cmd_before) fail("command taken while busy");
     write(12'h200, 32'h1_2345, SLVERR);
     read(12'h200, 32'h20000, OKAY);
+    read(A_REVISION, REVISION, OKAY);
     write(A_EVENTS, 32'd7, OKAY);
     write(A_CONFIG, 32'd1, OKAY);
     read(A_CONFIG, 32'd1, OKAY);
@@ -583,6 +593,7 @@ module tb_axi_regs;
     repeat (12) aclk_cycle();
     read(A_STEP, 32'd128, OKAY);
     read(A_REF_ADDR, 32'd0, OKAY);
+    read(A_REVISION, REVISION, OKAY);
 
     // rst_core between the address and the data of a write
     awaddr = A_START_DELAY;
@@ -608,7 +619,10 @@ module tb_axi_regs;
     @(posedge aclk);
     #(DRIVE);
     rst_core_n = 1'b1;
-    write(A_START_DELAY, 32'h31, OKAY);
+    fork
+      write(A_START_DELAY, 32'h31, OKAY);
+      read(A_REVISION, REVISION, OKAY);
+    join
     read(A_START_DELAY, 32'h31, OKAY);
 
     // rst_axi drops the access in flight; the next one sees its own data
@@ -630,6 +644,7 @@ module tb_axi_regs;
     write(A_REF_ADDR, 32'd44, OKAY);
     read(A_REF_DATA0, ref_word(11'd44), OKAY);
     read(A_START_DELAY, 32'h31, OKAY);
+    read(A_REVISION, REVISION, OKAY);
     repeat (4) aclk_cycle();
     if (irq !== 1'b1) fail("irq after rst_axi");
 
@@ -644,6 +659,7 @@ module tb_axi_regs;
     rst_axi_n = 1'b1;
     repeat (10) aclk_cycle();
     read(A_ID, 32'h42524F44, OKAY);
+    read(A_REVISION, REVISION, OKAY);
 
     $display("swaps %0d starts %0d start-after-swap checks %0d", swap_count, start_count,
              start_after_swapped);
