@@ -33,7 +33,7 @@ FINAL_DB = $(BUILD_DIR)/final/$(DESIGN).odb
 FINAL_GDS = $(BUILD_DIR)/final/$(DESIGN).gds
 CI_DB = $(BUILD_DIR)/ci/$(DESIGN).odb
 
-.PHONY: handoff-correct synth floorplan pdn place scan cts groute droute eco final check-clocks check-scan ci-flow early check-floorplan ci ci-function ci-model ci-switch-clock check-switch-clock clean-flow bumps check-slvt check-four-state check-clocks-final check-scan-final signoff-run signoff handoff integration-figures readback FORCE
+.PHONY: check-spares ci-spares handoff-correct synth floorplan pdn place scan cts groute droute eco final check-clocks check-scan ci-flow early check-floorplan ci ci-function ci-model ci-switch-clock check-switch-clock clean-flow bumps check-slvt check-four-state check-clocks-final check-scan-final signoff-run signoff handoff integration-figures readback FORCE
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DB)
@@ -73,10 +73,11 @@ COMMON_SETTINGS = DESIGN FLOW_HOME VT_FLAVORS MACROS FLOW_THREADS
 SYNTH_SETTINGS = $(COMMON_SETTINGS) DESIGN_SOURCES SYNTH_OPTIONS SYNTH_PERIOD_PS SYNTH_DRIVER SYNTH_LOAD_FF DONT_USE_CELLS TIE_LOW TIE_HIGH
 FLOORPLAN_SETTINGS = $(COMMON_SETTINGS) CORE_UTILIZATION DIE_ASPECT CORE_MARGIN_X CORE_MARGIN_Y PAIR_CHANNEL \
   REGFILE_CHANNEL REGFILE_RAISE MACRO_HALO_X MACRO_HALO_Y TAP_CELL TAP_DISTANCE SOUTH_PIN_LAYER NORTH_PIN_LAYER \
-  SIDE_PIN_LAYER SOUTH_PIN_PITCH_TRACKS NORTH_PIN_PITCH_TRACKS SIDE_PIN_PITCH
+  SIDE_PIN_LAYER SOUTH_PIN_PITCH_TRACKS NORTH_PIN_PITCH_TRACKS SIDE_PIN_PITCH TIE_LOW TIE_HIGH SPARE_CELLS SPARE_REACH \
+  SPARE_MARGIN SPARE_SHARE_PCT SPARE_CLOCK_PIN
 PDN_SETTINGS = $(COMMON_SETTINGS) RAIL_WIDTH M5_STRAP M6_STRAP M7_STRAP M8_STRAP M9_STRAP V6_CUT_PITCH V8_CUT_PITCH \
   MACRO_HALO_X MACRO_HALO_Y
-PLACE_SETTINGS = $(COMMON_SETTINGS) DONT_USE_CELLS TIE_LOW MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY PLACE_PAD \
+PLACE_SETTINGS = $(COMMON_SETTINGS) DONT_USE_CELLS TIE_LOW TIE_HIGH METAL_TIE_PATTERN METAL_TIE_BITS MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY PLACE_PAD \
   GPL_MAX_PHI_COEF GPL_TIMING_DRIVEN GPL_REWEIGHT_OVERFLOW GPL_KEEP_RESIZE_OVERFLOW SETUP_MARGIN_PS REPAIR_TNS_PCT REPORT_CORNER SLVT_MAX_PCT
 SCAN_SETTINGS = $(COMMON_SETTINGS) DONT_USE_CELLS SCAN_CHAINS SCAN_ROOT_ORDER SCAN_END_EXCLUDE SCAN_BAND_HEIGHT SCAN_LOCKUP_LATCH \
   SCAN_BUFFER SCAN_OUT_GATE SCAN_OUT_GATE_DATA SCAN_OUT_GATE_ENABLE SCAN_ENABLE_FANOUT
@@ -97,7 +98,7 @@ $(BUILD_DIR)/synth/inputs.sha: flow/synth.tcl $(SYNTH_FILES) FORCE
 	$(input_hash)
 
 $(BUILD_DIR)/floorplan/inputs.sha: STAGE_SETTINGS = $(FLOORPLAN_SETTINGS)
-$(BUILD_DIR)/floorplan/inputs.sha: $(SYNTH_NETLIST) flow/platform.tcl flow/checks.tcl flow/units.tcl flow/floorplan.tcl $(FLOW_SDC_INPUTS) FORCE
+$(BUILD_DIR)/floorplan/inputs.sha: $(SYNTH_NETLIST) flow/platform.tcl flow/checks.tcl flow/units.tcl flow/floorplan.tcl flow/spares.tcl $(FLOW_SDC_INPUTS) FORCE
 	$(input_hash)
 
 $(BUILD_DIR)/pdn/inputs.sha: STAGE_SETTINGS = $(PDN_SETTINGS)
@@ -259,7 +260,10 @@ check-floorplan: $(CI_DB)
 # every step runs and prints its result; any failure fails the target at the
 # end. The simulations run beside the flow steps, to keep CI near 20 minutes.
 CI_SIMULATION_STEPS = function model switch-clock
-CI_FLOW_STEPS = ci-flow early check-floorplan
+ci-spares: $(CI_DB)
+	$(MAKE) --no-print-directory check-spares CHECK_SPARES_DB=$(CI_DB) CHECK_SPARES_METAL_TIES=0
+
+CI_FLOW_STEPS = ci-flow early check-floorplan ci-spares
 CI_STEPS = $(CI_SIMULATION_STEPS) $(CI_FLOW_STEPS)
 CI_LOG_DIR = build/ci_logs
 ci-function:
@@ -305,10 +309,20 @@ CHECK_SLVT_DB ?= $(FINAL_DB)
 check-slvt:
 	CHECK_SLVT_DB=$(CHECK_SLVT_DB) $(OPENROAD) -log $(BUILD_DIR)/check_slvt.log scripts/check_slvt.tcl
 
+# spare clusters and the metal revision's ties: reach from every register,
+# share of the cell area; CHECK_SPARES_DB names another database
+CHECK_SPARES_DB ?= $(FINAL_DB)
+CHECK_SPARES_METAL_TIES ?= 1
+check-spares:
+	mkdir -p $(BUILD_DIR)/check_spares
+	CHECK_SPARES_DB=$(CHECK_SPARES_DB) CHECK_SPARES_METAL_TIES=$(CHECK_SPARES_METAL_TIES) $(OPENROAD) -log $(BUILD_DIR)/check_spares/check_spares.log scripts/check_spares.tcl
+
 # figures for the integration notes from a finished run: port margins and
 # reference arrivals one mode and corner a session, two sessions at a time,
-# then tables from the clock check, scan, sign-off and drop reports.
-# BUILD_DIR and SIGNOFF_DIR may name another run's folders
+# then tables from the clock check, scan, sign-off and drop reports. At SS
+# and FF the sessions also write each port's slack under the read-back's
+# second set of top conditions. BUILD_DIR and SIGNOFF_DIR may name another
+# run's folders
 SIGNOFF_DIR ?= build/signoff/$(DESIGN)
 INTEGRATION_DIR ?= $(BUILD_DIR)/integration
 INTEGRATION_SESSIONS = $(foreach mode,func_f1 func_f2 scan_shift,$(foreach corner,ss tt ff,$(mode).$(corner)))
@@ -324,14 +338,16 @@ integration-figures:
 	@echo "integration-figures: tables in $(INTEGRATION_DIR)"
 
 # the hand-off views read as the transceiver top reads them: the abstract
-# routed in a small top, and each timing model in plain OpenSTA with the
-# mode's written constraints, port by port against the flat figures of
-# integration-figures, which must be there. It fails where a model reads a
-# port more than 1 ps better than the flat design, a group's worst port more
-# than 10 ps worse, or the forwarded clock's arrival 2 ps off. HANDOFF_DIR,
-# BUILD_DIR, INTEGRATION_DIR and READBACK_DIR may name another run's folders
+# routed in a small top, and each timing model in plain OpenSTA, port by
+# port against the flat figures of integration-figures, which must be
+# there, once with the mode's written constraints and once with the second
+# set of top conditions (other drivers, loads and port delays). It fails
+# where a model reads a port more than 1 ps better than the flat design, a
+# group's worst port more than 10 ps worse, or the forwarded clock's
+# arrival 2 ps off, with either set. HANDOFF_DIR, BUILD_DIR,
+# INTEGRATION_DIR and READBACK_DIR may name another run's folders
 READBACK_DIR ?= $(BUILD_DIR)/readback
-READBACK_SESSIONS = abstract $(foreach mode,$(HANDOFF_MODES),$(mode).ss $(mode).ff)
+READBACK_SESSIONS = abstract $(foreach mode,$(HANDOFF_MODES),$(foreach corner,ss ff,$(foreach set,written other,$(mode).$(corner).$(set))))
 readback:
 	mkdir -p $(READBACK_DIR)
 	rm -f $(READBACK_DIR)/*.txt $(READBACK_DIR)/*.log $(READBACK_DIR)/*.v $(READBACK_DIR)/*.sdc $(READBACK_DIR)/*.rpt $(READBACK_DIR)/*.rst
@@ -340,7 +356,8 @@ readback:
 	  if [ $$session = abstract ]; then \
 	    openroad -no_init -no_splash -threads 2 -exit scripts/readback_abstract.tcl; \
 	  else \
-	    READBACK_MODE=$${session%.*} READBACK_CORNER=$${session#*.} sta -no_splash -threads 2 -exit scripts/readback_model.tcl; \
+	    mode=$${session%%.*}; rest=$${session#*.}; \
+	    READBACK_MODE=$$mode READBACK_CORNER=$${rest%.*} READBACK_CONDITIONS=$${rest#*.} sta -no_splash -threads 2 -exit scripts/readback_model.tcl; \
 	  fi >$(READBACK_DIR)/$$session.log 2>&1 || \
 	  { echo "readback: $$session failed, $$(grep -m 1 "^Error" $(READBACK_DIR)/$$session.log) ($(READBACK_DIR)/$$session.log)"; exit 1; }'
 	READBACK_HANDOFF_DIR=$(HANDOFF_DIR) READBACK_INTEGRATION_DIR=$(INTEGRATION_DIR) READBACK_DIR=$(READBACK_DIR) \
@@ -359,7 +376,7 @@ bumps: $(PDN_DB)
 # the committed ones, and the read-back of the views comes last, since its
 # flat figures need the sign-off's reference registers and the clock and
 # scan checks' reports
-SIGNOFF_STEPS = final bumps handoff signoff-run check-clocks-final check-scan-final check-four-state check-slvt check-switch-clock \
+SIGNOFF_STEPS = final bumps handoff signoff-run check-clocks-final check-scan-final check-four-state check-slvt check-spares check-switch-clock \
   integration-figures readback
 signoff-run: $(FINAL_GDS)
 	signoff run signoff/$(DESIGN).toml --record --out build/signoff/$(DESIGN)
@@ -417,20 +434,23 @@ handoff: $(FINAL_GDS)
 	mv $(HANDOFF_DIR).partial $(HANDOFF_DIR)
 
 # the models corrected for on-chip variation: the flat design's slack at
-# every port, with the reference registers that the constraints choose, one
-# mode and corner a session, three at a time, then each raw model against
-# it. HANDOFF_WORK is the folder of a hand-off being written
+# every port, with the reference registers that the constraints choose, at
+# the written constraints and at each driver and load of the correction,
+# one mode and corner a session, HANDOFF_CORRECT_JOBS at a time, then each
+# raw model against it. HANDOFF_WORK is the folder of a hand-off being
+# written
 HANDOFF_CORRECT_SESSIONS = $(foreach mode,$(HANDOFF_MODES),$(mode).ss $(mode).ff)
+HANDOFF_CORRECT_JOBS ?= 3
 handoff-correct:
 	test -n "$(HANDOFF_WORK)"
 	mkdir -p $(HANDOFF_WORK)/work
-	printf '%s\n' $(HANDOFF_CORRECT_SESSIONS) | xargs -P 3 -I {} bash -c 'session={}; \
+	printf '%s\n' $(HANDOFF_CORRECT_SESSIONS) | xargs -P $(HANDOFF_CORRECT_JOBS) -I {} bash -c 'session={}; \
 	  INTEGRATION_MODE=$${session%.*} INTEGRATION_CORNER=$${session#*.} INTEGRATION_REFERENCES=constraints \
 	  INTEGRATION_DB=$(BUILD_DIR)/final/$(DESIGN).odb INTEGRATION_SPEF=$(BUILD_DIR)/final/$(DESIGN).spef \
 	  INTEGRATION_DIR=$(HANDOFF_WORK)/work \
 	  openroad -no_init -no_splash -threads 2 -exit scripts/integration_figures.tcl >$(HANDOFF_WORK)/work/$$session.flat.log 2>&1 || \
 	  { echo "handoff: flat figures $$session failed ($(HANDOFF_WORK)/work/$$session.flat.log)"; exit 1; }'
-	printf '%s\n' $(HANDOFF_CORRECT_SESSIONS) | xargs -P 6 -I {} bash -c 'session={}; \
+	printf '%s\n' $(HANDOFF_CORRECT_SESSIONS) | xargs -P $$(( 2 * $(HANDOFF_CORRECT_JOBS) )) -I {} bash -c 'session={}; \
 	  for step in forwarded ports; do \
 	    HANDOFF_DIR=$(HANDOFF_WORK) HANDOFF_MODE=$${session%.*} HANDOFF_CORNER=$${session#*.} HANDOFF_STEP=$$step \
 	    sta -no_splash -threads 1 -exit flow/model_correct.tcl >$(HANDOFF_WORK)/work/$$session.$$step.log 2>&1 || \
@@ -447,3 +467,6 @@ views:
 floorplan-image: $(FINAL_GDS)
 	FLOORPLAN_DB=$(FINAL_DB) FLOORPLAN_PNG=runs/floorplan.png \
 	  openroad -python -no_init -no_splash -exit flow/floorplan_image.py
+
+# the metal-only change on the final layout
+-include flow/metal_eco.mk

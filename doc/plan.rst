@@ -406,11 +406,13 @@ Floorplan
 
 The outline is a rectangle twice as wide as tall, with the long side south,
 sized for 53% utilization of standard cells and macros at the floorplan. The
-synthesized netlist of the frozen RTL has 12,599.5 um2 of cells, and the
+synthesized netlist of the frozen RTL had 12,599.5 um2 of cells, and the
 eleven macros 12,078.5 um2 (8 x 16.72 x 84.0 um plus 3 x 8.36 x 33.6 um). At
 53% the core needs 46,560 um2, which gives a core of 305.134 x 152.580 um at
 (2.160, 1.080) and a die of 309.480 x 154.740 um with the margins for the
-pins (53.01% once the core is on the row and track grid). The floorplan stage
+pins (53.01% once the core is on the row and track grid). The revision
+register adds 6.1 um2 (12,605.6 um2, 53.02%), and the outline stays as it
+was. The floorplan stage
 derives these figures from the netlist and writes them to its report.
 
 .. list-table::
@@ -444,6 +446,57 @@ Every macro has a keep-out of 1.08 um, cut from the rows, and sits on the row
 grid. Tap cells stand every 25 um. The 310 south pins are at a uniform pitch of
 0.864 um on M5, 267.8 um in all, in the converter wrapper's order (integration
 notes, section Edges and pins).
+
+Spare cells
+~~~~~~~~~~~
+
+Spare cells make a logic change possible in metal alone. They stand in
+clusters, each holding every kind of cell that a small change needs, in two
+stacked rows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cells in a cluster
+   * - inverter, two-input NAND, two-input NOR
+     - two each (``INVx1``, ``NAND2x1``, ``NOR2x1``, RVT)
+   * - AOI, OAI, multiplexer, buffer
+     - one each (``AOI21x1``, ``OAI21x1``, ``AO22x1``, ``BUFx2``, RVT); the
+       kit has no two-input multiplexer, and the design builds its selects
+       from AO22 as well
+   * - flip-flops
+     - two scan flip-flops (``SDFHx1``) and one flip-flop with asynchronous
+       set and reset (``DFFASRHQNx1``), the two kinds that the design uses
+   * - ties
+     - one ``TIEHIx1`` and one ``TIELOx1`` with open outputs, for an input
+       that a change must hold
+   * - input ties
+     - one ``TIELOx1`` and one ``TIEHIx1`` that hold the cluster's inputs
+
+Every input of a spare is tied low in its own cluster, except the reset
+flip-flop's set input, which is tied high, so that the flop is held in reset.
+Outputs stay open. No spare is SLVT. The cells and their tie nets are marked
+do-not-touch, which keeps them out of repair and the clock tree, and the
+scan stage leaves them off the chains.
+
+The floorplan stage places the clusters after the macros and taps. A lattice
+of diamonds of 21.5 um radius (Manhattan) over the core gives the first
+clusters, where rows lie. Row points (every fourth row, every micron) that
+are still farther than 21.5 um from a cluster then get one, at the free place
+within reach that covers most of them; these lie beside the macros and in
+the bank channels. The 3.5 um margin to the 25 um reach covers the cluster's
+own width and the spacing of the row points. The frozen netlist gives 83
+clusters (45 on the lattice), 179.1 um2, 1.42% of the netlist's cell area.
+The project's spare check measures the distance from every register to the
+nearest unused spare of each kind and the share of the standard-cell area on
+a layout. It fails beyond 25 um or outside 1% to 2%.
+
+The revision register's metal field comes from four tie cells, one a bit,
+behind a wrapper, since synthesis otherwise drives every constant of the
+block from one shared tie. After global placement the placement stage puts
+a tie of the other value beside each of them, so that a metal change can
+move the bit onto it. Both ties and the bit's net are marked do-not-touch.
 
 Power grid
 ----------

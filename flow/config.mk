@@ -43,6 +43,22 @@ export SIDE_PIN_LAYER = M4
 export SOUTH_PIN_PITCH_TRACKS = 18
 export NORTH_PIN_PITCH_TRACKS = 10
 export SIDE_PIN_PITCH = 2.16
+# spare clusters: master and count of each kind; the kit has no two-input
+# multiplexer, so AO22 stands in as in the design's own selects
+export SPARE_CELLS = INVx1_ASAP7_75t_R 2 NAND2x1_ASAP7_75t_R 2 NOR2x1_ASAP7_75t_R 2 AOI21x1_ASAP7_75t_R 1 \
+  OAI21x1_ASAP7_75t_R 1 AO22x1_ASAP7_75t_R 1 BUFx2_ASAP7_75t_R 1 TIEHIx1_ASAP7_75t_L 1 TIELOx1_ASAP7_75t_L 1 \
+  SDFHx1_ASAP7_75t_L 2 DFFASRHQNx1_ASAP7_75t_L 1
+# every register within the reach of a spare of each kind; the lattice
+# leaves a margin for the cluster's own width and the row points' spacing
+export SPARE_REACH = 25
+export SPARE_MARGIN = 3.5
+export SPARE_SHARE_PCT = 1 2
+# the spare flops' clock: the core clock tree's root
+export SPARE_CLOCK_PIN = u_clock/u_core_or/u_or2/Y
+# the metal revision's tie cells, one a bit
+export METAL_TIE_PATTERN = u_regs/gen_metal*
+export METAL_TIE_BITS = 4
+export METAL_TIE_REACH = 5
 
 # pdn
 export RAIL_WIDTH = 0.018

@@ -171,6 +171,8 @@ check_macros
 tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL) \
   -halo_width_x $::env(MACRO_HALO_X) -halo_width_y $::env(MACRO_HALO_Y)
 
+source flow/spares.tcl
+
 # south edge in the converter wrapper's order, west to east
 set south [list obs_valid]
 for {set bit 0} {$bit < 48} {incr bit} {

@@ -82,6 +82,7 @@ if {$::env(GPL_TIMING_DRIVEN)} {
     -keep_resize_below_overflow $::env(GPL_KEEP_RESIZE_OVERFLOW)
 }
 global_placement {*}$placement_args
+
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 step_done global_placement
@@ -106,6 +107,43 @@ step_done repair_timing
 # legal placement; optimize_mirroring is left out, because two runs of one
 # input came out with 1 to 4 cells mirrored differently by it
 detailed_placement
+
+# metal revision: beside each bit's tie, a tie of the other value, so that
+# metal alone can move the bit. The new ties start on their partners and
+# legalization moves them to the nearest free sites; all eight and the
+# bits' nets are left to no repair
+set metal_ties [lmap name [lsort -dictionary [lmap inst [$block getInsts] {
+  expr {[string match $::env(METAL_TIE_PATTERN) [$inst getName]] && [string match TIE* [[$inst getMaster] getName]] ? [$inst getName] : [continue]}
+}]] {$block findInst $name}]
+if {[llength $metal_ties] != $::env(METAL_TIE_BITS)} {
+  utl::error FLW 34 "expected $::env(METAL_TIE_BITS) metal revision ties, found [llength $metal_ties]"
+}
+set bit 0
+foreach tie $metal_ties {
+  set other [expr {[string match TIELO* [[$tie getMaster] getName]] ? [lindex $::env(TIE_HIGH) 0] : [lindex $::env(TIE_LOW) 0]}]
+  set partner [odb::dbInst_create $block [[ord::get_db] findMaster $other] metal_revision_spare_$bit]
+  $partner setLocation {*}[$tie getLocation]
+  $partner setPlacementStatus PLACED
+  $tie setPlacementStatus FIRM
+  incr bit
+}
+global_connect
+detailed_placement
+set bit 0
+foreach tie $metal_ties {
+  set partner [$block findInst metal_revision_spare_$bit]
+  $partner setPlacementStatus FIRM
+  foreach inst [list $tie $partner] {
+    $inst setDoNotTouch 1
+  }
+  foreach iterm [$tie getITerms] {
+    if {[$iterm isOutputSignal]} {
+      [$iterm getNet] setDoNotTouch 1
+    }
+  }
+  incr bit
+}
+
 check_placement -verbose
 check_macros
 estimate_parasitics -placement

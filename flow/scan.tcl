@@ -72,6 +72,8 @@ set root_flops [dict create]
 set root_of [dict create]
 foreach inst [$block getInsts] {
   if {![regexp {^SDF[HL]x} [[$inst getMaster] getName]]} continue
+  # spare flops stay off the chains
+  if {[string match spare_* [$inst getName]]} continue
   set root [clock_root [[$inst findITerm CLK] getNet]]
   set key ""
   foreach pattern $::env(SCAN_ROOT_ORDER) {

@@ -300,6 +300,7 @@ set scan 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} continue
+  if {[string match spare_* [$inst getName]]} continue
   if {[string match SDF* [$master getName]]} {
     incr scan
   } elseif {[string match DFFASRHQN* [$master getName]] && [string match *u_rst_*/* [$inst getName]]} {
