@@ -761,10 +761,13 @@ gates' test input held low and the enable free, so the shift clock reaches the
 registers behind every gate, and every arc of these models is related to
 ``clk_f2``. Each model carries the block's on-chip variation (5% on cells
 and nets, 10% on the macros): OpenSTA's ``write_timing_model`` measures the
-arcs with the derates set aside, and the hand-off moves every arc of a timed
-port onto the flat design's slack at that port and edge, with a second,
-earlier clock-to-output arc for hold (``views/README.rst`` gives the method
-and where it stops holding).
+arcs with the derates set aside, and the hand-off corrects every arc of a
+timed port from the flat design, timed at eight input drivers and twelve
+output loads. Each setup and hold constraint is a table over the data pin's
+slew and each clock-to-output delay a table over the load, with a second,
+earlier clock-to-output arc for hold. The reset pins' recovery arcs are
+corrected in the same way (Hand-off views, section Timing models, gives the
+method and where it stops holding).
 
 A top that times the block through the models does three things, and the
 read-back does the same:
@@ -781,9 +784,16 @@ read-back does the same:
   arrival in section Reference arrivals, as the written constraints do with
   a register inside the block.
 
+The reset pins' arcs give the flat design's slack to a top that bounds each
+reset pin as the written constraints do, with an input delay of 40% of the
+core period and a maximum delay of one core period without clock latency. A
+top that leaves the resets untimed, as section Resets allows, does not use
+them.
+
 Read back that way on the views that run |run| wrote,
 with the written constraints, every timed port and edge in every mode at SS
-and FF gives the flat design's slack within 0.01 ps, and both edges of the
+and FF but the reset pins, which that read-back did not time, gives the
+flat design's slack within 0.01 ps, and both edges of the
 forwarded clock arrive at the pin within 0.01 ps of the flat design
 (``runs/handoff_readback.rst``, section Corrected models). The margin that a
 top adds at the block's pins is therefore the read-back's rounding:
@@ -801,13 +811,22 @@ top adds at the block's pins is therefore the read-back's rounding:
      - 0.0
      - 0.0
 
-The models follow the block's own side exactly only at the written constraints' drivers and
-loads, which are the specification's (BUFx4 drivers, 5 fF at the DAC and scan
-outputs, 10 fF at the register bus). With BUFx2 drivers and 15 and 20 fF
-loads, in a trial on the same layout (run r18's build) at func_f1 SS, every group's worst
-slack stayed within 1.6 ps of the flat design's, but single DAC outputs read
-up to 16.5 ps better for hold (``views/README.rst``). A top that departs from
-those drivers and loads times the block flat or adds that margin.
+The views of run |run| were corrected by one amount per arc, so they follow
+the block's own side only at the written constraints' drivers and loads,
+which are the specification's (BUFx4 drivers, 5 fF at the DAC and scan
+outputs, 10 fF at the register bus). Their reset arcs are as
+``write_timing_model`` wrote them, and under the written bound they read up
+to 148.8 ps better than the flat design in the functional modes and 303.6 ps
+in scan_shift at SS. With BUFx2 drivers, 15 fF at the DAC and scan outputs,
+20 fF at the register bus outputs and port delays 20 ps later, single DAC
+outputs read up to 16.5 ps better for hold through them. Models corrected
+over input slew and output load, written by the present hand-off from the
+same layout, read every port and edge under those conditions at most
+0.53 ps better and 0.50 ps worse than the flat design, the reset pins
+included (Hand-off views read back, section Second set of top conditions).
+A top that loads ``axi_aclk`` with other than 10 fF, or drives the clock
+pins with other than ``BUFx8``, times the register bus or the block flat,
+since the models do not follow either.
 
 The models have no arcs at 22 register bus inputs (``s_axi_wstrb[3:0]``,
 ``s_axi_wdata[31:18]``, ``s_axi_araddr[1:0]``, ``s_axi_awaddr[1:0]``) or at

@@ -7,14 +7,16 @@ them. ``scripts/readback_abstract.tcl`` places the abstract as a macro in a
 a top pin to the first, middle and last pin of each edge of the pin table.
 ``scripts/readback_model.tcl`` reads each mode's timing model at SS and FF in
 plain OpenSTA (``sta``), on a netlist that holds only the block, with that
-mode's written constraints as a top uses them (``scripts/model_top.tcl``).
-``scripts/readback_table.tcl`` compares the model's setup and hold slack at
-every timed port, for each edge at the port, with the flat design's figures,
+mode's written constraints as a top uses them (``scripts/model_top.tcl``),
+and once more under a second set of top conditions (section Second set of
+top conditions). ``scripts/readback_table.tcl`` compares the model's setup
+and hold slack at every timed port, the reset pins included, for each edge
+at the port, with the flat design's figures under the same conditions,
 which ``make integration-figures`` must already have written for the run,
 and the forwarded clock's arrival at the ``axi_aclk`` pin with the flat
 design's. It fails where a model reads a port more than 1 ps better than the
 flat design, a group's worst port more than 10 ps worse, or either edge of
-the forwarded clock more than 2 ps off. It also compares each FF model's
+the forwarded clock more than 2 ps off, under either set. It also compares each FF model's
 clock-to-output arcs with the SS model's. The results go to
 ``comparison.rst`` and ``abstract.txt`` in ``READBACK_DIR``, by default
 ``$(BUILD_DIR)/readback``. ``HANDOFF_DIR``, ``BUILD_DIR``,
@@ -41,7 +43,7 @@ Corrected models
 ----------------
 
 The models of release 1.1 were written by ``make handoff`` from run r18's
-final layout (``BUILD_DIR=/var/cache/r18_build/brora_dpd``,
+final layout (``BUILD_DIR`` naming run r18's build folder,
 ``HANDOFF_DIR=build/h4/handoff``, three sessions at a time) and copied to
 ``views/``. The abstract, pin table and written constraints it wrote are
 byte-equal to release 1.0's. ``make readback`` read them against the flat
@@ -158,12 +160,13 @@ constraints are scalar and do not follow the input slew.
 Models written the old way
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The same read-back on release 1.0's models (r18's hand-off folder), against
-the same flat figures, fails:
+The same read-back on release 1.0's models (r18's hand-off folder, with
+``<r18 build>`` standing for r18's build folder), against the same flat
+figures, fails:
 
 .. code-block:: text
 
-   make readback HANDOFF_DIR=/var/cache/r18_build/brora_dpd/handoff \
+   make readback BUILD_DIR=<r18 build> HANDOFF_DIR='$(BUILD_DIR)/handoff' \
      INTEGRATION_DIR=build/h4/handoff/work READBACK_DIR=build/h4/readback_old
    readback: 7252 ports outside the bounds
      func_f1 ss: setup in_data[127] rise reads 37.66 ps better through the model
@@ -178,11 +181,239 @@ group comparison of the earlier read-back had given that group 42.2 ps, since
 it compared worst slacks only. The margins that the old read-back derived are
 in the sections below.
 
+Second set of top conditions
+----------------------------
+
+The corrected models of release 1.1 agree with the flat design at the written
+constraints' drivers and loads, and only there, since each arc moves by one
+amount. Their input constraints are scalar, so they do not follow the slew
+at the pin, and their clock-to-output tables rise with the load as the last
+driver's Liberty table does against a lumped load, while the flat design's
+long output wires shield much of the load (``out_data[78]``: the raw model
+less the flat design, for setup, goes from +11.3 ps at no load to -1.6 ps at
+5 fF, -14.4 ps at 10 fF and -15.8 ps at 25 fF in func_f1 at SS). Their reset
+arcs were not corrected at all.
+
+``make readback`` now also times every model under a second set of top
+conditions and compares it with the flat design under the same conditions,
+which ``make integration-figures`` writes beside its usual figures
+(``MODE.CORNER.other.txt``): ``BUFx2`` drivers at every data input, 15 fF
+at the DAC and scan outputs, 20 fF at the register bus outputs, and every
+input and output delay 20 ps later than written. Both sets now include the
+reset pins, under the written bound. The hand-off corrects the models over
+eight input drivers and twelve output loads (Hand-off views, section Timing
+models), none of which is in the second set.
+
+All of the following ran on release 1.1's layout: the final database, SPEF
+and netlist and the hand-off folder of run r19 (whose models are byte-equal
+to those in ``views/``), copied to
+``build/rb2/brora_dpd`` (the hand-off folder as ``handoff_r19``, and its
+raw models, abstract, pin table and written constraints once more as
+``handoff``, and the clock check, scan and drop logs that the integration
+tables read), with ``SIGNOFF_DIR`` naming run r19's sign-off folder.
+
+.. code-block:: text
+
+   make handoff-correct BUILD_DIR=build/rb2/brora_dpd HANDOFF_WORK=build/rb2/brora_dpd/handoff \
+     HANDOFF_CORRECT_JOBS=2
+   make integration-figures BUILD_DIR=build/rb2/brora_dpd SIGNOFF_DIR=<r19 sign-off> \
+     INTEGRATION_DIR=build/rb2/integration
+   make readback BUILD_DIR=build/rb2/brora_dpd HANDOFF_DIR=build/rb2/brora_dpd/handoff_r19 \
+     INTEGRATION_DIR=build/rb2/integration READBACK_DIR=build/rb2/readback_r19
+   make readback BUILD_DIR=build/rb2/brora_dpd HANDOFF_DIR=build/rb2/brora_dpd/handoff \
+     INTEGRATION_DIR=build/rb2/integration READBACK_DIR=build/rb2/readback
+
+Release 1.1's models fail. At the written constraints only the reset pins
+fail (18 port edges, up to 148.8 ps better in the functional modes and
+303.6 ps in scan_shift at SS), and under the second set 3,207 port edges
+fail, 3,189 of them at other ports than the resets:
+
+.. code-block:: text
+
+   readback: 3225 ports outside the bounds
+     func_f1 ss: setup rst_core_n rise reads 80.92 ps better through the model
+     ...
+     func_f1 ss other: setup in_data[95] rise reads 3.80 ps better through the model
+     ...
+   make: *** [Makefile:355: readback] Error 1
+
+The models that the changed hand-off wrote from the same layout pass both
+sets:
+
+.. code-block:: text
+
+   readback: every timed port within the bounds
+
+At the written constraints every port and edge of every mode at SS and FF,
+the reset pins included, agrees with the flat design within 0.01 ps, and
+both edges of the forwarded clock within 0.01 ps, as before. Under the second
+set, in ps, model less flat, over the three modes at SS and FF:
+
+.. list-table:: Second set of top conditions, release 1.1's models against the corrected ones
+   :header-rows: 1
+
+   * - ports
+     - check
+     - release 1.1, most better
+     - release 1.1, most worse
+     - corrected, most better
+     - corrected, most worse
+     - corrected, at each group's worst port
+   * - sample input
+     - setup
+     - +3.81
+     - -1.59
+     - +0.53
+     - -0.25
+     - -0.1 to 0.0
+   * - sample input
+     - hold
+     - +1.71
+     - -3.12
+     - +0.41
+     - -0.50
+     - -0.3 to +0.1
+   * - DAC output
+     - setup
+     - +0.79
+     - -15.54
+     - +0.01
+     - -0.01
+     - 0.0
+   * - DAC output
+     - hold
+     - +16.49
+     - +0.79
+     - +0.01
+     - -0.01
+     - 0.0
+   * - observation
+     - setup
+     - +2.55
+     - -1.59
+     - +0.17
+     - -0.24
+     - -0.1 to 0.0
+   * - observation
+     - hold
+     - +1.72
+     - -1.95
+     - +0.41
+     - -0.46
+     - +0.1 to +0.2
+   * - bus inputs
+     - setup
+     - +9.73
+     - +1.69
+     - +0.07
+     - -0.15
+     - -0.1 to 0.0
+   * - bus inputs
+     - hold
+     - -1.44
+     - -8.54
+     - +0.11
+     - -0.07
+     - 0.0
+   * - bus outputs
+     - setup
+     - +0.65
+     - -0.34
+     - +0.04
+     - -0.01
+     - 0.0
+   * - bus outputs
+     - hold
+     - +2.22
+     - +0.92
+     - +0.01
+     - -0.01
+     - 0.0
+   * - scan in
+     - setup
+     - -0.29
+     - -1.49
+     - -0.01
+     - -0.07
+     - -0.1 to 0.0
+   * - scan in
+     - hold
+     - +1.63
+     - +0.40
+     - +0.36
+     - -0.20
+     - +0.1 to +0.2
+   * - scan out
+     - setup
+     - +0.39
+     - -0.06
+     - +0.01
+     - -0.01
+     - 0.0
+   * - scan out
+     - hold
+     - +2.21
+     - +0.95
+     - +0.01
+     - -0.01
+     - 0.0
+   * - resets
+     - setup
+     - +302.96
+     - +2.36
+     - +0.42
+     - -0.05
+     - +0.3 to +0.4
+
+Each mode and corner of the corrected models under the second set, in ps:
+
+==========  ======  ======================  ====================================  ====================================
+mode        corner  groups' worst ports     most better                           most worse
+==========  ======  ======================  ====================================  ====================================
+func_f1     SS      -0.3 to +0.4            +0.42, ``rst_orx_n`` setup rise       -0.46, ``obs_data[23]`` hold rise
+func_f1     FF      0.0 to +0.3             +0.53, ``in_data[95]`` setup rise     -0.50, ``in_data[95]`` hold rise
+func_f2     SS      -0.3 to +0.4            +0.42, ``rst_orx_n`` setup rise       -0.46, ``obs_data[23]`` hold rise
+func_f2     FF      0.0 to +0.3             +0.53, ``in_data[95]`` setup rise     -0.50, ``in_data[95]`` hold rise
+scan_shift  SS      -0.3 to +0.4            +0.42, ``rst_orx_n`` setup rise       -0.46, ``obs_data[23]`` hold rise
+scan_shift  FF      0.0 to +0.3             +0.53, ``in_data[95]`` setup rise     -0.50, ``in_data[95]`` hold rise
+==========  ======  ======================  ====================================  ====================================
+
+A first sweep of four drivers (``BUFx12f``, ``BUFx4``, ``INVx1`` and
+``HB1xp67``) and six loads (0, 5, 10, 25, 50 and 100 fF) left func_f1 at SS
+with ``out_data[78]`` 2.04 ps better for hold and ``s_axi_araddr[5]`` 1.94 ps
+better for setup under the second set, because the difference bends between
+those points: at ``out_data[78]`` most of it changes between 5 and 10 fF,
+and at the bus inputs it grows more slowly with slew above 50 ps than below.
+With the denser sweep above they read 0.00 and -0.12 ps. The outputs
+now agree within 0.01 ps, since 15 and 20 fF lie between sweep loads (13, 17
+and 22 fF) where the flat design's delay is close to linear. The inputs
+keep up to 0.53 ps, because the slew at a pin does not fix the whole
+difference. Two drivers with nearly the same slew can give corrected
+constraints about 1 ps apart (with the first sweep, ``in_data[5]`` hold fall
+in func_f1 at SS: 165.9 ps at 7.7 ps of slew with ``INVx1``, 164.7 ps at
+8.1 ps with ``BUFx12f``). The forwarded clock arrives as in the flat design
+in both sets, since neither changes its load or the clock pins' drivers.
+
+``make handoff-correct`` took 412 s with two flat sessions at a time
+(``HANDOFF_CORRECT_JOBS=2``, 2.0 GB peak), of which the model sessions took
+12 s together. The same six flat sessions with the first sweep, run by the
+recipe's command line two at a time, took 6 min 46 s, so the sweep itself
+adds only seconds to each session, which spends about two minutes loading
+and timing the layout. ``make integration-figures`` took 625 s and each
+``make readback`` 42 to 48 s. A second run of the flat session of func_f1
+at SS and of the model correction gave byte-equal figures and models.
+
+The second set was read back with all of its changes at once and with
+``BUFx2`` as its only driver. The ``axi_aclk`` load and the clock pins'
+drivers were not varied, TT has no model, and the full hand-off
+(``make handoff``) was not run with the change.
+
 Earlier read-backs
 ------------------
 
-The sections below used the earlier read-back, which compared each port
-group's worst slack and defined ``axi_aclk`` as a clock at the block's pin
+In the commands below, ``<r17 build>`` stands for run r17's build folder
+and ``<probe>`` for a scratch folder outside the repository. The sections below used the earlier read-back,
+which compared each port group's worst slack and defined ``axi_aclk`` as a clock at the block's pin
 with no latency, on the models written without the correction.
 
 Run r18
@@ -196,9 +427,9 @@ against OPEN), and ``make readback`` on them gave a byte-equal
 
 .. code-block:: text
 
-   make integration-figures INTEGRATION_DIR=/var/cache/integ_probe/r18
-   make readback INTEGRATION_DIR=/var/cache/integ_probe/r18 \
-     READBACK_DIR=/var/cache/readback_probe/r18
+   make integration-figures INTEGRATION_DIR=<probe>/integ_probe/r18
+   make readback INTEGRATION_DIR=<probe>/integ_probe/r18 \
+     READBACK_DIR=<probe>/readback_probe/r18
 
 Both ran in r18's clone with its build folder. The first stopped once with
 ``build/brora_dpd/check_scan/scan_shift.log is missing``, because the scan
@@ -216,10 +447,9 @@ wrote from the same layout and r17's sign-off folder.
 
 .. code-block:: text
 
-   make readback HANDOFF_DIR=/var/cache/r17_build/brora_dpd/handoff \
-     BUILD_DIR=/var/cache/r17_build/brora_dpd \
-     INTEGRATION_DIR=/var/cache/integ_probe/r17 \
-     READBACK_DIR=/var/cache/readback_probe/r17
+   make readback BUILD_DIR=<r17 build> HANDOFF_DIR='$(BUILD_DIR)/handoff' \
+     INTEGRATION_DIR=<probe>/integ_probe/r17 \
+     READBACK_DIR=<probe>/readback_probe/r17
 
 The target ran once and passed in 46 s, with two sessions at a time and two
 threads each. The model sessions kept 1,396 of 1,419 written commands in the
@@ -379,7 +609,7 @@ Run r15
 ~~~~~~~
 
 r15's views were read with r15's flat figures, with the same command on r15's
-folders (``READBACK_DIR=/var/cache/readback_probe/r15``). The target took 39
+folders (``READBACK_DIR=<probe>/readback_probe/r15``). The target took 39
 to 42 s in four runs. Its abstract and pin table are byte-equal to r17's and
 gave the same route. Every model difference agrees with r17's within 3.9 ps.
 The figures below are the ones that moved most.

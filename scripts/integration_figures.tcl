@@ -73,8 +73,22 @@ if {$mode eq "scan_shift"} {
   }
 }
 
+# every port delay as the constraints set it, so that the read-back's
+# second set of top conditions can set it again later
+set port_delay_calls {}
+foreach direction {input output} {
+  rename set_${direction}_delay constraint_set_${direction}_delay
+  proc set_${direction}_delay {args} [string map [list DIRECTION $direction] {
+    lappend ::port_delay_calls [list DIRECTION $args]
+    constraint_set_DIRECTION_delay {*}$args
+  }]
+}
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
+foreach direction {input output} {
+  rename set_${direction}_delay {}
+  rename constraint_set_${direction}_delay set_${direction}_delay
+}
 
 # every reference register must be the one that the sign-off named, or the
 # margins below would count from another edge
@@ -118,6 +132,7 @@ lappend lines [format "mean aclk %.1f" [mean_clock_arrival aclk]]
 lappend lines [format "pin axi_aclk %.1f" [arrival axi_aclk [sta::get_port_pin [get_ports axi_aclk]]]]
 
 # the forwarded clock at its pin, earliest and latest
+source scripts/model_top.tcl
 source scripts/port_slacks.tcl
 lappend lines {*}[forwarded_lines [sta::get_port_pin [get_ports axi_aclk]]]
 
@@ -130,18 +145,47 @@ proc worst_slack {direction ports side} {
   return [get_property [lindex $paths 0] slack]
 }
 
-foreach {name direction patterns} [concat $port_groups {resets from {rst_core_n rst_axi_n rst_orx_n}}] {
+foreach {name direction patterns} $port_groups {
   if {![port_group_timed $name $mode]} continue
   set ports [get_ports $patterns]
-  lappend lines [format "setup %s %.1f" $name [worst_slack $direction $ports max]]
-  # the reset pins have no hold check
-  if {$name ne "resets"} {
-    lappend lines [format "hold %s %.1f" $name [worst_slack $direction $ports min]]
+  foreach check [port_group_checks $name] {
+    lappend lines [format "%s %s %.1f" $check $name [worst_slack $direction $ports [dict get {setup max hold min} $check]]]
   }
 }
 lappend lines {*}[port_slack_lines $mode]
 
 # written only once every figure is in
-set output [open $::env(INTEGRATION_DIR)/$mode.$corner.txt w]
-puts $output [join $lines \n]
-close $output
+write_text $::env(INTEGRATION_DIR)/$mode.$corner.txt "[join $lines \n]\n"
+
+# the models' corners only: for the hand-off, each port's slack at the
+# correction's drivers and loads; for the read-back, the second set of top
+# conditions, with every port delay of the constraints set again, later by
+# the offset
+if {$corner eq "tt"} {
+  exit
+}
+if {$reference_source eq "constraints"} {
+  write_text $::env(INTEGRATION_DIR)/$mode.$corner.sweep.txt "[join [sweep_lines $mode] \n]\n"
+  exit
+}
+foreach call $port_delay_calls {
+  lassign $call direction arguments
+  set moved {}
+  set delay_seen 0
+  for {set index 0} {$index < [llength $arguments]} {incr index} {
+    set argument [lindex $arguments $index]
+    if {$argument in {-clock -reference_pin}} {
+      lappend moved $argument [lindex $arguments [incr index]]
+    } elseif {[string match -* $argument] || $delay_seen} {
+      lappend moved $argument
+    } else {
+      lappend moved [expr {$argument + $other_delay_offset}]
+      set delay_seen 1
+    }
+  }
+  set_${direction}_delay {*}$moved
+}
+other_conditions
+set lines [forwarded_lines [sta::get_port_pin [get_ports axi_aclk]]]
+lappend lines {*}[port_slack_lines $mode]
+write_text $::env(INTEGRATION_DIR)/$mode.$corner.other.txt "[join $lines \n]\n"

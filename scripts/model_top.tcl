@@ -74,9 +74,10 @@ proc model_top_netlist {design pin_table model verilog} {
 # moves into the port delay, the forwarded clock is generated at the
 # block's pin from its source pin, through the model's arc, and what names
 # the block's inside is left out. The model carries the block's own
-# variation, so the top's derates stop at the instance. Returns the kept and
-# the left-out line counts.
-proc model_top_constraints {written references sdc} {
+# variation, so the top's derates stop at the instance. Every port delay
+# moves by offset (the read-back's second set of top conditions). Returns
+# the kept and the left-out line counts.
+proc model_top_constraints {written references sdc {offset 0.0}} {
   set text [string map [list "\\\n" ""] [read_text $written]]
   set kept {}
   set roots {}
@@ -131,7 +132,7 @@ proc model_top_constraints {written references sdc} {
       if {$root ne $clock && [dict get $periods $clock] != [dict get $periods $root]} {
         error "$written: $clock and its source clock $root differ in period"
       }
-      lappend kept [format "set_%s_delay %.4f -clock \[get_clocks {%s}\] %s -add_delay %s" $direction $delay $root $side $ports]
+      lappend kept [format "set_%s_delay %.4f -clock \[get_clocks {%s}\] %s -add_delay %s" $direction [expr {$delay + $offset}] $root $side $ports]
     } elseif {[regexp {^(set_clock_uncertainty|set_propagated_clock|set_max_delay|set_false_path|set_case_analysis|set_disable_timing|set_timing_derate|set_load|set_driving_cell) } $line]} {
       set inner_clock 0
       foreach clock $clocks {

@@ -1,6 +1,10 @@
 set design $::env(DESIGN)
 set mode $::env(READBACK_MODE)
 set corner $::env(READBACK_CORNER)
+set conditions $::env(READBACK_CONDITIONS)
+if {$conditions ni {written other}} {
+  error "unknown top conditions $conditions"
+}
 set handoff $::env(READBACK_HANDOFF_DIR)
 set out $::env(READBACK_DIR)
 set model $handoff/${design}_${mode}_$corner.lib
@@ -24,9 +28,17 @@ set references [flat_references $flat]
 suppress_msg 1212
 read_liberty $::env(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_RVT_[dict get {ss SS ff FF} $corner]_nldm_220122.lib.gz
 read_liberty $model
-model_top_netlist $design $pin_table $model $out/$mode.$corner.v
-lassign [model_top_constraints $written $references $out/$mode.$corner.sdc] kept left_out
-read_sdc $out/$mode.$corner.sdc
+
+# the written constraints' drivers, loads and port delays, or the second
+# set of top conditions
+set session $mode.$corner[expr {$conditions eq "other" ? ".other" : ""}]
+model_top_netlist $design $pin_table $model $out/$session.v
+set offset [expr {$conditions eq "other" ? $other_delay_offset : 0.0}]
+lassign [model_top_constraints $written $references $out/$session.sdc $offset] kept left_out
+read_sdc $out/$session.sdc
+if {$conditions eq "other"} {
+  other_conditions
+}
 
 # worst slack and timed ports of each interface, then at each port
 proc worst {direction ports side} {
@@ -46,8 +58,8 @@ dict for {clock reference} $references {
 foreach {name direction patterns} $port_groups {
   if {![port_group_timed $name $mode]} continue
   set ports [get_ports $patterns]
-  foreach {check side} {setup max hold min} {
-    lassign [worst $direction $ports $side] slack timed
+  foreach check [port_group_checks $name] {
+    lassign [worst $direction $ports [dict get {setup max hold min} $check]] slack timed
     lappend lines [format "%s %s %.1f ports %d of %d" $check $name $slack $timed [llength $ports]]
   }
 }
@@ -61,4 +73,4 @@ if {[catch {forwarded_lines [get_pins u_block/axi_aclk]} forwarded]} {
   lappend lines {*}$forwarded
 }
 lappend lines {*}[port_slack_lines $mode]
-write_text $out/$mode.$corner.txt "[join $lines \n]\n"
+write_text $out/$session.txt "[join $lines \n]\n"

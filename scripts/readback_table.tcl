@@ -38,7 +38,8 @@ proc simple_table {rows} {
   return [join $lines \n]
 }
 
-# every timed port, model against flat: the model may read at most 1 ps
+# every timed port, model against flat, with the written constraints and
+# with the second set of top conditions: the model may read at most 1 ps
 # better than the flat design at any port and edge, and at most 10 ps worse
 # at each group's worst port. The forwarded clock's arrival at its pin may
 # differ by at most 2 ps
@@ -47,120 +48,124 @@ set better_limit 1.0
 set worse_limit 10.0
 set forwarded_limit 2.0
 set failures {}
-set rows {{mode corner ports check "ports timed" "worst flat" "worst model" "most better" "at the worst port" result}}
+set rows {{conditions mode corner ports check "ports timed" "worst flat" "worst model" "most better" "at the worst port" result}}
 set margins {}
-set forwarded_rows {{mode corner edge "flat earliest" "model earliest" "flat latest" "model latest" result}}
-foreach mode $modes {
-  foreach corner {ss ff} {
-    set model_path $out/$mode.$corner.txt
-    set flat_path $flat_dir/$mode.$corner.txt
-    foreach line [read_lines $model_path] {
-      if {![regexp {^forwarded ((rise|fall) (min|max) -?[0-9.]+|missing)$} $line] && ![regexp {^(written lines kept \d+ left out \d+|reference \S+ \S+ -?[0-9.]+|(setup|hold) \w+ -?[0-9.]+ ports \d+ of \d+|port (setup|hold) \w+ \S+ (rise|fall) -?[0-9.]+)$} $line]} {
-        error "$model_path: unread line '$line'"
+set forwarded_rows {{conditions mode corner edge "flat earliest" "model earliest" "flat latest" "model latest" result}}
+foreach conditions {written other} {
+  set suffix [expr {$conditions eq "other" ? ".other" : ""}]
+  foreach mode $modes {
+    foreach corner {ss ff} {
+      set model_path $out/$mode.$corner$suffix.txt
+      set flat_path $flat_dir/$mode.$corner$suffix.txt
+      set label "$mode $corner[expr {$conditions eq "other" ? " other" : ""}]"
+      foreach line [read_lines $model_path] {
+        if {![regexp {^forwarded ((rise|fall) (min|max) -?[0-9.]+|missing)$} $line] && ![regexp {^(written lines kept \d+ left out \d+|reference \S+ \S+ -?[0-9.]+|(setup|hold) \w+ -?[0-9.]+ ports \d+ of \d+|port (setup|hold) \w+ \S+ (rise|fall) -?[0-9.]+)$} $line]} {
+          error "$model_path: unread line '$line'"
+        }
       }
-    }
-    foreach line [read_lines $flat_path] {
-      if {![regexp {^((reference \S+ \S+|mean \S+|pin \S+|setup \w+|hold \w+) -?[0-9.]+|port (setup|hold) \w+ \S+ (rise|fall) -?[0-9.]+|forwarded (rise|fall) (min|max) -?[0-9.]+)$} $line]} {
-        error "$flat_path: unread line '$line'"
+      foreach line [read_lines $flat_path] {
+        if {![regexp {^((reference \S+ \S+|mean \S+|pin \S+|setup \w+|hold \w+) -?[0-9.]+|port (setup|hold) \w+ \S+ (rise|fall) -?[0-9.]+|forwarded (rise|fall) (min|max) -?[0-9.]+)$} $line]} {
+          error "$flat_path: unread line '$line'"
+        }
       }
-    }
-    set model [read_port_slacks $model_path]
-    set flat [read_port_slacks $flat_path]
-    foreach key [dict keys $flat] {
-      if {![dict exists $model $key]} {
-        lappend failures "$mode $corner: $key is timed in the flat design and not through the model"
+      set model [read_port_slacks $model_path]
+      set flat [read_port_slacks $flat_path]
+      foreach key [dict keys $flat] {
+        if {![dict exists $model $key]} {
+          lappend failures "$label: $key is timed in the flat design and not through the model"
+        }
       }
-    }
-    foreach key [dict keys $model] {
-      if {![dict exists $flat $key]} {
-        lappend failures "$mode $corner: $key is timed through the model and not in the flat design"
+      foreach key [dict keys $model] {
+        if {![dict exists $flat $key]} {
+          lappend failures "$label: $key is timed through the model and not in the flat design"
+        }
       }
-    }
 
-    # per group and check: worst slacks, the largest surplus of the model,
-    # and the difference at the port that is worst in the flat design
-    set groups {}
-    dict for {key value} $flat {
-      lassign $value group slack
-      if {[dict exists $model $key]} {
-        dict lappend groups "$group [lindex $key 0]" $key
+      # per group and check: worst slacks, the largest surplus of the model,
+      # and the difference at the port that is worst in the flat design
+      set groups {}
+      dict for {key value} $flat {
+        lassign $value group slack
+        if {[dict exists $model $key]} {
+          dict lappend groups "$group [lindex $key 0]" $key
+        }
       }
-    }
-    foreach {group direction patterns} $port_groups {
-      foreach check {setup hold} {
-        if {![dict exists $groups "$group $check"]} continue
-        set keys [dict get $groups "$group $check"]
-        set worst_key [lindex [lsort -real -index 1 [lmap key $keys {list $key [lindex [dict get $flat $key] 1]}]] 0 0]
-        set worst_flat [lindex [dict get $flat $worst_key] 1]
-        set worst_model [tcl::mathfunc::min {*}[lmap key $keys {lindex [dict get $model $key] 1}]]
-        set most_better -1e9
-        set most_better_key ""
-        foreach key $keys {
-          set difference [expr {[lindex [dict get $model $key] 1] - [lindex [dict get $flat $key] 1]}]
-          if {$difference > $most_better} {
-            set most_better $difference
-            set most_better_key $key
+      foreach {group direction patterns} $port_groups {
+        foreach check {setup hold} {
+          if {![dict exists $groups "$group $check"]} continue
+          set keys [dict get $groups "$group $check"]
+          set worst_key [lindex [lsort -real -index 1 [lmap key $keys {list $key [lindex [dict get $flat $key] 1]}]] 0 0]
+          set worst_flat [lindex [dict get $flat $worst_key] 1]
+          set worst_model [tcl::mathfunc::min {*}[lmap key $keys {lindex [dict get $model $key] 1}]]
+          set most_better -1e9
+          set most_better_key ""
+          foreach key $keys {
+            set difference [expr {[lindex [dict get $model $key] 1] - [lindex [dict get $flat $key] 1]}]
+            if {$difference > $most_better} {
+              set most_better $difference
+              set most_better_key $key
+            }
+            if {$difference > $better_limit} {
+              lappend failures [format "%s: %s reads %.2f ps better through the model" $label $key $difference]
+            }
           }
-          if {$difference > $better_limit} {
-            lappend failures [format "%s %s: %s reads %.2f ps better through the model" $mode $corner $key $difference]
+          set at_worst [expr {[lindex [dict get $model $worst_key] 1] - $worst_flat}]
+          set result pass
+          if {$at_worst < -$worse_limit} {
+            lappend failures [format "%s: %s, the worst %s port of %s, reads %.2f ps worse through the model" \
+              $label $worst_key $check $group [expr {-$at_worst}]]
+            set result fail
+          }
+          if {$most_better > $better_limit} {
+            set result fail
+          }
+          set ports [llength [lsort -unique [lmap key $keys {lindex $key 1}]]]
+          lappend rows [list $conditions $mode [string toupper $corner] [string map {_ " " dac DAC} $group] $check $ports \
+            [format %.1f $worst_flat] [format %.1f $worst_model] [format %+.1f $most_better] [format %+.1f $at_worst] $result]
+          set margin [expr {max(0.0, $most_better)}]
+          if {![dict exists $margins "$group $check"] || [dict get $margins "$group $check"] < $margin} {
+            dict set margins "$group $check" $margin
           }
         }
-        set at_worst [expr {[lindex [dict get $model $worst_key] 1] - $worst_flat}]
+      }
+
+      # the forwarded clock at the block's pin
+      set flat_forwarded [read_forwarded $flat_path]
+      if {[lsearch -exact [read_lines $model_path] "forwarded missing"] >= 0} {
+        lappend failures "$label: axi_aclk has no arrival at the block's pin through the model"
+        lappend forwarded_rows [list $conditions $mode [string toupper $corner] both \
+          [format %.1f [dict get $flat_forwarded "rise min"]] none [format %.1f [dict get $flat_forwarded "rise max"]] none fail]
+        continue
+      }
+      set model_forwarded [read_forwarded $model_path]
+      foreach edge {rise fall} {
         set result pass
-        if {$at_worst < -$worse_limit} {
-          lappend failures [format "%s %s: %s, the worst %s port of %s, reads %.2f ps worse through the model" \
-            $mode $corner $worst_key $check $group [expr {-$at_worst}]]
-          set result fail
+        foreach side {min max} {
+          set flat_arrival [dict get $flat_forwarded "$edge $side"]
+          set model_arrival [dict get $model_forwarded "$edge $side"]
+          if {abs($model_arrival - $flat_arrival) > $forwarded_limit} {
+            lappend failures [format "%s: axi_aclk's %s arrives at %.1f ps (%s) through the model and at %.1f ps in the flat design" \
+              $label $edge $model_arrival $side $flat_arrival]
+            set result fail
+          }
         }
-        if {$most_better > $better_limit} {
-          set result fail
-        }
-        set ports [llength [lsort -unique [lmap key $keys {lindex $key 1}]]]
-        lappend rows [list $mode [string toupper $corner] [string map {_ " " dac DAC} $group] $check $ports \
-          [format %.1f $worst_flat] [format %.1f $worst_model] [format %+.1f $most_better] [format %+.1f $at_worst] $result]
-        set margin [expr {max(0.0, $most_better)}]
-        if {![dict exists $margins "$group $check"] || [dict get $margins "$group $check"] < $margin} {
-          dict set margins "$group $check" $margin
-        }
+        lappend forwarded_rows [list $conditions $mode [string toupper $corner] $edge \
+          [format %.1f [dict get $flat_forwarded "$edge min"]] [format %.1f [dict get $model_forwarded "$edge min"]] \
+          [format %.1f [dict get $flat_forwarded "$edge max"]] [format %.1f [dict get $model_forwarded "$edge max"]] $result]
       }
-    }
-
-    # the forwarded clock at the block's pin
-    set flat_forwarded [read_forwarded $flat_path]
-    if {[lsearch -exact [read_lines $model_path] "forwarded missing"] >= 0} {
-      lappend failures "$mode $corner: axi_aclk has no arrival at the block's pin through the model"
-      lappend forwarded_rows [list $mode [string toupper $corner] both \
-        [format %.1f [dict get $flat_forwarded "rise min"]] none [format %.1f [dict get $flat_forwarded "rise max"]] none fail]
-      continue
-    }
-    set model_forwarded [read_forwarded $model_path]
-    foreach edge {rise fall} {
-      set result pass
-      foreach side {min max} {
-        set flat_arrival [dict get $flat_forwarded "$edge $side"]
-        set model_arrival [dict get $model_forwarded "$edge $side"]
-        if {abs($model_arrival - $flat_arrival) > $forwarded_limit} {
-          lappend failures [format "%s %s: axi_aclk's %s arrives at %.1f ps (%s) through the model and at %.1f ps in the flat design" \
-            $mode $corner $edge $model_arrival $side $flat_arrival]
-          set result fail
-        }
-      }
-      lappend forwarded_rows [list $mode [string toupper $corner] $edge \
-        [format %.1f [dict get $flat_forwarded "$edge min"]] [format %.1f [dict get $model_forwarded "$edge min"]] \
-        [format %.1f [dict get $flat_forwarded "$edge max"]] [format %.1f [dict get $model_forwarded "$edge max"]] $result]
     }
   }
 }
 set text "Timing models against the flat design\n"
 append text "-------------------------------------\n\n"
-append text "Slack in ps at every timed port and edge. \"Most better\" is the largest amount by which the model reads better than the flat design at one port and edge of the group (limit $better_limit ps). \"At the worst port\" is the model's slack less the flat design's at the group's worst port in the flat design (limit -$worse_limit ps).\n\n"
+append text "Slack in ps at every timed port and edge, with the written constraints (written) and with BUFx2 drivers at the data inputs, 15 fF at the DAC and scan outputs, 20 fF at the register bus outputs and every port delay $other_delay_offset ps later (other). \"Most better\" is the largest amount by which the model reads better than the flat design at one port and edge of the group (limit $better_limit ps). \"At the worst port\" is the model's slack less the flat design's at the group's worst port in the flat design (limit -$worse_limit ps).\n\n"
 append text [simple_table $rows] \n\n
 set margin_rows {{ports check "margin to add"}}
 dict for {key margin} $margins {
   lassign $key group check
   lappend margin_rows [list [string map {_ " " dac DAC} $group] $check [format %.1f $margin]]
 }
-append text "Margin that a top adds to each group's slack through the models, the largest surplus of any mode and corner\n\n"
+append text "Margin that a top adds to each group's slack through the models, the largest surplus of any mode, corner and set of top conditions\n\n"
 append text [simple_table $margin_rows] \n\n
 append text "Forwarded clock at the block's pin\n"
 append text "----------------------------------\n\n"
