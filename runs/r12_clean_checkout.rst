@@ -2,8 +2,8 @@ Run from a clean checkout
 =========================
 
 Run r12 is ``make signoff`` on a fresh clone of commit fdcd9d6 with an empty
-build folder, in /var/cache/brora-release, with HOME set to an empty folder
-(/tmp/release_home). It rebuilt every stage from synthesis, ran the ECO with
+build folder outside the checkout (``build`` a link to it), with HOME set to
+an empty folder. It rebuilt every stage from synthesis, ran the ECO with
 its clock step and whole route, the final stage, the hand-off views, the
 sign-off run with ``--record`` and the project's checks. It is not a release:
 its commit holds the hand-off views of r09, so the sign-off's rebuilt check

@@ -112,8 +112,8 @@ copies of merged registers (the lane resets and the register write data),
 numbered in an order that changes from run to run. They now take the names of
 the wires that they drive, and since the netlist writer orders cells by name,
 that order no longer shows in the netlist. Two builds, one with the home
-folder of the builds that had given the CI run's netlist (/root) and one with
-r15's (/tmp/r15_home), then gave byte-equal netlists; that this covers every
+folder of the builds that had given the CI run's netlist and one with
+r15's empty home folder, then gave byte-equal netlists; that this covers every
 cause of the difference is not shown. Run r15 was restarted on that flow.
 
 Before and after

@@ -2,8 +2,8 @@ Release run r19
 ===============
 
 Run r19 is ``make signoff`` on a fresh clone of commit f596096 with an empty
-build folder and an empty home folder (``/var/cache/r19_clone``, build folder
-``/var/cache/r19_build``, started at 12:01). f596096 brings the whole-stage
+build folder and an empty home folder (the clone's ``build`` a link to a
+folder of its own outside the checkout, started at 12:01). f596096 brings the whole-stage
 rule (``runs/r21_stopped_stage.rst``) and changes no stage script but the
 ECO's reading of its own earlier steps. While the run was in its detailed
 route, its clone was fast-forwarded to cc993fc, which changes the hand-off

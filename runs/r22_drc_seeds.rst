@@ -3,15 +3,15 @@ DRC over more windows
 
 Each sign-off run checks the GDS with the kit's deck in 100 of the die's 496
 windows, drawn by its seed (31 columns by 16 rows, 9.98 x 9.67 um each). The
-sign-off's drc check was run again on release 1.0's GDS (run r18's build,
-``/var/cache/r18_clone``; run r19 rebuilt the same layout) with ten further
+sign-off's drc check was run again on release 1.0's GDS (in run r18's clone;
+run r19 rebuilt the same layout) with ten further
 seeds, each with its own output folder, three or four side by side at low
 priority, seeds 1 to 3 at three cores each and the rest at two, 2,932 to
 6,198 s a run:
 
 .. code-block:: text
 
-   signoff run signoff/brora_dpd.toml --only drc --seed N -j 2 --out /var/cache/drc_seeds/seedN
+   signoff run signoff/brora_dpd.toml --only drc --seed N -j 2 --out build/drc_seeds/seedN
 
 ``scripts/drc_windows.py`` placed each run's windows in the grid from the
 window GDS files in its drc folder (the median centre of the layers that stay
