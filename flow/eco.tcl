@@ -95,13 +95,17 @@ proc buffer_slow_clock_pins {file} {
   set limit $::env(ECO_CLOCK_SLEW_PS)
   set reach [expr {$::env(CTS_CLUSTER_DIAMETER) / 2.0}]
   set groups [dict create]
+  set report [open $file w]
   foreach pin [all_registers -clock_pins] {
     set slew [get_property $pin slew_max]
-    if {$slew > $limit} {
-      dict lappend groups [get_full_name [get_nets -of_objects $pin]] [list $pin $slew]
+    if {$slew <= $limit} continue
+    # spare flops are left as the tree built them
+    if {[[[sta::sta_to_db_pin $pin] getInst] isDoNotTouch]} {
+      puts $report [format "%-56s %7.1f ps  %s  left, a spare" [get_full_name $pin] $slew [get_full_name [get_nets -of_objects $pin]]]
+      continue
     }
+    dict lappend groups [get_full_name [get_nets -of_objects $pin]] [list $pin $slew]
   }
-  set report [open $file w]
   set count 0
   dict for {net entries} $groups {
     set clusters {}

@@ -79,12 +79,17 @@ for net in block.getNets():
 
 macros = []
 tree_cells = []
+spare_clusters = {}
 for inst in block.getInsts():
     master = inst.getMaster()
     if master.getType() == "BLOCK":
         macros.append(inst)
         continue
     if master.getType() != "CORE":
+        continue
+    if inst.getName().startswith("spare_"):
+        cluster = "_".join(inst.getName().split("_")[:2])
+        spare_clusters.setdefault(cluster, []).append(box(inst.getBBox()))
         continue
     unit = inst.getName().split("/")[0]
     if unit in owner:
@@ -96,6 +101,15 @@ for inst in block.getInsts():
         tree_cells.append(inst)
     else:
         top.shapes(layers[top_level[0]]).insert(box(inst.getBBox()))
+
+# spare clusters, drawn larger than they are so that they show
+add_layer("spare cells", "#ff00ff", "#ff00ff")
+grow = int(1.5 * micron)
+for cells in spare_clusters.values():
+    outline = cells[0]
+    for cell in cells[1:]:
+        outline = outline + cell
+    top.shapes(layers["spare cells"]).insert(outline.enlarged(grow, grow))
 
 # macros, outlined and labelled
 add_layer("macro", macro_fill, "#000000", 2)
@@ -156,7 +170,8 @@ top.shapes(layers["die"]).insert(box(die))
 # legend below the die
 add_layer("legend text", "#000000", "#000000")
 entries = [(name, name) for name, colour, prefixes in units]
-entries += [(top_level[0], top_level[0]), (clock_tree[0], clock_tree[0]), ("macro", "macro: bank 256x128, obs 128x64")]
+entries += [(top_level[0], top_level[0]), (clock_tree[0], clock_tree[0]), ("spare cells", "spare cluster (enlarged)"),
+            ("macro", "macro: bank 256x128, obs 128x64")]
 columns = 4
 swatch = int(4.0 * micron)
 row_pitch = int(7.0 * micron)
