@@ -469,4 +469,4 @@ floorplan-image: $(FINAL_GDS)
 	  openroad -python -no_init -no_splash -exit flow/floorplan_image.py
 
 # the metal-only change on the final layout
--include flow/metal_eco.mk
+include flow/metal_eco.mk

@@ -1,0 +1,503 @@
+source flow/platform.tcl
+source flow/checks.tcl
+set out $::env(STAGE_DIR)
+set design $::env(DESIGN)
+set reports $out/reports
+
+# run time of each step, and resident memory at its end
+set step_start [clock seconds]
+set steps [open $reports/steps.txt w]
+proc step_done {name} {
+  global step_start steps
+  set now [clock seconds]
+  set rss [lindex [exec ps -o rss= -p [pid]] 0]
+  puts $steps [format "%-24s %6d s %8.1f MB" $name [expr {$now - $step_start}] [expr {$rss / 1024.0}]]
+  flush $steps
+  set step_start $now
+}
+
+read_db $::env(METAL_ECO_BASE_DB)
+set block [ord::get_db_block]
+set route $::env(METAL_ECO_ROUTE)
+if {$route && ![grt::have_routes]} {
+  utl::error FLW 70 "the base database holds no global routes"
+}
+step_done read
+
+# the base layout: every instance, and the wire of every signal net
+proc wire_data {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set data {}
+  set size [$wire length]
+  for {set index 0} {$index < $size} {incr index} {
+    lappend data [$wire getOpcode $index] [$wire getData $index]
+  }
+  return $data
+}
+
+proc instance_state {inst} {
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+}
+
+set base_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set base_cells [$inst getName] [instance_state $inst]
+}
+set base_wires [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set base_wires [$net getName] [wire_data $net]
+  }
+}
+step_done snapshot
+
+# the plan: spare cells with their inputs, then the roots
+set plan_cells {}
+set plan_pins [dict create]
+set plan_roots {}
+set file [open $::env(METAL_ECO_PLAN)]
+foreach line [split [read $file] \n] {
+  if {[string trim $line] eq ""} continue
+  set words [split $line]
+  switch [lindex $words 0] {
+    cell {
+      lappend plan_cells [lrange $words 1 2]
+      dict set plan_pins [lindex $words 1] {}
+    }
+    pin {
+      dict lappend plan_pins [lindex $words 1] [list [lindex $words 2] [lrange $words 3 end]]
+    }
+    drive - load {
+      lappend plan_roots $words
+    }
+    default {
+      utl::error FLW 71 "unknown plan line: $line"
+    }
+  }
+}
+close $file
+
+if {$route} {
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(CLOCK_MIN_LAYER)-$::env(CLOCK_MAX_LAYER)
+  global_route -start_incremental
+}
+
+# do-not-touch flags are lifted for the change and set again at the end
+set changed_nets [dict create]
+set locked_insts {}
+set locked_nets {}
+proc unlock {object} {
+  global locked_insts locked_nets
+  if {[$object isDoNotTouch]} {
+    $object setDoNotTouch 0
+    if {[string match *dbInst* $object]} {
+      lappend locked_insts [[$object getBlock] findInst [$object getName]]
+    } else {
+      lappend locked_nets [$object getName]
+    }
+  }
+}
+
+proc connect_pin {iterm net} {
+  global changed_nets
+  unlock [$iterm getInst]
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    unlock $old
+    dict set changed_nets [$old getName] 1
+    $iterm disconnect
+  }
+  if {$net ne "NULL"} {
+    unlock $net
+    dict set changed_nets [$net getName] 1
+    $iterm connect $net
+  }
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# the layout keeps bus brackets in names escaped
+proc find_inst {name} {
+  global block
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\[ \\\[ \] \\\]} $name]]
+  }
+  if {$inst eq "NULL"} {
+    utl::error FLW 72 "instance $name is not in the layout"
+  }
+  return $inst
+}
+
+# unused spares by master, and the input tie nets of every cluster
+set spares [dict create]
+set clusters {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {^spare_\d+_tie_low_input$} $name]} {
+    lappend clusters [list [centre $inst] [[$inst findITerm [lindex $::env(TIE_LOW) 1]] getNet] \
+      [[[$block findInst [string map {_low_ _high_} $name]] findITerm [lindex $::env(TIE_HIGH) 1]] getNet]]
+  } elseif {[regexp {^spare_\d+_[a-z0-9]+_\d+$|^metal_revision_spare_\d+$} $name]} {
+    set open 1
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set open 0
+      }
+    }
+    if {$open} {
+      dict lappend spares [[$inst getMaster] getName] $inst
+    }
+  }
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc nearest_spare {masters point} {
+  global spares
+  set best {}
+  foreach master $masters {
+    if {![dict exists $spares $master]} continue
+    foreach inst [dict get $spares $master] {
+      if {$best eq {} || [distance [centre $inst] $point] < [distance [centre $best] $point]} {
+        set best $inst
+      }
+    }
+  }
+  if {$best eq {}} {
+    utl::error FLW 73 "no unused spare of $masters left"
+  }
+  dict set spares [[$best getMaster] getName] [lsearch -all -inline -not -exact [dict get $spares [[$best getMaster] getName]] $best]
+  return $best
+}
+
+proc nearest_tie_net {point value} {
+  global clusters
+  set best {}
+  foreach cluster $clusters {
+    if {$best eq {} || [distance [lindex $cluster 0] $point] < [distance [lindex $best 0] $point]} {
+      set best $cluster
+    }
+  }
+  return [lindex $best [expr {$value ? 2 : 1}]]
+}
+
+# a reference of the plan: a layout net by its driver pin, a port, a
+# mapped cell's output or a constant
+set assigned [dict create]
+proc ref_point {ref} {
+  global assigned block
+  switch [lindex $ref 0] {
+    net {
+      return [centre [find_inst [lindex $ref 1]]]
+    }
+    port {
+      set bterm [port_bterm [lindex $ref 1] [lindex $ref 2]]
+      set box [$bterm getBBox]
+      return [list [$box xMin] [$box yMin]]
+    }
+    cell {
+      return [centre [dict get $assigned [lindex $ref 1]]]
+    }
+  }
+  return {}
+}
+
+proc port_bterm {name index} {
+  global block
+  foreach candidate [list "$name\[$index\]" $name] {
+    set bterm [$block findBTerm $candidate]
+    if {$bterm ne "NULL"} {
+      return $bterm
+    }
+  }
+  utl::error FLW 74 "port $name $index is not in the layout"
+}
+
+set new_nets 0
+proc ref_net {ref point} {
+  global assigned block new_nets
+  switch [lindex $ref 0] {
+    net {
+      set net [[[find_inst [lindex $ref 1]] findITerm [lindex $ref 2]] getNet]
+      if {$net eq "NULL"} {
+        utl::error FLW 75 "leaf [lindex $ref 1]/[lindex $ref 2] drives no net"
+      }
+      return $net
+    }
+    port {
+      return [[port_bterm [lindex $ref 1] [lindex $ref 2]] getNet]
+    }
+    cell {
+      set iterm [[dict get $assigned [lindex $ref 1]] findITerm [lindex $ref 2]]
+      if {[$iterm getNet] eq "NULL"} {
+        set net [odb::dbNet_create $block metal_eco_net_$new_nets]
+        incr new_nets
+        connect_pin $iterm $net
+      }
+      return [$iterm getNet]
+    }
+    const {
+      return [nearest_tie_net $point [lindex $ref 1]]
+    }
+  }
+}
+
+proc mean_point {points} {
+  set points [lmap point $points {expr {$point eq {} ? [continue] : $point}}]
+  if {[llength $points] == 0} {
+    return {}
+  }
+  set x 0
+  set y 0
+  foreach point $points {
+    incr x [lindex $point 0]
+    incr y [lindex $point 1]
+  }
+  return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+}
+
+# where each mapped cell is wanted: beside its inputs and its roots
+set root_points [dict create]
+foreach root $plan_roots {
+  set ref [lrange $root 3 end]
+  if {[lindex $ref 0] eq "cell"} {
+    dict lappend root_points [lindex $ref 1] [centre [find_inst [lindex $root 1]]]
+  }
+}
+
+# mapped cells onto the nearest unused spare of their master
+set used {}
+foreach cell $plan_cells {
+  lassign $cell id master
+  set points [lmap pin [dict get $plan_pins $id] {ref_point [lindex $pin 1]}]
+  if {[dict exists $root_points $id]} {
+    lappend points {*}[dict get $root_points $id]
+  }
+  set point [mean_point $points]
+  if {$point eq {}} {
+    utl::error FLW 76 "mapped cell $id has no placed input or load"
+  }
+  set spare [nearest_spare [list $master] $point]
+  dict set assigned $id $spare
+  lappend used [list $id $master [$spare getName] {*}$point]
+}
+foreach cell $plan_cells {
+  lassign $cell id master
+  set spare [dict get $assigned $id]
+  foreach pin [dict get $plan_pins $id] {
+    lassign $pin pin_name ref
+    connect_pin [$spare findITerm $pin_name] [ref_net $ref [centre $spare]]
+  }
+}
+
+# the roots: a changed net takes its new driver, or a changed load moves
+# to its new net; old drivers are checked for use afterwards
+set candidates {}
+foreach root $plan_roots {
+  lassign $root mode inst_name pin_name
+  set ref [lrange $root 3 end]
+  set iterm [[find_inst $inst_name] findITerm $pin_name]
+  set net [$iterm getNet]
+  set point [centre [$iterm getInst]]
+  if {$mode eq "drive"} {
+    if {$net eq "NULL"} {
+      utl::error FLW 77 "root driver $inst_name/$pin_name drives no net"
+    }
+    lappend candidates [$iterm getInst]
+    connect_pin $iterm NULL
+    set source NULL
+    if {[lindex $ref 0] eq "cell"} {
+      set source [[dict get $assigned [lindex $ref 1]] findITerm [lindex $ref 2]]
+    }
+    if {$source ne "NULL" && [$source getNet] eq "NULL"} {
+      connect_pin $source $net
+    } elseif {[lindex $ref 0] eq "const"} {
+      # a tie of the wanted value: the metal revision's own spare tie
+      # stands beside its bit, otherwise the nearest cluster's
+      set pattern [expr {[lindex $ref 1] ? "TIEHI*" : "TIELO*"}]
+      set masters [lmap master [dict keys $spares] {expr {[string match $pattern $master] ? $master : [continue]}}]
+      set tie [nearest_spare $masters $point]
+      lappend used [list tie [[$tie getMaster] getName] [$tie getName] {*}$point]
+      connect_pin [lindex [lmap term [$tie getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0] $net
+    } else {
+      # the net's loads move onto an existing net
+      if {[llength [$net getBTerms]] > 0} {
+        utl::error FLW 78 "root net [$net getName] reaches a port and cannot be merged"
+      }
+      set target [ref_net $ref $point]
+      foreach load [$net getITerms] {
+        connect_pin $load $target
+      }
+    }
+  } else {
+    if {$net ne "NULL"} {
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL"} {
+        lappend candidates [$driver getInst]
+      }
+    }
+    connect_pin $iterm [ref_net $ref $point]
+  }
+}
+
+# cells that the change leaves unused: output open, inputs on the nearest
+# cluster's low tie, and their own drivers checked in turn
+set freed {}
+while {[llength $candidates] > 0} {
+  set inst [lindex $candidates 0]
+  set candidates [lrange $candidates 1 end]
+  if {[lsearch -exact $freed [$inst getName]] >= 0 || [[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
+  if {[string match spare_* [$inst getName]]} continue
+  set in_use 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set net [$iterm getNet]
+      if {[llength [$net getBTerms]] > 0 || [llength [$net getITerms]] > 1} {
+        set in_use 1
+      }
+    }
+  }
+  if {$in_use} continue
+  lappend freed [$inst getName]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    if {[$iterm isOutputSignal]} {
+      connect_pin $iterm NULL
+    } elseif {[$iterm isInputSignal]} {
+      set driver [$net getFirstOutput]
+      connect_pin $iterm [nearest_tie_net [centre $inst] 0]
+      if {$driver ne "NULL"} {
+        lappend candidates [$driver getInst]
+      }
+    }
+  }
+}
+
+# nets left without any connection go
+set removed_nets {}
+foreach name [dict keys $changed_nets] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    lappend removed_nets $name
+    odb::dbNet_destroy $net
+  }
+}
+foreach inst $locked_insts {
+  $inst setDoNotTouch 1
+}
+foreach name $locked_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    $net setDoNotTouch 1
+  }
+}
+
+set report [open $reports/changes.txt w]
+foreach entry $used {
+  lassign $entry id master spare x y
+  puts $report [format "used %-4s %-24s %-28s near (%.3f, %.3f)" $id $master $spare \
+    [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]]
+}
+foreach name $freed {
+  puts $report "freed $name [[[$block findInst $name] getMaster] getName]"
+}
+foreach name [lsort [dict keys $changed_nets]] {
+  puts $report "net $name[expr {$name in $removed_nets ? " removed" : ""}]"
+}
+close $report
+step_done connect
+
+# the changed nets' wires are taken up and routed again. The detailed
+# router keeps every wire that it reads and routes the nets without one,
+# but runs pin access and each of its iterations over the whole die: about
+# an hour at four threads on this block. It writes the nets of a nondefault
+# rule back without the taper flag on their pin vias, in the same places
+if {$route} {
+  foreach name [dict keys $changed_nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  step_done global_route
+  detailed_route -output_drc $reports/drc.rpt -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1
+  step_done detailed_route
+  tee -quiet -file $reports/antennas.txt {check_antennas -verbose}
+}
+
+# no instance added, removed, moved or resized, and no other net's wire lost
+set faults {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $base_cells $name]} {
+    lappend faults "added $name"
+  } elseif {[dict get $base_cells $name] ne [instance_state $inst]} {
+    lappend faults "changed $name: [dict get $base_cells $name] -> [instance_state $inst]"
+  }
+}
+if {[llength [$block getInsts]] != [dict size $base_cells]} {
+  lappend faults "[dict size $base_cells] instances before, [llength [$block getInsts]] after"
+}
+set rerouted {}
+set lost {}
+dict for {name data} $base_wires {
+  set net [$block findNet $name]
+  if {[dict exists $changed_nets $name]} continue
+  if {$net eq "NULL"} {
+    lappend faults "net $name removed"
+  } elseif {$route && $data ne {} && [$net getWire] eq "NULL"} {
+    lappend lost $name
+  } elseif {$route && $data ne [wire_data $net]} {
+    lappend rerouted $name
+  }
+}
+set unrouted {}
+if {$route} {
+  foreach name [dict keys $changed_nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+      lappend unrouted $name
+    }
+  }
+}
+set markers 0
+if {$route && [file exists $reports/drc.rpt]} {
+  set file [open $reports/drc.rpt]
+  set markers [regexp -all -line {^\s*violation type} [read $file]]
+  close $file
+}
+set summary [open $reports/summary.txt w]
+puts $summary "mapped cells placed on spares: [llength $used]"
+puts $summary "cells left unused and tied: [llength $freed]"
+puts $summary "nets changed: [dict size $changed_nets] ([llength $removed_nets] removed, $new_nets new)"
+puts $summary "other nets with new wires: [llength $rerouted] [lrange $rerouted 0 49]"
+puts $summary "other nets that lost their wires: [llength $lost] [lrange $lost 0 49]"
+puts $summary "changed nets left unrouted: [llength $unrouted] [lrange $unrouted 0 49]"
+puts $summary "detailed route violations: $markers"
+puts $summary "instance faults: [llength $faults]"
+close $summary
+set file [open $out/changed_nets.txt w]
+puts $file [join [lsort [dict keys $changed_nets]] \n]
+close $file
+if {[llength $faults] > 0} {
+  utl::error FLW 79 "the change is not metal-only:\n[join [lrange $faults 0 19] \n]"
+}
+if {[llength $lost] > 0 || [llength $unrouted] > 0} {
+  utl::error FLW 80 "[llength $lost] other nets lost their wires, [llength $unrouted] changed nets are unrouted"
+}
+step_done check
+
+write_db $out/$design.odb
+step_done write
+close $steps
