@@ -303,11 +303,12 @@ if {$step ne "route"} {
   if {$step eq "clock"} {
     buffer_slow_clock_pins $reports/clock_pins.txt
   } elseif {$step eq "setup"} {
-    # the scan enable tree is a constant in the functional constraints, and
-    # repair leaves its slew alone until the case analysis is lifted
-    unset_case_analysis [get_ports scan_en]
+    # the test ports' trees are constants in the functional constraints, and
+    # repair leaves their slew alone until the case analysis is lifted (r23:
+    # 0.62 ns on the test_mode net)
+    unset_case_analysis [get_ports {scan_en test_mode}]
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN_PCT) -cap_margin $::env(ECO_SLEW_MARGIN_PCT)
-    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns $::env(REPAIR_TNS_PCT)
   } else {
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PCT)
