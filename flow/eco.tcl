@@ -98,13 +98,9 @@ proc buffer_slow_clock_pins {file} {
   set report [open $file w]
   foreach pin [all_registers -clock_pins] {
     set slew [get_property $pin slew_max]
-    if {$slew <= $limit} continue
-    # spare flops are left as the tree built them
-    if {[[[sta::sta_to_db_pin $pin] getInst] isDoNotTouch]} {
-      puts $report [format "%-56s %7.1f ps  %s  left, a spare" [get_full_name $pin] $slew [get_full_name [get_nets -of_objects $pin]]]
-      continue
+    if {$slew > $limit} {
+      dict lappend groups [get_full_name [get_nets -of_objects $pin]] [list $pin $slew]
     }
-    dict lappend groups [get_full_name [get_nets -of_objects $pin]] [list $pin $slew]
   }
   set count 0
   dict for {net entries} $groups {
@@ -133,8 +129,21 @@ proc buffer_slow_clock_pins {file} {
         lappend pins [lindex $entry 0]
       }
       set name eco_clkbuf_$count
+      # a spare flop keeps its cell and place, and only its clock pin moves
+      # to the new buffer, so its do-not-touch mark is lifted for the move
+      set spares {}
+      foreach pin $pins {
+        set inst [[sta::sta_to_db_pin $pin] getInst]
+        if {[$inst isDoNotTouch]} {
+          $inst setDoNotTouch 0
+          lappend spares $inst
+        }
+      }
       insert_buffer -buffer_cell [lindex $::env(CTS_BUFFERS) 0] -net [get_nets $net] -load_pins $pins \
         -location [list $cx $cy] -buffer_name $name -net_name eco_clknet_$count
+      foreach inst $spares {
+        $inst setDoNotTouch 1
+      }
       foreach entry $members {
         puts $report [format "%-56s %7.1f ps  %s  %s" [get_full_name [lindex $entry 0]] [lindex $entry 1] $net $name]
       }
