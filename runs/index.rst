@@ -256,3 +256,12 @@ Runs
      - 0 (global route)
      - 0 (deck, router check); no slew or capacitance miss
      - 14,735 um2 cells; SIGNOFF PASS (29 checks, 30 under --release); databases byte-equal to r18's; every timed port of the models within 0.01 ps of flat
+   * - r23 REVISION register and spare cells, development build of every stage
+     - 3f923a5 (stage inputs)
+     - GDS, hand-off, project checks, sign-off run
+     - +11.7 (ECO's view, SS)
+     - 0
+     - -10.4 at FF (sign-off, two endpoints into a register file's write enable)
+     - 0 (global route)
+     - 0 (detailed route)
+     - 14,917 um2 cells with 179 um2 of spares; sign-off fails on the test_mode net's slew and the hold miss (runs/r23_spares_revision.rst)

@@ -19,24 +19,44 @@ fills the south band above the sample pins, the correlator the north centre,
 and the least-squares accumulator and solver the middle band. Black lines are
 the clock trunk. The routed layout is `runs/layout.png`.
 
-**Status: signed off, release 1.1.** Run r19 (`runs/r19_release.rst`),
-`make signoff` on a fresh clone with an empty build folder and home, gives
-`SIGNOFF PASS` for brora_dpd in func_f1, func_f2 and scan_shift at SS, TT
-and FF on one routed database, with 29 checks passing, and every project
-check passes, the read-back of the hand-off views included.
-`signoff run signoff/brora_dpd.toml --release` on the same build gives
-`SIGNOFF PASS` with 30 checks. r19 rebuilt release 1.0's layout byte for
-byte (the GDS but for its time stamps) and every view in `views/`.
+**Status: release 1.1 is signed off; release 1.2 is built but not yet
+signed off.** Release 1.1 (commit cc993fc) was signed off by run r19
+(`runs/r19_release.rst`): `make signoff` on a fresh clone with an empty
+build folder and home gave `SIGNOFF PASS` for brora_dpd in func_f1, func_f2
+and scan_shift at SS, TT and FF on one routed database, with 29 checks
+passing and every project check passing, the read-back of the hand-off views
+included, and `signoff run signoff/brora_dpd.toml --release` on the same
+build gave `SIGNOFF PASS` with 30 checks. Release 1.0 (commit fbc4b8c, run
+r18) and release 1.1 stay buildable from their commits.
 
-Release 1.1 is commit cc993fc. It keeps release 1.0's layout and changes the
-hand-off and the flow around it: timing models that carry the block's
-on-chip variation, arcs for the forwarded clock `axi_aclk`, a read-back
-that compares every port, and stages that are written whole. r19 was started
-on f596096 and fast-forwarded to cc993fc during its detailed route; no stage
-input differs between the two. Release 1.0 (commit fbc4b8c, run r18,
-`runs/r18_release.rst`) stays buildable from its commit. The commits after
-cc993fc add records, documents and the script that places DRC windows in the
-die's grid (`scripts/drc_windows.py`), which no make target runs.
+The commits after release 1.1 prepare release 1.2, a base layout ready for
+metal-only changes, and the metal-only change that is to follow it as
+release 1.3:
+
+- a read-only `REVISION` register at 0x050 (interface, section Register
+  map) with a base field and a metal field; each metal bit comes from a kit
+  tie cell, with a tie of the other value placed beside it, so that metal
+  alone can change the bit (review case S5);
+- 83 spare clusters placed by the floorplan stage, each with two inverters,
+  two NAND2, two NOR2, an AOI21, an OAI21, an AO22 (the kit has no 2:1
+  multiplexer), a buffer, two scan flops, a set-reset flop and a tie of
+  each value, within 25 um of every register and at about 1.3% of the
+  standard-cell area (plan, section Spare cells), checked by
+  `make check-spares`;
+- the metal-only ECO stage (`make metal-eco-final`, `flow/metal_eco.mk`):
+  the patch in `eco/` applied to copies of the RTL and the bench, their
+  synthesis, the changed cones mapped onto spare and tie cells with only
+  connections changed, the changed nets routed again, and the final views,
+  with its own sign-off configuration (`signoff/brora_dpd_metal.toml`, with
+  `[frozen]`);
+- timing models corrected over eight input drivers and twelve output loads,
+  with the reset pins' arcs, and a read-back at a second set of top
+  conditions (`runs/handoff_readback.rst`).
+
+Run r23 built the release 1.2 layout in a development build folder
+(`runs/r23_spares_revision.rst`); the figures in the last column of the
+table below are its own. Release 1.2 is signed off only by a `make signoff`
+on a fresh clone of its commit, which has not been run yet.
 
 ## RTL freeze
 
@@ -50,39 +70,42 @@ failing test.
 
 ## Targets
 
-Figures from the release run r19 (`make signoff` on a clean clone, release
-1.1 at commit cc993fc), unless a row names another run. r17 and r18 gave the
-same figures.
+Figures of release 1.1 come from its release run r19 (`make signoff` on a
+clean clone at commit cc993fc), unless a row names another run; r17 and r18
+gave the same figures. The last column comes from run r23, the first build
+of release 1.2's layout (the revision register and the spare cells), whose
+sign-off fails on the three items in bold, which stand in
+`signoff/pending`; the ECO changes that address them have not been run yet.
 
-| target | limit | measured | source |
-|---|---|---|---|
-| throughput | 8 samples per cycle | 8.000 | bench `test=workload` |
-| latency, input pin to output pin | at most 10 core cycles | 10 | every bench run |
-| update length | 6,000 + 96,000 / lanes (30,000 at 4 lanes) | 22,846 in `test=workload` | bench |
-| lag lanes | 4 to 16 | 4 | r01 |
-| cells | about 50,000 (estimate) | 95,895 synthesized, 106,533 placed on the final layout | r19 |
-| setup at SS, all modes | met | +2.3 ps func_f1, +229.5 ps func_f2, +4,286.8 ps scan_shift | sign-off |
-| hold at FF (and TT, SS), all modes | met | +9.2 ps at FF, +18.6 ps at TT, +31.0 ps at SS in every mode | sign-off |
-| slew, capacitance | within the Liberty limits | none over in any mode or corner | sign-off |
-| SLVT share | at most 35% of cells | 8.17% (8,699 of 106,533 cells) on the final layout | `make check-slvt` |
-| starting utilization | 53% | 53.01% at the floorplan | r07 |
-| outline | twice as wide as tall, long side south; die area at most 47,889 um2 | 309.48 x 154.74 um die, 47,888.9 um2 | sign-off goals |
-| signal routing | M1 to M7 | M2 to M7, pins on M1; 0 global-route overflow, 0 detailed-route violations, 0 markers in the sign-off's router check | r19 |
-| core_clk insertion from either pin | at most 350 ps | 327.1 ps at SS (F2), banks and register files included | `make check-clocks-final` |
-| insertion from clk_f1 and clk_f2 | within 20 ps | 3.3 ps at SS, 2.5 ps at FF | `make check-clocks-final` |
-| skew per domain | at most 80 ps | core_clk 74.7 ps, aclk 33.2 ps, orx_clk 30.4 ps at SS, the same in scan_shift | `make check-clocks-final` |
-| aclk insertion | at most 420 ps | 408.4 ps at SS in F2 | `make check-clocks-final` |
-| clock-pin slew at TT | at most 60 ps | 39.7 ps | sign-off |
-| static IR drop | at most 3% per rail | 2.42% on VDD, 1.63% on VSS | sign-off |
-| power at TT, workload | | 120.9 mW, of which the macros about 83 mW (estimate: typical-only macro views) | sign-off |
-| clock switch, shortest core_clk phase | at least 452 ps | 452 ps high and low, both directions of the switch | `make check-switch-clock` (CI) |
-| scan chains | every flop but the reset synchronizers' first stages | 8 chains of 1,517 or 1,518 flops, 7 lockup latches | scan stage |
-| scan shift through every chain | passes | SCAN SHIFT PASS on the final netlist, 1,758 shift cycles | `make check-scan-final` |
-| four-state control outputs after reset | none unknown | none, divider starting at 0 and at 1 | `make check-four-state` |
-| bench coverage | 90% of lines and branches | 97.7% | CI |
-| mutants caught | 85% of all, 70% of control | 96.7% and 95% | CI |
-| sign-off in func_f1, func_f2, scan_shift at SS and FF | SIGNOFF PASS | `SIGNOFF PASS`, 29 checks; 30 under `--release` | r19 |
-| timing models against the flat design | | every timed port and edge within 0.01 ps, every mode at SS and FF | `make readback` in r19 |
+| target | limit | release 1.1, r19 | source | release 1.2 layout, r23 (development build) |
+|---|---|---|---|---|
+| throughput | 8 samples per cycle | 8.000 | bench `test=workload` | 8 (sign-off bench) |
+| latency, input pin to output pin | at most 10 core cycles | 10 | every bench run | 10 |
+| update length | 6,000 + 96,000 / lanes (30,000 at 4 lanes) | 22,846 in `test=workload` | bench | 22,846 |
+| lag lanes | 4 to 16 | 4 | r01 | 4 |
+| cells | about 50,000 (estimate) | 95,895 synthesized, 106,533 placed on the final layout | r19 | 95,964 synthesized (the revision register adds 69), 108,009 on the final layout with 1,411 spare cells |
+| setup at SS, all modes | met | +2.3 ps func_f1, +229.5 ps func_f2, +4,286.8 ps scan_shift | sign-off | +11.7 ps func_f1, +262.3 ps func_f2, +4,308.2 ps scan_shift |
+| hold at FF (and TT, SS), all modes | met | +9.2 ps at FF, +18.6 ps at TT, +31.0 ps at SS in every mode | sign-off | **-10.4 ps at FF** (2 endpoints, pending), +12.0 ps at TT, +34.2 ps at SS |
+| slew, capacitance | within the Liberty limits | none over in any mode or corner | sign-off | **15 pins of the test_mode net over** (pending) |
+| SLVT share | at most 35% of cells | 8.17% (8,699 of 106,533 cells) on the final layout | `make check-slvt` | 7.48% (8,079 of 108,009 cells) |
+| starting utilization | 53% | 53.01% at the floorplan | r07 | 53.02% at the floorplan |
+| outline | twice as wide as tall, long side south; die area at most 47,889 um2 | 309.48 x 154.74 um die, 47,888.9 um2 | sign-off goals | the same die |
+| signal routing | M1 to M7 | M2 to M7, pins on M1; 0 global-route overflow, 0 detailed-route violations, 0 markers in the sign-off's router check | r19 | 0 overflow, 0 violations, sign-off routing check passes |
+| core_clk insertion from either pin | at most 350 ps | 327.1 ps at SS (F2), banks and register files included | `make check-clocks-final` | 328.1 ps at SS (F2) |
+| insertion from clk_f1 and clk_f2 | within 20 ps | 3.3 ps at SS, 2.5 ps at FF | `make check-clocks-final` | 4.8 ps at SS, 3.3 ps at FF |
+| skew per domain | at most 80 ps | core_clk 74.7 ps, aclk 33.2 ps, orx_clk 30.4 ps at SS, the same in scan_shift | `make check-clocks-final` | core_clk 60.3 ps, aclk 12.0 ps, orx_clk 19.7 ps at SS |
+| aclk insertion | at most 420 ps | 408.4 ps at SS in F2 | `make check-clocks-final` | 373.2 ps at SS in F2 |
+| clock-pin slew at TT | at most 60 ps | 39.7 ps | sign-off | **75.4 ps at four spare flops** (pending) |
+| static IR drop | at most 3% per rail | 2.42% on VDD, 1.63% on VSS | sign-off | 2.43% on VDD, 1.64% on VSS |
+| power at TT, workload | | 120.9 mW, of which the macros about 83 mW (estimate: typical-only macro views) | sign-off | 121.6 mW |
+| clock switch, shortest core_clk phase | at least 452 ps | 452 ps high and low, both directions of the switch | `make check-switch-clock` (CI) | 452 ps (CI) |
+| scan chains | every flop but the reset synchronizers' first stages | 8 chains of 1,517 or 1,518 flops, 7 lockup latches | scan stage | 8 chains, 12,140 flops, spares kept off |
+| scan shift through every chain | passes | SCAN SHIFT PASS on the final netlist, 1,758 shift cycles | `make check-scan-final` | SCAN SHIFT PASS, 1,758 shift cycles |
+| four-state control outputs after reset | none unknown | none, divider starting at 0 and at 1 | `make check-four-state` | none |
+| bench coverage | 90% of lines and branches | 97.7% | CI | passes (sign-off coverage) |
+| mutants caught | 85% of all, 70% of control | 96.7% and 95% | CI | passes (sign-off mutants) |
+| sign-off in func_f1, func_f2, scan_shift at SS and FF | SIGNOFF PASS | `SIGNOFF PASS`, 29 checks; 30 under `--release` | r19 | `SIGNOFF FAIL` on the three items above (26 checks pass) |
+| timing models against the flat design | | every timed port and edge within 0.01 ps, every mode at SS and FF | `make readback` in r19 | not read back on r23 |
 
 ## What is closed and what is open
 
@@ -125,10 +148,39 @@ Closed:
   again at the next make (`runs/r21_stopped_stage.rst`);
 - release 1.0 (commit fbc4b8c), signed off by r18, and release 1.1 (commit
   cc993fc), signed off by r19.
+- the `REVISION` register in the RTL, the interface and the bench (read
+  after reset, under traffic and after each reset alone), and the spare
+  clusters and metal revision ties in the floorplan and placement stages,
+  with `make check-spares`, which CI runs on the placed design and which
+  fails on `tests/cases/spares_broken.tcl`'s layout;
+- the read-back at a second set of top conditions (BUFx2 drivers, 15 and
+  20 fF loads, port delays 20 ps later) and the reset pins' arcs: on release
+  1.1's layout the corrected models stay within 0.53 ps of the flat design
+  at every port there, and release 1.1's own models fail it at 3,207 port
+  edges (`runs/handoff_readback.rst`).
 
 Open:
-- setup (+2.3 ps), hold at FF (+9.2 ps), core_clk skew (74.7 ps against
-  80) and aclk insertion (408.4 ps against 420) pass with little margin;
+- release 1.2 is not signed off. Its first layout, r23, fails the sign-off
+  on the test_mode net's slew, a hold miss of 10.4 ps at FF into a register
+  file's write enable after the ECO's whole route, and four spare flops'
+  clock-pin slew at TT (`signoff/pending`, `runs/r23_spares_revision.rst`).
+  The ECO now repairs the test_mode net and buffers the spare clock pins;
+  the hold miss needs a repair after the ECO's route, not yet written. The
+  timing models of r23's layout were written but not committed, and
+  `views/` keeps release 1.1's;
+- release 1.3, the metal-only change of the revision's metal field, is not
+  made. The ECO stage and its sign-off configuration exist and passed the
+  sign-off's frozen and equivalence checks on copies of an earlier placed
+  database of r23, for the revision change and for the logic test in
+  `tests/cases/eco_logic.patch`; its run on a routed base is not recorded.
+  Its detailed route reads and checks the whole die (about an hour), and on
+  release 1.1's layout it dropped the taper flag of 2,292 vias on 179 clock
+  nets that the change did not touch. The cone search decides by random
+  simulation which nets are unchanged, and it cannot add a register or
+  change an output port that had no driver to replace;
+- in release 1.1, setup (+2.3 ps), hold at FF (+9.2 ps), core_clk skew
+  (74.7 ps against 80) and aclk insertion (408.4 ps against 420) pass with
+  little margin;
 - two mutants of the sign-off's sample survive, the same two changes that
   runs r03 and r05 recorded: the observation acknowledge one synchronizer
   stage short, and a unit clock that keeps running after its tail. At the
@@ -136,13 +188,10 @@ Open:
   the reference capture always ends after the observation capture, and an
   idle unit's results hold while its clock runs, so only power changes
   (`runs/r20_mutant_survivors.rst`). No test was written;
-- the model correction holds at the written constraints' drivers and loads,
-  which are the specification's. With BUFx2 drivers and 15 and 20 fF loads
-  (a trial at func_f1 SS) every group's worst slack stays within 1.6 ps of
-  the flat design's, but single DAC outputs read up to 16.5 ps better for
-  hold, because the models' input constraints are scalar and their output
-  tables follow the last driver cell against a lumped load. The reset pins'
-  arcs are left as written, uncorrected;
+- the models' corrections are measured at eight input drivers and twelve
+  output loads; between them a port can read up to 0.53 ps better than the
+  flat design, the load on `axi_aclk` and the clock pins' drivers were not
+  varied, and the reset pins' arcs follow each pin's worst arc only;
 - DRC has been run on 321 of the die's 496 windows: the sign-off draws 100
   a run, and ten more seeds on release 1.0's GDS found nothing to judge,
   with only two new windows in the tenth. Of the 175 never drawn, 139 lie half or
@@ -170,6 +219,8 @@ make views          # copies the hand-off views into views/
 make floorplan-image  # runs/floorplan.png from the final layout
 make integration-figures  # the integration notes' tables from a finished run
 make readback       # the hand-off views read as the top reads them, port by port
+make check-spares   # spare reach and share, metal revision ties, on the final layout
+make metal-eco-final  # the metal-only change of eco/ on the final layout (build/metal_eco)
 make signoff        # all of the above from a clean checkout, the sign-off run,
                     # the project's own checks and the read-back (hours; outside CI)
 make ci             # what CI runs (the test command)
@@ -215,6 +266,8 @@ pytest, jq, the ORFS ASAP7 platform (`$FLOW_HOME/platforms/asap7`) and the
 | `flow/` | Yosys, OpenROAD and KLayout scripts, one per stage, and their settings |
 | `scripts/` | the project's own checks |
 | `views/` | hand-off views written by `make handoff` (generated) |
-| `signoff/` | sign-off configuration, locked limits, drop-analysis feed points (generated by `make bumps`) and open items |
+| `signoff/` | sign-off configurations (the block, the metal release), locked limits, drop-analysis feed points (generated by `make bumps`) and open items |
+| `eco/` | the metal-only change, as a patch to the RTL and the bench |
+| `tests/cases/` | test inputs: a broken spare layout, a logic change for the ECO stage |
 | `doc/` | plan, interface, review table, integration notes |
 | `runs/` | run table and records |
