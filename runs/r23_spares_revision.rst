@@ -11,6 +11,11 @@ release build's, and stages were run again as the scripts below were fixed.
 Floorplan
 ---------
 
+.. image:: r23_floorplan.png
+
+The picture (``make floorplan-image`` on r23's final layout) draws each
+spare cluster enlarged in magenta over the units' cells.
+
 The revision register adds 69 cells and 6.1 um2 to the netlist (95,964
 cells, 12,605.6 um2), so the outline stays as it was and the floorplan
 reads 53.02%. The first versions of the spare placement failed:
