@@ -89,7 +89,7 @@ GROUTE_SETTINGS = $(COMMON_SETTINGS) DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTIN
   HOLD_MAX_BUFFER_PCT
 DROUTE_SETTINGS = $(COMMON_SETTINGS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_MIN_LAYER CLOCK_MAX_LAYER ROUTE_THREADS DROUTE_END_ITER FILL_CELLS
 ECO_SETTINGS = $(COMMON_SETTINGS) DONT_USE_CELLS CTS_WIRE_LAYER MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_MIN_LAYER CLOCK_MAX_LAYER ROUTE_THREADS DROUTE_END_ITER FILL_CELLS ECO_CLOCK_SLEW_PS ECO_SLEW_MARGIN_PCT ECO_SETUP_MARGIN_PS ECO_VT_SETUP_MARGIN_PS ECO_VT_MAX_SWAPS \
-  ECO_HOLD_MARGIN_PS REPAIR_TNS_PCT HOLD_MAX_BUFFER_PCT
+  ECO_HOLD_MARGIN_PS ECO_ROUTED_HOLD_MARGIN_PS REPAIR_TNS_PCT HOLD_MAX_BUFFER_PCT
 FINAL_SETTINGS = $(COMMON_SETTINGS) GDS_ALLOW_EMPTY FINAL_SOURCE
 CI_SETTINGS = $(PLACE_SETTINGS)
 
@@ -199,7 +199,7 @@ $(DROUTE_SPEF): $(DROUTE_DB)
 
 $(ECO_DB): $(BUILD_DIR)/eco/inputs.sha $(DROUTE_SPEF)
 	$(stage_start)
-	for step in clock setup hold shift_hold_ff shift_hold_ss route setup_vt hold_vt_func_f1 hold_vt_func_f2 hold_vt_scan_shift; do \
+	for step in clock setup hold shift_hold_ff shift_hold_ss route routed_hold routed_shift_hold_ff routed_shift_hold_ss reroute setup_vt hold_vt_func_f1 hold_vt_func_f2 hold_vt_scan_shift; do \
 	  ECO_STEP=$$step STAGE_DIR=$(@D).partial $(MEASURE) openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit \
 	    -log $(@D).partial/eco_$$step.log flow/eco.tcl || exit 1; \
 	done

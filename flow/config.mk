@@ -167,3 +167,7 @@ export ECO_VT_MAX_SWAPS = 40
 # the hold margin covers the wires of the new buffers, which the ECO
 # estimates until they are routed
 export ECO_HOLD_MARGIN_PS = 15
+# hold is repaired once more on the route's own wires, where only the new
+# buffers' short nets are estimated and the router lays them and moves a
+# few neighbours (r23's route took one path 25.5 ps down, to -10.4 ps)
+export ECO_ROUTED_HOLD_MARGIN_PS = 8

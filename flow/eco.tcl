@@ -1,8 +1,10 @@
 # the routed database's clock-pin slew and last setup and hold misses, one
 # session a step: clock pins at the slow corner, setup with both corners,
 # hold with one corner a session (functional at the fast corner, shift at
-# the fast and at the slow corner), routing, then SLVT swaps on the routed
-# wires at the slow corner and their hold at the fast corner in each mode
+# the fast and at the slow corner), routing, hold again on the new route's
+# wires in the same three sessions with only the new nets routed after,
+# then SLVT swaps on the routed wires at the slow corner and their hold at
+# the fast corner in each mode
 set step $::env(ECO_STEP)
 set sessions {
   clock {corner ss mode func_f1 input droute/brora_dpd}
@@ -11,7 +13,11 @@ set sessions {
   shift_hold_ff {corner ff mode scan_shift input eco/hold}
   shift_hold_ss {corner ss mode scan_shift input eco/shift_hold_ff}
   route {corner both mode func_f1 input eco/shift_hold_ss}
-  setup_vt {corner ss mode func_f1 input eco/route}
+  routed_hold {corner ff mode func_f1 input eco/route wires eco/route}
+  routed_shift_hold_ff {corner ff mode scan_shift input eco/routed_hold wires eco/route}
+  routed_shift_hold_ss {corner ss mode scan_shift input eco/routed_shift_hold_ff wires eco/route}
+  reroute {corner both mode func_f1 input eco/routed_shift_hold_ss}
+  setup_vt {corner ss mode func_f1 input eco/reroute}
   hold_vt_func_f1 {corner ff mode func_f1 input eco/setup_vt}
   hold_vt_func_f2 {corner ff mode func_f2 input eco/setup_vt}
   hold_vt_scan_shift {corner ff mode scan_shift input eco/setup_vt}
@@ -230,7 +236,7 @@ set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 # footprint and wire; the swapped cells' hold is checked at the fast corner
 # in each mode after
 if {$step eq "setup_vt"} {
-  read_timing $out/route.spef
+  read_timing $out/reroute.spef
   set report [open $reports/setup_vt.txt w]
   puts $report [format "worst setup %.1f ps before" [worst_setup]]
   set swaps 0
@@ -271,7 +277,7 @@ if {$step eq "setup_vt"} {
 }
 
 if {[string match hold_vt_* $step]} {
-  read_timing $out/route.spef
+  read_timing $out/reroute.spef
   set file [open $reports/setup_vt.txt]
   set names [regexp -all -inline -line {^swap (\S+) } [read $file]]
   close $file
@@ -294,8 +300,14 @@ if {[string match hold_vt_* $step]} {
   exit
 }
 
-if {$step ne "route"} {
-  read_timing $::env(BUILD_DIR)/droute/$design.spef
+if {$step ni {route reroute}} {
+  # the steps before the route read the detailed route's wires, those after
+  # it the route's own; the wires of nets that a step changes are estimated
+  if {[dict exists $session wires]} {
+    read_timing $out/[file tail [dict get $session wires]].spef
+  } else {
+    read_timing $::env(BUILD_DIR)/droute/$design.spef
+  }
   report_corner_slack $reports/slack_before_$step.txt
   if {$step eq "setup"} {
     hold_exempt_divided_clocks
@@ -319,6 +331,8 @@ if {$step ne "route"} {
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN_PCT) -cap_margin $::env(ECO_SLEW_MARGIN_PCT)
     set_case_analysis 0 [get_ports {scan_en test_mode}]
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns $::env(REPAIR_TNS_PCT)
+  } elseif {[dict exists $session wires]} {
+    repair_timing -hold -hold_margin $::env(ECO_ROUTED_HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PCT)
   } else {
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PCT)
   }
@@ -369,30 +383,56 @@ if {$step ne "route"} {
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(CLOCK_MIN_LAYER)-$::env(CLOCK_MAX_LAYER)
 
-# every signal wire is taken up and the design is routed again on the
-# global route's guides: the hold repair changes about 4,000 cells across
-# the die, and routing in place stopped twice in run r10 on a pin without
-# an access point (DRT-1231) on a net that the repair did not touch
-set taken 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr taken
+if {$step eq "route"} {
+  # every signal wire is taken up and the design is routed again on the
+  # global route's guides: the hold repair changes about 4,000 cells across
+  # the die, and routing in place stopped twice in run r10 on a pin without
+  # an access point (DRT-1231) on a net that the repair did not touch
+  set taken 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr taken
+    }
   }
+  utl::info FLW 47 "wires of $taken nets taken up"
+  detailed_route -output_drc $reports/drc.rpt -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1
+  set prefix ""
+} else {
+  # after the hold steps on the route's wires, only the nets that they
+  # changed are without wires, and every other wire stays; a step that
+  # changed nothing leaves nothing to route (r23: that route moved a hold
+  # path into a register file's write enable by 25.5 ps, to -10.4 ps at
+  # the fast corner, where the steps before it had left 15 ps)
+  set open_nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    lappend open_nets [$net getName]
+  }
+  set summary [open $reports/reroute.txt w]
+  puts $summary "[llength $open_nets] nets to route, every other wire kept"
+  foreach name $open_nets {
+    puts $summary "  $name"
+  }
+  close $summary
+  utl::info FLW 58 "[llength $open_nets] nets to route, every other wire kept"
+  if {[llength $open_nets] > 0} {
+    detailed_route -output_drc $reports/reroute_drc.rpt -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1
+  }
+  set prefix reroute_
 }
-utl::info FLW 47 "wires of $taken nets taken up"
-detailed_route -output_drc $reports/drc.rpt -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 check_supplies
-write_db $out/route.odb
+write_db $out/$step.odb
 
 # timing after the ECO, extracted once the database is written, because
 # extraction drops the router's patches
-extract_routed $out/route.spef
-read_timing $out/route.spef
-report_corner_slack $reports/slack.txt
-tee -quiet -file $reports/paths.txt {report_checks -path_delay max -scenes ss -group_path_count 10 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1}
-tee -quiet -append -file $reports/paths.txt {report_checks -path_delay min -scenes ff -group_path_count 10 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1}
-tee -quiet -file $reports/electrical.txt {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+extract_routed $out/$step.spef
+read_timing $out/$step.spef
+report_corner_slack $reports/${prefix}slack.txt
+tee -quiet -file $reports/${prefix}paths.txt {report_checks -path_delay max -scenes ss -group_path_count 10 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1}
+tee -quiet -append -file $reports/${prefix}paths.txt {report_checks -path_delay min -scenes ff -group_path_count 10 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1}
+tee -quiet -file $reports/${prefix}electrical.txt {report_check_types -max_slew -max_capacitance -max_fanout -violators}
