@@ -56,7 +56,10 @@ release 1.3:
 Run r23 built the release 1.2 layout in a development build folder
 (`runs/r23_spares_revision.rst`); the figures in the last column of the
 table below are its own. Release 1.2 is signed off only by a `make signoff`
-on a fresh clone of its commit, which has not been run yet.
+on a fresh clone of its commit. The candidate commit adds to r23's flow a
+hold repair on the ECO route's own wires with only its new nets routed
+after, and the ECO's test_mode and spare clock-pin repairs, and empties
+`signoff/pending`; its clean-clone run (r24) had not ended at this commit.
 
 ## RTL freeze
 
@@ -164,10 +167,11 @@ Open:
   on the test_mode net's slew, a hold miss of 10.4 ps at FF into a register
   file's write enable after the ECO's whole route, and four spare flops'
   clock-pin slew at TT (`signoff/pending`, `runs/r23_spares_revision.rst`).
-  The ECO now repairs the test_mode net and buffers the spare clock pins;
-  the hold miss needs a repair after the ECO's route, not yet written. The
-  timing models of r23's layout were written but not committed, and
-  `views/` keeps release 1.1's;
+  The ECO now repairs the test_mode net, buffers the spare clock pins and
+  repairs hold again on its route's own wires (on r23's route: two buffers,
+  -10.4 to +8.6 ps estimated); none of the three is yet shown closed by a
+  whole run. The timing models of r23's layout were written but not
+  committed, and `views/` keeps release 1.1's;
 - release 1.3, the metal-only change of the revision's metal field, is not
   made. The ECO stage and its sign-off configuration exist and passed the
   sign-off's frozen and equivalence checks on copies of an earlier placed
