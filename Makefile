@@ -223,9 +223,10 @@ $(FINAL_GDS): $(BUILD_DIR)/final/inputs.sha
 # names another netlist, such as one with a broken chain
 CHECK_SCAN_DIR = $(BUILD_DIR)/check_scan
 CHECK_SCAN_DB ?= $(SCAN_DB)
+CHECK_SCAN_CHAINS ?= $(BUILD_DIR)/scan/reports/chains.txt
 check-scan: $(CHECK_SCAN_DB)
 	mkdir -p $(CHECK_SCAN_DIR)
-	CHECK_SCAN_DB=$(CHECK_SCAN_DB) CHECK_SCAN_CHAINS=$(BUILD_DIR)/scan/reports/chains.txt CHECK_SCAN_DIR=$(CHECK_SCAN_DIR) \
+	CHECK_SCAN_DB=$(CHECK_SCAN_DB) CHECK_SCAN_CHAINS=$(CHECK_SCAN_CHAINS) CHECK_SCAN_DIR=$(CHECK_SCAN_DIR) \
 	  scripts/scan_shift_sim.sh
 
 # insertion delay and skew in both functional modes, one corner a session;
@@ -239,8 +240,9 @@ check-clocks: $(CHECK_CLOCKS_DB)
 # core_clk phases and the output through a switch from F1 to F2 and back,
 # on the RTL with a probe bound onto core_clk
 SWITCH_CLOCK_DIR = $(BUILD_DIR)/switch_clock
+SWITCH_CLOCK_DESIGN ?= design.json
 check-switch-clock:
-	SWITCH_CLOCK_DIR=$(SWITCH_CLOCK_DIR) scripts/switch_clock_sim.sh
+	SWITCH_CLOCK_DIR=$(SWITCH_CLOCK_DIR) SWITCH_CLOCK_DESIGN=$(SWITCH_CLOCK_DESIGN) scripts/switch_clock_sim.sh
 
 # continuous integration: through global placement, with the flow's checks
 $(CI_DB): $(BUILD_DIR)/ci/inputs.sha
@@ -468,5 +470,6 @@ floorplan-image: $(FINAL_GDS)
 	FLOORPLAN_DB=$(FINAL_DB) FLOORPLAN_PNG=runs/floorplan.png \
 	  openroad -python -no_init -no_splash -exit flow/floorplan_image.py
 
-# the metal-only change on the final layout
+# the metal-only change on the final layout, and its sign-off
 include flow/metal_eco.mk
+include flow/metal_signoff.mk

@@ -19,13 +19,14 @@ rm -rf "$obj" "$log" "$build_log"
 for tool in verilator jq make c++ awk timeout; do
   command -v "$tool" >/dev/null || fail "$tool is not on the path"
 done
-[[ -s design.json ]] || fail "design.json is missing; run from the repository root"
-rtl=$(jq -r '.files[]' design.json) || fail "design.json has no file list"
-bench=$(jq -r '.bench.files[]' design.json) || fail "design.json has no bench file list"
-includes=$(jq -r '.inc[], .bench.inc[]' design.json) || fail "design.json has no include list"
-top=$(jq -r '.bench.top' design.json)
-period_ns=$(jq -r '.clocks[] | select(.port == "clk_f1") | .period_ns' design.json)
-[[ -n $rtl && -n $bench && $top != null && -n $period_ns ]] || fail "design.json lacks the sources, bench or clk_f1 period"
+design=${SWITCH_CLOCK_DESIGN:-design.json}
+[[ -s $design ]] || fail "$design is missing; run from the repository root"
+rtl=$(jq -r '.files[]' "$design") || fail "$design has no file list"
+bench=$(jq -r '.bench.files[]' "$design") || fail "$design has no bench file list"
+includes=$(jq -r '.inc[], .bench.inc[]' "$design") || fail "$design has no include list"
+top=$(jq -r '.bench.top' "$design")
+period_ns=$(jq -r '.clocks[] | select(.port == "clk_f1") | .period_ns' "$design")
+[[ -n $rtl && -n $bench && $top != null && -n $period_ns ]] || fail "$design lacks the sources, bench or clk_f1 period"
 
 # the clock mux and OR cells come from the kit's RVT models through
 # wrappers of the SLVT names; the kit's clock gate model needs its timing

@@ -16,3 +16,22 @@ gds = "$eco/final/brora_dpd.gds"
 [frozen]
 start = "$base/final/brora_dpd.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "base_layers"]
+
+# the change's hand-off views, written by make metal-handoff and kept by
+# make metal-views
+
+[[rebuilt]]
+committed = "views/brora_dpd.lef"
+built = "$eco/handoff/brora_dpd.lef"
+
+[[rebuilt]]
+committed = "views/brora_dpd.pins.tsv"
+built = "$eco/handoff/brora_dpd.pins.tsv"
+
+[[rebuilt]]
+committed = "views/brora_dpd_*.sdc"
+built = "$eco/handoff/brora_dpd_*.sdc"
+
+[[rebuilt]]
+committed = "views/brora_dpd_*.lib"
+built = "$eco/handoff/brora_dpd_*.lib"
