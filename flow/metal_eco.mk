@@ -78,10 +78,12 @@ $(METAL_ECO_PLAN): $(METAL_ECO_DIR)/plan/inputs.sha $(KIT_COPY_DIR)/done
 	cat $(@D).partial/summary.txt
 	$(stage_finish)
 
-# connections on the base layout, then the changed nets routed again
+# connections on the base layout, then the changed nets routed in a session
+# of their own on a DEF copy, with every other net held
 $(METAL_ECO_DIR)/eco/inputs.sha: STAGE_SETTINGS = $(COMMON_SETTINGS) TIE_LOW TIE_HIGH MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
   CLOCK_MIN_LAYER CLOCK_MAX_LAYER ROUTE_THREADS DROUTE_END_ITER METAL_ECO_ROUTE
-$(METAL_ECO_DIR)/eco/inputs.sha: $(METAL_ECO_PLAN) $(METAL_ECO_BASE_DB) flow/platform.tcl flow/checks.tcl flow/metal_eco.tcl FORCE
+$(METAL_ECO_DIR)/eco/inputs.sha: $(METAL_ECO_PLAN) $(METAL_ECO_BASE_DB) flow/platform.tcl flow/checks.tcl flow/metal_eco.tcl \
+  flow/metal_eco_route.tcl flow/metal_eco_wires.tcl FORCE
 	$(input_hash)
 
 $(METAL_ECO_DB): $(METAL_ECO_DIR)/eco/inputs.sha

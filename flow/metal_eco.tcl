@@ -1,5 +1,6 @@
 source flow/platform.tcl
 source flow/checks.tcl
+source flow/metal_eco_wires.tcl
 set out $::env(STAGE_DIR)
 set design $::env(DESIGN)
 set reports $out/reports
@@ -19,9 +20,6 @@ proc step_done {name} {
 read_db $::env(METAL_ECO_BASE_DB)
 set block [ord::get_db_block]
 set route $::env(METAL_ECO_ROUTE)
-if {$route && ![grt::have_routes]} {
-  utl::error FLW 70 "the base database holds no global routes"
-}
 step_done read
 
 # the base layout: every instance, and the wire of every signal net
@@ -79,12 +77,6 @@ foreach line [split [read $file] \n] {
   }
 }
 close $file
-
-if {$route} {
-  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-    -clock $::env(CLOCK_MIN_LAYER)-$::env(CLOCK_MAX_LAYER)
-  global_route -start_incremental
-}
 
 # do-not-touch flags are lifted for the change and set again at the end
 set changed_nets [dict create]
@@ -417,22 +409,66 @@ foreach name [lsort [dict keys $changed_nets]] {
 close $report
 step_done connect
 
-# the changed nets' wires are taken up and routed again. The detailed
-# router keeps every wire that it reads and routes the nets without one,
-# but runs pin access and each of its iterations over the whole die: about
-# an hour at four threads on this block. It writes the nets of a nondefault
-# rule back without the taper flag on their pin vias, in the same places
+# the changed nets' wires are taken up and the nets are routed in a
+# session of their own, on a DEF copy in which every other net is held as
+# a special net; the new wires are then copied in. A detailed route here
+# runs pin access and every iteration over the whole die and writes the
+# nets of a nondefault rule back without the taper flag on their pin vias
+set markers 0
+set spliced 0
 if {$route} {
-  foreach name [dict keys $changed_nets] {
+  set route_dir $out/route
+  file mkdir $route_dir
+  set file [open $route_dir/nets.txt w]
+  foreach name [lsort [dict keys $changed_nets]] {
     set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    if {$net eq "NULL"} continue
+    if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
+    puts $file $name
   }
-  global_route -end_incremental
-  step_done global_route
-  detailed_route -output_drc $reports/drc.rpt -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1
-  step_done detailed_route
+  close $file
+  write_def $route_dir/connected.def
+  step_done write_def
+
+  set ::env(METAL_ECO_ROUTE_DIR) $route_dir
+  set ::env(METAL_ECO_ROUTE_DEF) $route_dir/connected.def
+  set ::env(METAL_ECO_ROUTE_NETS) $route_dir/nets.txt
+  if {[catch {exec /usr/bin/time -f "%e s elapsed, %M kB peak" -o $route_dir/resources.txt \
+      openroad -no_init -no_splash -threads $::env(ROUTE_THREADS) -exit -log $route_dir/route.log flow/metal_eco_route.tcl \
+      >& $route_dir/route.out} message]} {
+    utl::error FLW 81 "routing of the changed nets failed ($message), see $route_dir/route.log"
+  }
+  step_done route
+
+  # the new wires, read back after the copy so that both compare line by line
+  set file [open $route_dir/wires.txt]
+  set routed [split [string trim [read $file]] \n]
+  close $file
+  set vias [dict create]
+  foreach entry $routed {
+    if {[lindex $entry 0] eq "via"} {
+      dict set vias [lindex $entry 1] [lindex $entry 2]
+    }
+  }
+  foreach entry $routed {
+    lassign $entry kind name lines
+    if {$kind ne "net"} continue
+    set net [$block findNet $name]
+    if {$net eq "NULL" || ![dict exists $changed_nets $name]} {
+      utl::error FLW 82 "routed net $name is not a changed net of the layout"
+    }
+    set wire [wire_build $net $lines $vias]
+    if {[wire_text $wire] ne $lines} {
+      utl::error FLW 83 "the wire of $name differs from its routed copy"
+    }
+    incr spliced
+  }
+  set file [open $route_dir/reports/drc.rpt]
+  set markers [regexp -all -line {^\s*violation type} [read $file]]
+  close $file
+  step_done splice
   tee -quiet -file $reports/antennas.txt {check_antennas -verbose}
 }
 
@@ -471,16 +507,11 @@ if {$route} {
     }
   }
 }
-set markers 0
-if {$route && [file exists $reports/drc.rpt]} {
-  set file [open $reports/drc.rpt]
-  set markers [regexp -all -line {^\s*violation type} [read $file]]
-  close $file
-}
 set summary [open $reports/summary.txt w]
 puts $summary "mapped cells placed on spares: [llength $used]"
 puts $summary "cells left unused and tied: [llength $freed]"
 puts $summary "nets changed: [dict size $changed_nets] ([llength $removed_nets] removed, $new_nets new)"
+puts $summary "changed nets routed: $spliced"
 puts $summary "other nets with new wires: [llength $rerouted] [lrange $rerouted 0 49]"
 puts $summary "other nets that lost their wires: [llength $lost] [lrange $lost 0 49]"
 puts $summary "changed nets left unrouted: [llength $unrouted] [lrange $unrouted 0 49]"
