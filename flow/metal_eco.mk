@@ -7,6 +7,9 @@ METAL_ECO_BASE_DEF ?= $(METAL_ECO_BASE)/final/$(DESIGN).def
 METAL_ECO_BASE_NETLIST ?= $(METAL_ECO_BASE)/synth/$(DESIGN).v
 # METAL_ECO_ROUTE=0 stops after the connections, for a base database without routes
 METAL_ECO_ROUTE ?= 1
+# rounds of mapping and route, each without the spares that carried
+# violations in the rounds before
+METAL_ECO_ROUNDS ?= 3
 METAL_ECO_MEASURE = /usr/bin/time -f '$@: %e s elapsed, %M kB peak' -a -o $(METAL_ECO_DIR)/resources.txt
 
 # the release build's final views come from its final stage
@@ -81,15 +84,30 @@ $(METAL_ECO_PLAN): $(METAL_ECO_DIR)/plan/inputs.sha $(KIT_COPY_DIR)/done
 # connections on the base layout, then the changed nets routed in a session
 # of their own on a DEF copy, with every other net held
 $(METAL_ECO_DIR)/eco/inputs.sha: STAGE_SETTINGS = $(COMMON_SETTINGS) TIE_LOW TIE_HIGH MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
-  CLOCK_MIN_LAYER CLOCK_MAX_LAYER ROUTE_THREADS DROUTE_END_ITER METAL_ECO_ROUTE
+  CLOCK_MIN_LAYER CLOCK_MAX_LAYER ROUTE_THREADS DROUTE_END_ITER METAL_ECO_ROUTE METAL_ECO_ROUNDS
 $(METAL_ECO_DIR)/eco/inputs.sha: $(METAL_ECO_PLAN) $(METAL_ECO_BASE_DB) flow/platform.tcl flow/checks.tcl flow/metal_eco.tcl \
   flow/metal_eco_route.tcl flow/metal_eco_wires.tcl FORCE
 	$(input_hash)
 
+# each round maps and routes in a folder of its own; one whose route leaves
+# violations at used spares ends with exit code 3, and the next round leaves
+# those spares out. The last clean round's files make up the stage
 $(METAL_ECO_DB): $(METAL_ECO_DIR)/eco/inputs.sha
 	$(stage_start)
-	STAGE_DIR=$(@D).partial METAL_ECO_BASE_DB=$(METAL_ECO_BASE_DB) METAL_ECO_PLAN=$(METAL_ECO_PLAN) METAL_ECO_ROUTE=$(METAL_ECO_ROUTE) \
-	  $(METAL_ECO_MEASURE) openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit -log $(@D).partial/metal_eco.log flow/metal_eco.tcl
+	round=1; while :; do \
+	  mkdir -p $(@D).partial/round_$$round/reports; \
+	  status=0; \
+	  STAGE_DIR=$(@D).partial/round_$$round METAL_ECO_BASE_DB=$(METAL_ECO_BASE_DB) METAL_ECO_PLAN=$(METAL_ECO_PLAN) \
+	    METAL_ECO_ROUTE=$(METAL_ECO_ROUTE) METAL_ECO_ROUND=$$round METAL_ECO_ROUNDS=$(METAL_ECO_ROUNDS) \
+	    METAL_ECO_UNUSABLE=$(@D).partial/unusable.txt METAL_ECO_ROUNDS_LOG=$(@D).partial/reports/rounds.txt \
+	    $(METAL_ECO_MEASURE) openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit \
+	    -log $(@D).partial/round_$$round/metal_eco.log flow/metal_eco.tcl || status=$$?; \
+	  [ $$status -eq 0 ] && break; \
+	  [ $$status -eq 3 ] && [ $$round -lt $(METAL_ECO_ROUNDS) ] || { cat $(@D).partial/reports/rounds.txt 2>/dev/null; exit 1; }; \
+	  round=$$((round + 1)); \
+	done; \
+	cp -rp $(@D).partial/round_$$round/. $(@D).partial/
+	cat $(@D).partial/reports/rounds.txt $(@D).partial/reports/summary.txt
 	$(stage_finish)
 
 # the final stage's scripts on the ECO's database, then the comparison with

@@ -22,6 +22,24 @@ set block [ord::get_db_block]
 set route $::env(METAL_ECO_ROUTE)
 step_done read
 
+# rounds: spares that carried violations in an earlier round are not used,
+# and a round whose route leaves violations at used spares ends with exit
+# code 3 for the next round, as long as rounds are left
+set round [expr {[info exists ::env(METAL_ECO_ROUND)] ? $::env(METAL_ECO_ROUND) : 1}]
+set rounds [expr {[info exists ::env(METAL_ECO_ROUNDS)] ? $::env(METAL_ECO_ROUNDS) : 1}]
+set rounds_log [expr {[info exists ::env(METAL_ECO_ROUNDS_LOG)] ? $::env(METAL_ECO_ROUNDS_LOG) : "$reports/rounds.txt"}]
+set unusable_list [expr {[info exists ::env(METAL_ECO_UNUSABLE)] ? $::env(METAL_ECO_UNUSABLE) : "$reports/unusable.txt"}]
+set unusable [dict create]
+if {[file exists $unusable_list]} {
+  set file [open $unusable_list]
+  foreach line [split [string trim [read $file]] \n] {
+    if {$line ne ""} {
+      dict set unusable [lindex $line 0] [lindex $line 1]
+    }
+  }
+  close $file
+}
+
 # the base layout: every instance, and the wire of every signal net
 proc wire_data {net} {
   set wire [$net getWire]
@@ -137,6 +155,7 @@ foreach inst [$block getInsts] {
     lappend clusters [list [centre $inst] [[$inst findITerm [lindex $::env(TIE_LOW) 1]] getNet] \
       [[[$block findInst [string map {_low_ _high_} $name]] findITerm [lindex $::env(TIE_HIGH) 1]] getNet]]
   } elseif {[regexp {^spare_\d+_[a-z0-9]+_\d+$|^metal_revision_spare_\d+$} $name]} {
+    if {[dict exists $unusable $name]} continue
     set open 1
     foreach iterm [$inst getITerms] {
       if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
@@ -153,19 +172,69 @@ proc distance {a b} {
   return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
 
+# pin access of the unused spares, judged from the base layout's wires of
+# other nets over their pins
+set masters_needed [lsort -unique [lmap cell $plan_cells {lindex $cell 1}]]
+set areas {}
+dict for {master insts} $spares {
+  if {$master ni $masters_needed && ![string match TIE* $master]} continue
+  foreach inst $insts {
+    set box [$inst getBBox]
+    lappend areas [list [expr {[$box xMin] - 200}] [expr {[$box yMin] - 200}] [expr {[$box xMax] + 200}] [expr {[$box yMax] + 200}]]
+  }
+}
+set access_tiles [index_access_shapes $block $areas]
+set m2_tracks [[$block findTrackGrid [[$block getTech] findLayer M2]] getGridY]
+set access_cache [dict create]
+proc spare_covered_pins {inst} {
+  global access_cache access_tiles m2_tracks
+  set name [$inst getName]
+  if {![dict exists $access_cache $name]} {
+    set box [$inst getBBox]
+    set tracks [lmap y $m2_tracks {expr {$y > [$box yMin] && $y < [$box yMax] ? $y : [continue]}}]
+    dict set access_cache $name [covered_pins $inst $access_tiles $tracks]
+  }
+  return [dict get $access_cache $name]
+}
+step_done access
+
+# the spare of the lowest cost: its distance to the wanted point, plus 50
+# um for each pin whose access another net's wire covers. A held wire over
+# an access point that the router takes leaves a short that its iterations
+# do not clear, and a failed round costs a whole route; a spare up to 50 um
+# farther costs only wire length and delay on its few nets. A covered spare
+# is still taken where no other lies within 50 um more for each covered pin
+set access_penalty [expr {50 * [$block getDbUnitsPerMicron]}]
+set passed_over {}
 proc nearest_spare {masters point} {
-  global spares
+  global spares access_penalty passed_over
   set best {}
+  set best_cost 0
+  set candidates {}
   foreach master $masters {
     if {![dict exists $spares $master]} continue
     foreach inst [dict get $spares $master] {
-      if {$best eq {} || [distance [centre $inst] $point] < [distance [centre $best] $point]} {
+      set covered [spare_covered_pins $inst]
+      set near [distance [centre $inst] $point]
+      set cost [expr {$near + $access_penalty * [llength $covered]}]
+      lappend candidates [list $inst $near $covered]
+      if {$best eq {} || $cost < $best_cost} {
         set best $inst
+        set best_cost $cost
       }
     }
   }
   if {$best eq {}} {
     utl::error FLW 73 "no unused spare of $masters left"
+  }
+
+  # nearer spares left for their covered pins
+  set best_near [distance [centre $best] $point]
+  foreach candidate $candidates {
+    lassign $candidate inst near covered
+    if {$near < $best_near} {
+      lappend passed_over [list [$inst getName] [$best getName] $near $best_near $covered]
+    }
   }
   dict set spares [[$best getMaster] getName] [lsearch -all -inline -not -exact [dict get $spares [[$best getMaster] getName]] $best]
   return $best
@@ -395,10 +464,20 @@ foreach name $locked_nets {
 }
 
 set report [open $reports/changes.txt w]
+set scale [expr {double([$block getDbUnitsPerMicron])}]
 foreach entry $used {
   lassign $entry id master spare x y
-  puts $report [format "used %-4s %-24s %-28s near (%.3f, %.3f)" $id $master $spare \
-    [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]]
+  set inst [$block findInst $spare]
+  puts $report [format "used %-4s %-24s %-28s near (%.3f, %.3f) at %.3f um" $id $master $spare \
+    [expr {$x / $scale}] [expr {$y / $scale}] [expr {[distance [centre $inst] [list $x $y]] / $scale}]]
+}
+foreach entry $passed_over {
+  lassign $entry spare chosen near chosen_near covered
+  puts $report [format "passed over %s at %.3f um for %s at %.3f um: covered %s" $spare [expr {$near / $scale}] $chosen \
+    [expr {$chosen_near / $scale}] [join [lmap pin $covered {format "%s by %s" [lindex $pin 0] [join [lindex $pin 1] ,]}] "; "]]
+}
+dict for {name reason} $unusable {
+  puts $report "unusable $name: $reason"
 }
 foreach name $freed {
   puts $report "freed $name [[[$block findInst $name] getMaster] getName]"
@@ -498,12 +577,19 @@ dict for {name data} $base_wires {
     lappend rerouted $name
   }
 }
+
+# a changed net of two pins or more is routed only if its wire touches
+# every pin
 set unrouted {}
+set open_pins {}
 if {$route} {
-  foreach name [dict keys $changed_nets] {
+  foreach name [lsort [dict keys $changed_nets]] {
     set net [$block findNet $name]
-    if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+    if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    set pins [unreached_pins $net]
+    if {[llength $pins] > 0} {
       lappend unrouted $name
+      lappend open_pins {*}[lmap pin $pins {list $name $pin}]
     }
   }
 }
@@ -515,6 +601,9 @@ puts $summary "changed nets routed: $spliced"
 puts $summary "other nets with new wires: [llength $rerouted] [lrange $rerouted 0 49]"
 puts $summary "other nets that lost their wires: [llength $lost] [lrange $lost 0 49]"
 puts $summary "changed nets left unrouted: [llength $unrouted] [lrange $unrouted 0 49]"
+foreach entry $open_pins {
+  puts $summary "  pin not reached: [lindex $entry 1] of [lindex $entry 0]"
+}
 puts $summary "detailed route violations: $markers"
 puts $summary "instance faults: [llength $faults]"
 close $summary
@@ -524,9 +613,44 @@ close $file
 if {[llength $faults] > 0} {
   utl::error FLW 79 "the change is not metal-only:\n[join [lrange $faults 0 19] \n]"
 }
+
+# violations or open pins: the used spares that carry them are rejected
+# for the next round, if one is left
+if {$markers > 0 || [llength $unrouted] > 0} {
+  set used_names [lmap entry $used {lindex $entry 2}]
+  set rejected [marker_spares $route_dir/reports/drc.rpt [lmap name $used_names {$block findInst $name}]]
+  foreach entry $open_pins {
+    set inst_name [file dirname [lindex $entry 1]]
+    if {$inst_name in $used_names} {
+      dict lappend rejected $inst_name "pin [lindex $entry 1] not reached"
+    }
+  }
+  set log [open $rounds_log a]
+  puts $log "round $round: $markers violations, [llength $unrouted] changed nets unrouted, spares used: [join $used_names {, }]"
+  dict for {name reasons} $rejected {
+    puts $log "round $round: rejected $name: [join $reasons {; }]"
+  }
+  if {$round < $rounds && [dict size $rejected] > 0} {
+    set file [open $unusable_list a]
+    dict for {name reasons} $rejected {
+      puts $file [list $name "round $round: [join $reasons {; }]"]
+    }
+    close $file
+    puts $log "round $round: mapping and route again"
+    close $log
+    exit 3
+  }
+  close $log
+}
 if {[llength $lost] > 0 || [llength $unrouted] > 0} {
   utl::error FLW 80 "[llength $lost] other nets lost their wires, [llength $unrouted] changed nets are unrouted"
 }
+if {$markers > 0} {
+  utl::error FLW 84 "the route of the changed nets leaves $markers violations in round $round of $rounds, see $route_dir/reports/drc.rpt"
+}
+set log [open $rounds_log a]
+puts $log "round $round: clean, spares used: [join [lmap entry $used {lindex $entry 2}] {, }]"
+close $log
 step_done check
 
 write_db $out/$design.odb
