@@ -498,6 +498,26 @@ block from one shared tie. After global placement the placement stage puts
 a tie of the other value beside each of them, so that a metal change can
 move the bit onto it. Both ties and the bit's net are marked do-not-touch.
 
+A metal-only change starts from a patch to the RTL and the bench (``eco/``),
+applied to copies of both; the base RTL stays as it is, so the base layout
+builds from the same files as before. The ECO stage synthesizes the copies
+with the synthesis stage's script and settings, finds the changed points
+and the base nets that the new cones can start from by random simulation of
+both netlists, proves by SAT that each new cone built on those nets has the
+patched netlist's function, and maps each changed cone onto the spare kinds
+alone. The sign-off's equivalence check then compares the whole result with
+the patched netlist. Each
+mapped cell takes the nearest unused spare of its kind whose pins the base
+wiring leaves reachable; a spare whose pins another net's M1 or M2 shapes
+cover costs 50 um more, since a short there costs a whole new route. Only
+connections change: no cell is added, moved, resized or removed. The changed
+nets are then routed in a session of their own on a copy of the layout in
+which every other net is held as a special net with its own shapes, and
+their wires are copied back. The stage fails on any routing violation or
+unreached pin after at most three rounds, each leaving out the spares that
+carried violations in the rounds before, and on any other net whose wiring
+changed.
+
 Power grid
 ----------
 

@@ -173,15 +173,26 @@ Open:
   whole run. The timing models of r23's layout were written but not
   committed, and `views/` keeps release 1.1's;
 - release 1.3, the metal-only change of the revision's metal field, is not
-  made. The ECO stage and its sign-off configuration exist and passed the
-  sign-off's frozen and equivalence checks on copies of an earlier placed
-  database of r23, for the revision change and for the logic test in
-  `tests/cases/eco_logic.patch`; its run on a routed base is not recorded.
-  Its detailed route reads and checks the whole die (about an hour), and on
-  release 1.1's layout it dropped the taper flag of 2,292 vias on 179 clock
-  nets that the change did not touch. The cone search decides by random
-  simulation which nets are unchanged, and it cannot add a register or
-  change an output port that had no driver to replace;
+  made. The ECO stage routes only the changed nets, in a session of its own
+  in which every other net is held as a special net, and fails on any
+  routing violation, unreached pin or other net whose wiring changed; it
+  picks spares whose pins the base wiring leaves reachable, in up to three
+  rounds. On r23's routed layout (development build), both the revision
+  change (one net, 396 s) and the logic test in `tests/cases/eco_logic.patch`
+  (three spares, nine nets, 802 s) ended with no routing violation and no
+  other net changed, and passed the sign-off's frozen and equivalence
+  checks; the sign-off's routing and DRC checks were not run on them, nor
+  was timing. `make signoff SIGNOFF_RELEASE=metal` runs the change's
+  sign-off and project checks (`flow/metal_signoff.mk`); it has not been
+  run. Weaknesses: the pin-access judgement is the stage's own geometry (M1
+  pins, M2 taken as horizontal, ASAP7's via sizes), not the router's access
+  points, and it took the logic test's two NOR2 cells 52 and 68 um from
+  their cones instead of 16 um; the retry rounds have not yet been needed,
+  so only their parts were tried; held clock trunks lose their nondefault
+  spacing in the routing session, so a new wire may pass them at default
+  spacing; a changed net is routed again whole. The cone search decides by
+  random simulation which nets are unchanged, and it cannot add a register
+  or change an output port that had no driver to replace;
 - in release 1.1, setup (+2.3 ps), hold at FF (+9.2 ps), core_clk skew
   (74.7 ps against 80) and aclk insertion (408.4 ps against 420) pass with
   little margin;
