@@ -7,6 +7,8 @@
 # change keeps the base's scan chains and power grid, which the frozen
 # check compares, so their reports are the base's
 METAL_SIGNOFF_DIR ?= build/signoff/$(DESIGN)_metal
+# more arguments of the sign-off run, such as -j 4
+SIGNOFF_ARGS ?=
 METAL_SIGNOFF_STEPS = metal-eco-final bumps metal-handoff metal-signoff-run metal-check-clocks metal-check-scan metal-check-four-state \
   metal-check-slvt metal-check-spares metal-check-switch-clock metal-integration-figures metal-readback
 METAL_MAKE = $(MAKE) --no-print-directory -o $(METAL_ECO_GDS) BUILD_DIR=$(METAL_ECO_DIR) METAL_ECO_BASE=$(METAL_ECO_BASE) \
@@ -23,7 +25,7 @@ metal-handoff: $(METAL_ECO_GDS)
 	$(METAL_MAKE) handoff
 
 metal-signoff-run: $(METAL_ECO_GDS)
-	signoff run signoff/$(DESIGN)_metal.toml --record -D base=$(METAL_ECO_BASE) -D eco=$(METAL_ECO_DIR) --out $(METAL_SIGNOFF_DIR)
+	signoff run signoff/$(DESIGN)_metal.toml --record -D base=$(METAL_ECO_BASE) -D eco=$(METAL_ECO_DIR) --out $(METAL_SIGNOFF_DIR) $(SIGNOFF_ARGS)
 
 metal-check-clocks: $(METAL_ECO_GDS)
 	$(METAL_MAKE) check-clocks-final
