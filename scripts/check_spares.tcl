@@ -159,19 +159,28 @@ foreach tie $metal_ties {
   if {[string range $tie_master 0 4] eq [string range $partner_master 0 4]} {
     fault "[$tie getName] and metal_revision_spare_$bit are both $tie_master"
   }
-  # distance to the nearest pin of the bit's net
-  lassign [centre $partner] partner_x partner_y
-  set bit_net NULL
-  foreach iterm [$tie getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set bit_net [$iterm getNet]
+  # after a metal change the bit may come from either tie: the one that
+  # drives a net with loads gives the bit, the other must lie within reach
+  # of that net
+  set drivers {}
+  foreach cell [list $tie $partner] {
+    foreach iterm [$cell getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        lappend drivers [list $cell $net]
+      }
     }
   }
-  if {$bit_net eq "NULL"} {
-    fault "[$tie getName] drives no net"
+  if {[llength $drivers] != 1} {
+    fault "metal revision bit $bit: [llength $drivers] of [$tie getName] and metal_revision_spare_$bit drive a net with loads"
     incr bit
     continue
   }
+  lassign [lindex $drivers 0] driver bit_net
+  set other [expr {$driver eq $tie ? $partner : $tie}]
+  set driver_master [[$driver getMaster] getName]
+  set other_master [[$other getMaster] getName]
+  lassign [centre $other] partner_x partner_y
   set distance -1
   foreach iterm [$bit_net getITerms] {
     lassign [centre [$iterm getInst]] pin_x pin_y
@@ -180,9 +189,10 @@ foreach tie $metal_ties {
       set distance $pin_distance
     }
   }
-  puts [format "metal revision bit %d: %s %.2f um from net %s (%s)" $bit $partner_master [expr {double($distance) / $dbu}] [$bit_net getName] $tie_master]
+  puts [format "metal revision bit %d: net %s from %s (%s), %s (%s) %.2f um from it" $bit [$bit_net getName] [$driver getName] $driver_master \
+    [$other getName] $other_master [expr {double($distance) / $dbu}]]
   if {$distance > $partner_reach} {
-    fault [format "metal_revision_spare_%d lies %.2f um from net %s" $bit [expr {double($distance) / $dbu}] [$bit_net getName]]
+    fault [format "%s lies %.2f um from net %s" [$other getName] [expr {double($distance) / $dbu}] [$bit_net getName]]
   }
   if {![$tie isDoNotTouch] || ![$partner isDoNotTouch]} {
     fault "metal revision bit $bit: a tie is not marked do-not-touch"
