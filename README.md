@@ -56,10 +56,15 @@ release 1.3:
 Run r23 built the release 1.2 layout in a development build folder
 (`runs/r23_spares_revision.rst`); the figures in the last column of the
 table below are its own. Release 1.2 is signed off only by a `make signoff`
-on a fresh clone of its commit. The candidate commit adds to r23's flow a
-hold repair on the ECO route's own wires with only its new nets routed
-after, and the ECO's test_mode and spare clock-pin repairs, and empties
-`signoff/pending`; its clean-clone run (r24) had not ended at this commit.
+on a fresh clone of its commit. Commit 761f94e added to r23's flow a hold
+repair on the ECO route's own wires with only its new nets routed after,
+and the ECO's test_mode and spare clock-pin repairs, and emptied
+`signoff/pending`. Its clean-clone run r24 (`runs/r24_release_candidate.rst`)
+repeated r23 byte for byte through the detailed route and passes slack and
+electrical, but its sign-off fails the rebuilt check: 761f94e kept release
+1.1's written constraints and timing models, and r24's differ (reference
+registers, the new model corrections). r24's views are now committed, so
+release 1.2 needs one more clean run of the same stage inputs.
 
 ## RTL freeze
 
