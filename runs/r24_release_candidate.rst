@@ -65,9 +65,86 @@ project's checks on a trial layout running beside it.
 The sign-off
 ------------
 
-At this commit r24's sign-off run (``--record``) had passed lock, size,
-placement, structure, design, grid, bench, crossings, coverage, equiv, lvs,
-electrical (the test_mode net within the slew limit), parasitics, slack
-(63 of 63: the hold miss of r23 is gone), corners, power, macros and
-gatesim, and had failed rebuilt on release 1.1's views; the rest and the
-project's checks were still running.
+``make signoff`` runs the sign-off with ``--record``; it took 3,042 s beside
+a release run (stopped, below) and the metal ECO trials:
+
+.. code-block:: text
+
+   signoff run signoff/brora_dpd.toml --record --out build/signoff/brora_dpd
+   FAIL  rebuilt      2 of 11 items passed, 2 s
+           fail views/brora_dpd_func_f1.sdc: differs from build/brora_dpd/handoff/brora_dpd_func_f1.sdc
+           fail views/brora_dpd_func_f1_ff.lib: 1 entries differ from build/brora_dpd/handoff/brora_dpd_func_f1_ff.lib: (its groups)
+           (and the same for the other two SDCs and four timing models)
+   PASS  electrical   19 of 19 items passed, 1304 s
+   PASS  slack        63 of 63 items passed, 1329 s
+   PASS  ir           2 of 2 items passed, 2189 s
+   PASS  mutants      2 of 2 items passed, 2692 s
+   PASS  drc          3 of 3 items passed, 2737 s
+   PASS  routing      5 of 5 items passed, 2800 s
+   PASS  clocks       33 of 33 items passed, 3040 s
+   SIGNOFF FAIL brora_dpd (not signed off): 28 passed; failed: rebuilt; not applicable: frozen, antenna, levels, faults, record
+
+.. code-block:: text
+
+   setup/func_f1/SS 0.010637 ns (at least 0), u_solver/bus_select[17]_reg/QN to u_solver/fetched_clamped[0]_reg/D
+   hold/func_f1/FF 0.004926 ns (at least 0), u_obs/write_word[8]_reg/QN to u_obs/u_obs_ram_1/u_macro/wen_in
+   slew/func_f1/TT 40.854 ps (at most 60), u_rst_core_aclk/release_q[0]_reg/CLK; 0 of 12410 pins over
+   slew/func_f1/SS 0 pins over; worst u_stream/g_lane[2].u_lane/_3151_/B 0.2753 ns (at most 0.32)
+   drop/VDD 2.4254 % (at most 3), 17 mV at u_obs/u_obs_ram_0/u_macro (6.34, 23.424)
+   drop/VSS 1.6353 % (at most 3), 11.4 mV at u_obs/u_obs_ram_2/u_macro (36.364, 23.04)
+
+The three items that failed r23's sign-off (``signoff/pending`` of that
+run) pass: the hold path into the register file's write enable reads
++4.9 ps at FF (the ECO's estimate was +8.4 ps), no pin of the test_mode net
+is over the slew limit, and the spare flops' clock pins are within 60 ps at
+TT. The rebuilt check compares the committed views with the ones just
+written: the abstract and the pin table are equal, while the written
+constraints name other reference registers and the timing models carry the
+corrections over eight drivers and twelve loads and the reset arcs, which
+release 1.1's did not (release 1.1's models hold scalar constraints; r24's
+hold tables over the constrained pin's slew, under a template of their own).
+r23's development sign-off reported the same check passing, on a working
+copy whose views at that moment were not recorded, and the difference was
+not examined before r24 started. The views of r24 are committed (1242fd8), and its
+``runs/signoff.csv`` (a3f48e9).
+
+A release run (``--release -j 6``, output folder ``build/signoff_release``)
+was started beside it when the hand-off folder was in place; it failed the
+same rebuilt check at once and was stopped after 64 s, to leave the cores
+to the record run and the project checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r19 (release 1.1)
+     - r23 (development)
+     - r24
+   * - setup at SS, func_f1 / func_f2 / scan_shift
+     - +2.3 / +229.5 / +4,286.8 ps
+     - +11.7 / +262.3 / +4,308.2 ps
+     - +10.6 / +224.9 / +4,313.3 ps
+   * - hold at FF / TT / SS, every mode
+     - +9.2 / +18.6 / +31.0 ps
+     - -10.4 / +12.0 / +34.2 ps
+     - +4.9 / +20.5 / +33.8 ps
+   * - clock-pin slew at TT
+     - 39.7 ps
+     - 75.4 ps
+     - 40.9 ps
+   * - cells on the final layout, cell area
+     - 106,533, 14,735.3 um2
+     - 108,009, 14,917.2 um2
+     - 107,997, 14,916.6 um2
+   * - power at TT, workload
+     - 120.9 mW
+     - 121.6 mW
+     - 121.6 mW
+   * - static drop, VDD and VSS
+     - 2.42% and 1.63%
+     - 2.43% and 1.64%
+     - 2.43% and 1.64%
+   * - sign-off
+     - PASS, 29 pass; PASS under ``--release``
+     - FAIL on three items
+     - FAIL on rebuilt only, 28 pass
