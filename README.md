@@ -80,40 +80,42 @@ failing test.
 
 Figures of release 1.1 come from its release run r19 (`make signoff` on a
 clean clone at commit cc993fc), unless a row names another run; r17 and r18
-gave the same figures. The last column comes from run r23, the first build
-of release 1.2's layout (the revision register and the spare cells), whose
-sign-off fails on the three items in bold, which stand in
-`signoff/pending`; the ECO changes that address them have not been run yet.
+gave the same figures. The last column comes from run r24 (`make signoff`
+on a clean clone of 761f94e, `runs/r24_release_candidate.rst`), the layout
+of release 1.2 (the revision register and the spare cells), whose sign-off
+fails only the rebuilt check against release 1.1's views; r24's views are
+now committed. Project checks after the clock check were still running when
+this table was written; rows without an r24 figure say so.
 
-| target | limit | release 1.1, r19 | source | release 1.2 layout, r23 (development build) |
+| target | limit | release 1.1, r19 | source | release 1.2 layout, r24 |
 |---|---|---|---|---|
 | throughput | 8 samples per cycle | 8.000 | bench `test=workload` | 8 (sign-off bench) |
 | latency, input pin to output pin | at most 10 core cycles | 10 | every bench run | 10 |
 | update length | 6,000 + 96,000 / lanes (30,000 at 4 lanes) | 22,846 in `test=workload` | bench | 22,846 |
 | lag lanes | 4 to 16 | 4 | r01 | 4 |
-| cells | about 50,000 (estimate) | 95,895 synthesized, 106,533 placed on the final layout | r19 | 95,964 synthesized (the revision register adds 69), 108,009 on the final layout with 1,411 spare cells |
-| setup at SS, all modes | met | +2.3 ps func_f1, +229.5 ps func_f2, +4,286.8 ps scan_shift | sign-off | +11.7 ps func_f1, +262.3 ps func_f2, +4,308.2 ps scan_shift |
-| hold at FF (and TT, SS), all modes | met | +9.2 ps at FF, +18.6 ps at TT, +31.0 ps at SS in every mode | sign-off | **-10.4 ps at FF** (2 endpoints, pending), +12.0 ps at TT, +34.2 ps at SS |
-| slew, capacitance | within the Liberty limits | none over in any mode or corner | sign-off | **15 pins of the test_mode net over** (pending) |
-| SLVT share | at most 35% of cells | 8.17% (8,699 of 106,533 cells) on the final layout | `make check-slvt` | 7.48% (8,079 of 108,009 cells) |
+| cells | about 50,000 (estimate) | 95,895 synthesized, 106,533 placed on the final layout | r19 | 95,953 synthesized (the revision register adds 58), 107,997 on the final layout with 1,411 spare cells |
+| setup at SS, all modes | met | +2.3 ps func_f1, +229.5 ps func_f2, +4,286.8 ps scan_shift | sign-off | +10.6 ps func_f1, +224.9 ps func_f2, +4,313.3 ps scan_shift |
+| hold at FF (and TT, SS), all modes | met | +9.2 ps at FF, +18.6 ps at TT, +31.0 ps at SS in every mode | sign-off | +4.9 ps at FF, +20.5 ps at TT, +33.8 ps at SS |
+| slew, capacitance | within the Liberty limits | none over in any mode or corner | sign-off | none over (worst 0.275 ns at SS against 0.32) |
+| SLVT share | at most 35% of cells | 8.17% (8,699 of 106,533 cells) on the final layout | `make check-slvt` | not yet read on r24 (r23: 7.48%) |
 | starting utilization | 53% | 53.01% at the floorplan | r07 | 53.02% at the floorplan |
 | outline | twice as wide as tall, long side south; die area at most 47,889 um2 | 309.48 x 154.74 um die, 47,888.9 um2 | sign-off goals | the same die |
 | signal routing | M1 to M7 | M2 to M7, pins on M1; 0 global-route overflow, 0 detailed-route violations, 0 markers in the sign-off's router check | r19 | 0 overflow, 0 violations, sign-off routing check passes |
-| core_clk insertion from either pin | at most 350 ps | 327.1 ps at SS (F2), banks and register files included | `make check-clocks-final` | 328.1 ps at SS (F2) |
-| insertion from clk_f1 and clk_f2 | within 20 ps | 3.3 ps at SS, 2.5 ps at FF | `make check-clocks-final` | 4.8 ps at SS, 3.3 ps at FF |
-| skew per domain | at most 80 ps | core_clk 74.7 ps, aclk 33.2 ps, orx_clk 30.4 ps at SS, the same in scan_shift | `make check-clocks-final` | core_clk 60.3 ps, aclk 12.0 ps, orx_clk 19.7 ps at SS |
-| aclk insertion | at most 420 ps | 408.4 ps at SS in F2 | `make check-clocks-final` | 373.2 ps at SS in F2 |
-| clock-pin slew at TT | at most 60 ps | 39.7 ps | sign-off | **75.4 ps at four spare flops** (pending) |
+| core_clk insertion from either pin | at most 350 ps | 327.1 ps at SS (F2), banks and register files included | `make check-clocks-final` | 324.2 ps at SS (F2) |
+| insertion from clk_f1 and clk_f2 | within 20 ps | 3.3 ps at SS, 2.5 ps at FF | `make check-clocks-final` | 4.4 ps at SS, 3.3 ps at FF |
+| skew per domain | at most 80 ps | core_clk 74.7 ps, aclk 33.2 ps, orx_clk 30.4 ps at SS, the same in scan_shift | `make check-clocks-final` | core_clk 57.1 ps, aclk 11.6 ps, orx_clk 19.6 ps at SS |
+| aclk insertion | at most 420 ps | 408.4 ps at SS in F2 | `make check-clocks-final` | 370.9 ps at SS in F2 |
+| clock-pin slew at TT | at most 60 ps | 39.7 ps | sign-off | 40.9 ps |
 | static IR drop | at most 3% per rail | 2.42% on VDD, 1.63% on VSS | sign-off | 2.43% on VDD, 1.64% on VSS |
 | power at TT, workload | | 120.9 mW, of which the macros about 83 mW (estimate: typical-only macro views) | sign-off | 121.6 mW |
 | clock switch, shortest core_clk phase | at least 452 ps | 452 ps high and low, both directions of the switch | `make check-switch-clock` (CI) | 452 ps (CI) |
 | scan chains | every flop but the reset synchronizers' first stages | 8 chains of 1,517 or 1,518 flops, 7 lockup latches | scan stage | 8 chains, 12,140 flops, spares kept off |
-| scan shift through every chain | passes | SCAN SHIFT PASS on the final netlist, 1,758 shift cycles | `make check-scan-final` | SCAN SHIFT PASS, 1,758 shift cycles |
-| four-state control outputs after reset | none unknown | none, divider starting at 0 and at 1 | `make check-four-state` | none |
+| scan shift through every chain | passes | SCAN SHIFT PASS on the final netlist, 1,758 shift cycles | `make check-scan-final` | not yet run on r24 (r23: SCAN SHIFT PASS) |
+| four-state control outputs after reset | none unknown | none, divider starting at 0 and at 1 | `make check-four-state` | not yet run on r24 (r23: none) |
 | bench coverage | 90% of lines and branches | 97.7% | CI | passes (sign-off coverage) |
 | mutants caught | 85% of all, 70% of control | 96.7% and 95% | CI | passes (sign-off mutants) |
-| sign-off in func_f1, func_f2, scan_shift at SS and FF | SIGNOFF PASS | `SIGNOFF PASS`, 29 checks; 30 under `--release` | r19 | `SIGNOFF FAIL` on the three items above (26 checks pass) |
-| timing models against the flat design | | every timed port and edge within 0.01 ps, every mode at SS and FF | `make readback` in r19 | not read back on r23 |
+| sign-off in func_f1, func_f2, scan_shift at SS and FF | SIGNOFF PASS | `SIGNOFF PASS`, 29 checks; 30 under `--release` | r19 | `SIGNOFF FAIL` on rebuilt only (release 1.1's views), 28 checks pass |
+| timing models against the flat design | | every timed port and edge within 0.01 ps, every mode at SS and FF | `make readback` in r19 | not yet read back on r24 |
 
 ## What is closed and what is open
 
@@ -168,15 +170,16 @@ Closed:
   edges (`runs/handoff_readback.rst`).
 
 Open:
-- release 1.2 is not signed off. Its first layout, r23, fails the sign-off
-  on the test_mode net's slew, a hold miss of 10.4 ps at FF into a register
-  file's write enable after the ECO's whole route, and four spare flops'
-  clock-pin slew at TT (`signoff/pending`, `runs/r23_spares_revision.rst`).
-  The ECO now repairs the test_mode net, buffers the spare clock pins and
-  repairs hold again on its route's own wires (on r23's route: two buffers,
-  -10.4 to +8.6 ps estimated); none of the three is yet shown closed by a
-  whole run. The timing models of r23's layout were written but not
-  committed, and `views/` keeps release 1.1's;
+- release 1.2 is not signed off. r23's three misses (test_mode slew, a
+  hold miss at FF after the ECO's whole route, spare flops' clock-pin slew)
+  are closed in r24 by the ECO's repairs (`runs/r24_release_candidate.rst`),
+  whose sign-off fails only the rebuilt check, against release 1.1's views.
+  r24's views and `runs/signoff.csv` are committed; a clean `make signoff`
+  of this commit (the stage inputs of 761f94e) with `--release` beside it is
+  the next step, about 5.5 hours. The ECO's second route of the new hold
+  buffers' four nets runs the detailed router over the whole die (45
+  minutes, 20.7 GB) and writes the clock trees' 130 nondefault-rule nets
+  back without the TAPER flag on their pin vias, with the same shapes;
 - release 1.3, the metal-only change of the revision's metal field, is not
   made. The ECO stage routes only the changed nets, in a session of its own
   in which every other net is held as a special net, and fails on any
