@@ -265,3 +265,12 @@ Runs
      - 0 (global route)
      - 0 (detailed route)
      - 14,917 um2 cells with 179 um2 of spares; sign-off fails on the test_mode net's slew and the hold miss (runs/r23_spares_revision.rst)
+   * - r24 make signoff on a clean clone, release 1.2 candidate
+     - 761f94e
+     - GDS, hand-off, sign-off run, project checks
+     - +10.6 (sign-off, SS)
+     - 0
+     - +4.9 at FF (sign-off)
+     - 0 (global route)
+     - 0 (sign-off DRC, 100 windows)
+     - 14,916.6 um2 cells; sign-off fails only rebuilt against release 1.1's views (runs/r24_release_candidate.rst)
