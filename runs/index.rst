@@ -274,3 +274,12 @@ Runs
      - 0 (global route)
      - 0 (sign-off DRC, 100 windows)
      - 14,916.6 um2 cells; sign-off fails only rebuilt against release 1.1's views (runs/r24_release_candidate.rst)
+   * - r25 metal-only changes on r24's layout (revision change, logic test), development folders
+     - a9dec81
+     - metal ECO, final, hand-off (revision change), frozen and equiv
+     - 
+     - 
+     - 
+     - 
+     - 0 router violations after the changed nets' route
+     - no cell added, moved or removed; 1 and 9 nets routed again, 0 other nets changed (runs/r25_metal_eco_on_r24.rst)

@@ -1,0 +1,75 @@
+Metal-only changes on r24's layout, run r25
+===========================================
+
+Run r25 applies the metal ECO stage (``make metal-eco-final``,
+``flow/metal_eco.mk``) as of commit a9dec81 to the final layout of
+run r24 (``runs/r24_release_candidate.rst``), the release 1.2 candidate,
+read in place from r24's build folder (``METAL_ECO_BASE``), in development
+folders of the working copy. Two changes were run: the revision change that
+release 1.3 is to carry (``eco/metal_revision.patch``: the metal field to 1)
+and the stage's own test (``tests/cases/eco_logic.patch``: the interrupt
+pending flag held low while ``busy``), which needs spare gates. Neither is a
+release run.
+
+The stage maps each changed cone onto spare cells, changes connections only,
+and routes the changed nets in a session of its own in which every other
+signal net is held as a special net with its own shapes
+(plan, section Spare cells).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - revision change
+     - logic test
+   * - spares used
+     - ``metal_revision_spare_0`` (TIEHI), one round
+     - ``spare_37_nor2x1_0``, ``spare_30_invx1_0``, ``spare_30_nor2x1_0``
+       (26.0, 33.5 and 18.6 um from the places the mapping wanted), one round
+   * - cells freed and tied
+     - the bit's TIELO (``u_regs/gen_metal[0].u_tie/gen_low.u_cell``)
+     - ``u_regs/_4578_`` (NOR2)
+   * - nets changed and routed again
+     - 1 (``u_regs/metal_revision[0]``)
+     - 9: ``busy``, ``rst_calib``, ``u_regs/_0566_``, ``u_regs/_2368_``,
+       ``u_regs/_2369_``, ``metal_eco_net_0`` and ``_1`` (new),
+       ``spare_30_tie_low``, ``spare_37_tie_low``
+   * - other nets with new or lost wires, cells added, removed, moved or
+       resized (the stage's own check and its DEF comparison)
+     - 0
+     - 0
+   * - router violations (iteration 0, end)
+     - 5, 0
+     - 1, 0
+   * - stage time (routing session)
+     - 457 s (187 s)
+     - 1,013 s (708 s)
+   * - sign-off frozen (7 items) and equiv (6 items)
+     - PASS, PASS (in the full run below)
+     - PASS, PASS (``--only frozen,equiv``); nets_rerouted 9, cells added,
+       removed, moved and resized 0
+
+The logic test's equivalence check proved 172 of 172 outputs, 12,158
+registers' next states and 1,550 macro inputs equal to the patched RTL's
+synthesized netlist; frozen kept ports, pins, pin order, outline,
+placement, clock tree and base layers.
+
+The revision change's hand-off (``make metal-handoff``) wrote every view
+byte-equal to r24's (abstract, pin table, three written constraints, six
+timing models), so release 1.3 keeps release 1.2's views. Its full sign-off
+run (``make metal-signoff-run``, ``-j 3`` at low priority beside r24's
+project checks) had passed lock, rebuilt (11 of 11 against r24's committed
+views), size, placement, structure, grid, crossings, frozen, lvs and equiv
+when this record was written, and had not ended.
+
+The spare check on the metal change's layout first failed on the freed tie
+(``fault: u_regs/gen_metal\[0\].u_tie/gen_low.u_cell drives no net``),
+since it had taken the original tie as the bit's driver. It now takes the
+bit from whichever of the pair drives the loaded net and measures the other
+(commit 956a843), passes on the revision change (bit 0 from
+``metal_revision_spare_0``, the freed TIELO 0.16 um away), and fails on
+``tests/cases/metal_tie_broken.tcl``'s layout (a tie moved 30 um, a bit with
+two drivers), where it reported three faults.
+
+Not run: timing, routing, DRC and the project checks on the logic test's
+layout (it is not released); the revision change's project checks.
