@@ -185,17 +185,18 @@ Open:
   in which every other net is held as a special net, and fails on any
   routing violation, unreached pin or other net whose wiring changed; it
   picks spares whose pins the base wiring leaves reachable, in up to three
-  rounds. On r23's routed layout (development build), both the revision
-  change (one net, 396 s) and the logic test in `tests/cases/eco_logic.patch`
-  (three spares, nine nets, 802 s) ended with no routing violation and no
-  other net changed, and passed the sign-off's frozen and equivalence
-  checks; the sign-off's routing and DRC checks were not run on them, nor
-  was timing. `make signoff SIGNOFF_RELEASE=metal` runs the change's
-  sign-off and project checks (`flow/metal_signoff.mk`); it has not been
-  run. Weaknesses: the pin-access judgement is the stage's own geometry (M1
+  rounds. On r24's layout (run r25, `runs/r25_metal_eco_on_r24.rst`), the
+  revision change (one net, 457 s) and the logic test in
+  `tests/cases/eco_logic.patch` (three spares, nine nets, 1,013 s) ended
+  with no routing violation and no other net changed, and passed the
+  sign-off's frozen and equivalence checks; the revision change's views
+  equal r24's byte for byte. `make signoff SIGNOFF_RELEASE=metal` runs the
+  change's sign-off and project checks (`flow/metal_signoff.mk`); its steps
+  were tried one by one in development folders, and a release run of it
+  needs release 1.2 first. Weaknesses: the pin-access judgement is the stage's own geometry (M1
   pins, M2 taken as horizontal, ASAP7's via sizes), not the router's access
-  points, and it took the logic test's two NOR2 cells 52 and 68 um from
-  their cones instead of 16 um; the retry rounds have not yet been needed,
+  points, and on r23's layout it took the logic test's two NOR2 cells 52
+  and 68 um from their cones instead of 16 um (26 and 19 um on r24's); the retry rounds have not yet been needed,
   so only their parts were tried; held clock trunks lose their nondefault
   spacing in the routing session, so a new wire may pass them at default
   spacing; a changed net is routed again whole. The cone search decides by
