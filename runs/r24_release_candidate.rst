@@ -148,3 +148,20 @@ to the record run and the project checks.
      - PASS, 29 pass; PASS under ``--release``
      - FAIL on three items
      - FAIL on rebuilt only, 28 pass
+
+Project checks
+--------------
+
+.. code-block:: text
+
+   == check-clocks-final: pass
+   pass func_f2 ss core_clk_max_ps          324.2 ps  limit  350 ps
+   pass func_f2 ss aclk_max_ps              370.9 ps  limit  420 ps
+   pass func_f2 ss core_clk_skew_ps          57.1 ps  limit   80 ps
+   pass both    ss mode_difference            4.4 ps  limit   20 ps
+   pass both    ff mode_difference            3.3 ps  limit   20 ps
+   == check-scan-final: pass (SCAN SHIFT PASS, 1758 cycles at 10 ns, 8 chains)
+   == check-four-state: pass (with the divider starting at 0 and at 1)
+   == check-slvt: pass (SLVT 8079 of 107997 cells, 7.48%, limit 35%)
+   == check-spares: pass (farthest register 22.79 um from a spare of a kind, 1.20% of the cell area)
+   == check-switch-clock: pass
