@@ -165,3 +165,27 @@ Project checks
    == check-slvt: pass (SLVT 8079 of 107997 cells, 7.48%, limit 35%)
    == check-spares: pass (farthest register 22.79 um from a spare of a kind, 1.20% of the cell area)
    == check-switch-clock: pass
+   == integration-figures: pass
+   == readback: pass (every timed port within the bounds, both sets of top conditions; pin table and abstract agree on 439 signal pins)
+
+.. code-block:: text
+
+   == signoff results
+     final pass
+     bumps pass
+     handoff pass
+     signoff-run FAIL
+     check-clocks-final pass
+     check-scan-final pass
+     check-four-state pass
+     check-slvt pass
+     check-spares pass
+     check-switch-clock pass
+     integration-figures pass
+     readback pass
+
+``make signoff`` ended at 06:43 with exit 2 after 24,718 s, every step run
+by the outer make, none by hand, and the clone left at 761f94e. The tables
+that ``make integration-figures`` wrote in r24's build folder were not
+compared with the integration notes' (r19's), which this commit leaves as
+they were.

@@ -84,8 +84,8 @@ gave the same figures. The last column comes from run r24 (`make signoff`
 on a clean clone of 761f94e, `runs/r24_release_candidate.rst`), the layout
 of release 1.2 (the revision register and the spare cells), whose sign-off
 fails only the rebuilt check against release 1.1's views; r24's views are
-now committed. Every project check of r24 passed; the read-back was still
-running when this table was written.
+now committed. Every project step of r24's `make signoff` passed, the
+read-back included; only its sign-off run failed, on rebuilt.
 
 | target | limit | release 1.1, r19 | source | release 1.2 layout, r24 |
 |---|---|---|---|---|
@@ -115,7 +115,7 @@ running when this table was written.
 | bench coverage | 90% of lines and branches | 97.7% | CI | passes (sign-off coverage) |
 | mutants caught | 85% of all, 70% of control | 96.7% and 95% | CI | passes (sign-off mutants) |
 | sign-off in func_f1, func_f2, scan_shift at SS and FF | SIGNOFF PASS | `SIGNOFF PASS`, 29 checks; 30 under `--release` | r19 | `SIGNOFF FAIL` on rebuilt only (release 1.1's views), 28 checks pass |
-| timing models against the flat design | | every timed port and edge within 0.01 ps, every mode at SS and FF | `make readback` in r19 | not yet read back on r24 |
+| timing models against the flat design | | every timed port and edge within 0.01 ps, every mode at SS and FF | `make readback` in r19 | every timed port within the bounds at both sets of top conditions (`make readback`) |
 
 ## What is closed and what is open
 
