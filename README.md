@@ -266,7 +266,7 @@ changes.
 `build/` may be a link to a folder elsewhere. The SDC sets no clock-path
 transition limit, so there is no clock-path slew script; the sign-off checks
 clock-pin slew at the typical corner. `runs/signoff.csv` holds the figures of
-run r24, written by `signoff run --record` (r18's and r19's before it). CI (7 steps since the spare check joined it) took 14.0 minutes (842 s) on a clean clone of commit 9876d27 with an empty home folder, beside the ECO stage of a clean-checkout flow run, 15.5 minutes (930 s) on a clean clone of commit c8b6aab with an empty home folder, beside a 6-thread detailed route, and 13.5 minutes (811 s) on a clean clone of commit 7b7dc22 beside a flow run. Before that, with 6 steps, it took 13.3 minutes (800 s) on a clean clone of commit a7bfb00 (the code of release 1.1) with an empty home folder and the machine otherwise idle, 12.6 minutes (758 s) on a clean clone of commit cc993fc with an empty home folder, at low priority beside r19's detailed route and three DRC runs, 12.1 minutes (723 s) on a clean clone of commit fc82be4 with an empty home folder and the machine otherwise idle, 12.3 minutes (736 s) on a clean clone of commit fbc4b8c with an empty home folder, at low priority beside r18's ECO and a sign-off run, 14.1 minutes (846 s) on a clean clone of commit 32dd7c6 with an
+run r24, written by `signoff run --record` (r18's and r19's before it). CI (7 steps since the spare check joined it) took 17.4 minutes (1,041 s) on a clean clone of commit b4f7433 with an empty home folder, beside the project checks of run r24 and a sign-off run, 14.0 minutes (842 s) on a clean clone of commit 9876d27 with an empty home folder, beside the ECO stage of a clean-checkout flow run, 15.5 minutes (930 s) on a clean clone of commit c8b6aab with an empty home folder, beside a 6-thread detailed route, and 13.5 minutes (811 s) on a clean clone of commit 7b7dc22 beside a flow run. Before that, with 6 steps, it took 13.3 minutes (800 s) on a clean clone of commit a7bfb00 (the code of release 1.1) with an empty home folder and the machine otherwise idle, 12.6 minutes (758 s) on a clean clone of commit cc993fc with an empty home folder, at low priority beside r19's detailed route and three DRC runs, 12.1 minutes (723 s) on a clean clone of commit fc82be4 with an empty home folder and the machine otherwise idle, 12.3 minutes (736 s) on a clean clone of commit fbc4b8c with an empty home folder, at low priority beside r18's ECO and a sign-off run, 14.1 minutes (846 s) on a clean clone of commit 32dd7c6 with an
 empty home folder beside a flow run, 12.4 minutes (744 s) on a clean
 checkout of commit 8018ea3, 14 minutes on a clean
 clone of commit 76d9b85 at low priority beside two flow runs, one of them in
