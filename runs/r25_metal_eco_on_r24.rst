@@ -61,9 +61,10 @@ run (``make metal-signoff-run``, ``-j 3`` at low priority beside r24's
 project checks) had passed lock, rebuilt (11 of 11 against r24's committed
 views), size, placement, structure, grid, design, crossings, frozen (7 of
 7), lvs, equiv, coverage, parasitics, electrical, slack (63 of 63),
-corners, power, routing, macros, bench, ir, gatesim and rtl after about
-4,900 s, and was still in its DRC, mutants and clock checks, when this
-record was written; its figures are not yet in ``runs/signoff.csv``.
+corners, power, routing, macros, bench, ir, gatesim, rtl, exceptions,
+constrained, clocks (33 of 33) and sdc, and was still in its DRC and
+mutants, when this record was written; its figures are not yet in
+``runs/signoff.csv``.
 
 The spare check on the metal change's layout first failed on the freed tie
 (``fault: u_regs/gen_metal\[0\].u_tie/gen_low.u_cell drives no net``),
