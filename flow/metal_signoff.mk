@@ -9,13 +9,23 @@
 METAL_SIGNOFF_DIR ?= build/signoff/$(DESIGN)_metal
 # more arguments of the sign-off run, such as -j 4
 SIGNOFF_ARGS ?=
-METAL_SIGNOFF_STEPS = metal-eco-final bumps metal-handoff metal-signoff-run metal-check-clocks metal-check-scan metal-check-four-state \
+METAL_SIGNOFF_STEPS = metal-base-identity metal-eco-final bumps metal-handoff metal-signoff-run metal-check-clocks metal-check-scan metal-check-four-state \
   metal-check-slvt metal-check-spares metal-check-switch-clock metal-integration-figures metal-readback
 METAL_MAKE = $(MAKE) --no-print-directory -o $(METAL_ECO_GDS) BUILD_DIR=$(METAL_ECO_DIR) METAL_ECO_BASE=$(METAL_ECO_BASE) \
   METAL_ECO_DIR=$(METAL_ECO_DIR)
 
-.PHONY: metal-base-reports metal-handoff metal-signoff-run metal-check-clocks metal-check-scan metal-check-four-state metal-check-slvt \
+.PHONY: base-digest metal-base-identity metal-base-reports metal-handoff metal-signoff-run metal-check-clocks metal-check-scan metal-check-four-state metal-check-slvt \
   metal-check-spares metal-check-switch-clock metal-integration-figures metal-readback metal-views
+
+# digests of the base release's databases, netlists and layout, which a
+# metal release's build must rebuild exactly; BASE_DIGEST_RUN names the run
+BASE_DIGEST = eco/$(DESIGN)_base.sha256
+BASE_DIGEST_RUN ?= unnamed
+base-digest: $(FINAL_GDS)
+	$(PYTHON_EXE) flow/base_digest.py write $(BUILD_DIR) $(BASE_DIGEST) $(BASE_DIGEST_RUN)
+
+metal-base-identity: $(METAL_ECO_BASE_DB) $(METAL_ECO_BASE_DEF)
+	$(PYTHON_EXE) flow/base_digest.py check $(METAL_ECO_BASE) $(BASE_DIGEST)
 
 metal-base-reports: $(METAL_ECO_GDS)
 	ln -sfn $(abspath $(METAL_ECO_BASE))/scan $(METAL_ECO_DIR)/scan
