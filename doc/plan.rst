@@ -474,11 +474,14 @@ stacked rows:
    * - input ties
      - one ``TIELOx1`` and one ``TIEHIx1`` that hold the cluster's inputs
 
-Every input of a spare is tied low in its own cluster, except the reset
+Every data input of a spare is tied low in its own cluster, except the reset
 flip-flop's set input, which is tied high, so that the flop is held in reset.
-Outputs stay open. No spare is SLVT. The cells and their tie nets are marked
-do-not-touch, which keeps them out of repair and the clock tree, and the
-scan stage leaves them off the chains.
+The flip-flops' clock pins join the ``core_clk`` root net at the floorplan,
+so that the tree reaches and balances them and a metal change finds them
+clocked. With a tied clock pin the timer would count them as unclocked
+registers. Outputs stay open. No spare is SLVT. The cells and their tie nets
+are marked do-not-touch once the tree is built, which keeps them out of
+repair, and the scan stage leaves them off the chains.
 
 The floorplan stage places the clusters after the macros and taps. A lattice
 of diamonds of 21.5 um radius (Manhattan) over the core gives the first
