@@ -265,8 +265,9 @@ CI_SIMULATION_STEPS = function model switch-clock
 ci-spares: $(CI_DB)
 	$(MAKE) --no-print-directory check-spares CHECK_SPARES_DB=$(CI_DB) CHECK_SPARES_METAL_TIES=0
 
-CI_FLOW_STEPS = ci-flow early check-floorplan ci-spares
-CI_STEPS = $(CI_SIMULATION_STEPS) $(CI_FLOW_STEPS)
+# the checks of the placed design run side by side once it is built
+CI_PLACED_STEPS = early check-floorplan ci-spares
+CI_STEPS = $(CI_SIMULATION_STEPS) ci-flow $(CI_PLACED_STEPS)
 CI_LOG_DIR = build/ci_logs
 ci-function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function
@@ -283,12 +284,17 @@ ci:
 	  ( $(MAKE) --no-print-directory ci-$$step >$(CI_LOG_DIR)/$$step.log 2>&1; echo $$? >$(CI_LOG_DIR)/$$step.status ) & \
 	done; \
 	failed=""; \
-	for step in $(CI_FLOW_STEPS); do \
-	  echo "== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then echo "== $$step: pass"; else echo "== $$step: FAIL"; failed="$$failed $$step"; fi; \
+	echo "== ci-flow"; \
+	if $(MAKE) --no-print-directory ci-flow; then echo "== ci-flow: pass"; else echo "== ci-flow: FAIL"; failed=" ci-flow"; fi; \
+	for step in $(CI_PLACED_STEPS); do \
+	  if [ -z "$$failed" ]; then \
+	    ( $(MAKE) --no-print-directory $$step >$(CI_LOG_DIR)/$$step.log 2>&1; echo $$? >$(CI_LOG_DIR)/$$step.status ) & \
+	  else \
+	    echo "not run: ci-flow failed" >$(CI_LOG_DIR)/$$step.log; \
+	  fi; \
 	done; \
 	wait; \
-	for step in $(CI_SIMULATION_STEPS); do \
+	for step in $(CI_PLACED_STEPS) $(CI_SIMULATION_STEPS); do \
 	  echo "== $$step"; \
 	  cat $(CI_LOG_DIR)/$$step.log; \
 	  if [ "$$(cat $(CI_LOG_DIR)/$$step.status 2>/dev/null)" = 0 ]; then echo "== $$step: pass"; else echo "== $$step: FAIL"; failed="$$failed $$step"; fi; \
