@@ -57,14 +57,31 @@ placement, clock tree and base layers.
 The revision change's hand-off (``make metal-handoff``) wrote every view
 byte-equal to r24's (abstract, pin table, three written constraints, six
 timing models), so release 1.3 keeps release 1.2's views. Its full sign-off
-run (``make metal-signoff-run``, ``-j 3`` at low priority beside r24's
-project checks) had passed lock, rebuilt (11 of 11 against r24's committed
-views), size, placement, structure, grid, design, crossings, frozen (7 of
-7), lvs, equiv, coverage, parasitics, electrical, slack (63 of 63),
-corners, power, routing, macros, bench, ir, gatesim, rtl, exceptions,
-constrained, clocks (33 of 33) and sdc, and was still in its DRC and
-mutants, when this record was written; its figures are not yet in
-``runs/signoff.csv``.
+run (``make metal-signoff-run``, ``-j 3`` at low priority, beside r24's
+project checks and then beside run r26's flow; the first attempt was ended
+with its session in DRC and mutants, and the second ran whole from 07:36 to
+09:53, 8,202 s) gave SIGNOFF PASS:
+
+.. code-block:: text
+
+   signoff run signoff/brora_dpd_metal.toml --record -D base=/var/cache/r24_build/brora_dpd -D eco=build/metal_r24/eco --out build/metal_r24/signoff -j3
+   PASS  rebuilt      11 of 11 items passed, 5 s
+   PASS  frozen       7 of 7 items passed, 656 s
+   PASS  lvs          7 of 7 items passed, 999 s
+   PASS  equiv        6 of 6 items passed, 1674 s
+   PASS  electrical   19 of 19 items passed, 3052 s
+   PASS  slack        63 of 63 items passed, 3066 s
+   PASS  ir           2 of 2 items passed, 3584 s
+   PASS  routing      5 of 5 items passed, 4821 s
+   PASS  clocks       33 of 33 items passed, 7380 s
+   PASS  drc          3 of 3 items passed, 7880 s
+   PASS  mutants      2 of 2 items passed, 8169 s
+   SIGNOFF PASS brora_dpd_metal: 30 passed; not applicable: antenna, levels, faults, record
+
+Its figures equal r24's (setup +10.6 ps at SS, hold +4.9 ps at FF, 121.6 mW,
+14,916.6 um2 of cells, 95,953 synthesized cells) and are the
+``brora_dpd_metal`` rows of ``runs/signoff.csv``. The base folder's path
+above is that of r24's build on the machine that ran it.
 
 The spare check on the metal change's layout first failed on the freed tie
 (``fault: u_regs/gen_metal\[0\].u_tie/gen_low.u_cell drives no net``),
