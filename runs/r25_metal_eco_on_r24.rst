@@ -64,7 +64,7 @@ with its session in DRC and mutants, and the second ran whole from 07:36 to
 
 .. code-block:: text
 
-   signoff run signoff/brora_dpd_metal.toml --record -D base=/var/cache/r24_build/brora_dpd -D eco=build/metal_r24/eco --out build/metal_r24/signoff -j3
+   signoff run signoff/brora_dpd_metal.toml --record -D base=$(METAL_ECO_BASE) -D eco=build/metal_r24/eco --out build/metal_r24/signoff -j3
    PASS  rebuilt      11 of 11 items passed, 5 s
    PASS  frozen       7 of 7 items passed, 656 s
    PASS  lvs          7 of 7 items passed, 999 s
@@ -80,8 +80,8 @@ with its session in DRC and mutants, and the second ran whole from 07:36 to
 
 Its figures equal r24's (setup +10.6 ps at SS, hold +4.9 ps at FF, 121.6 mW,
 14,916.6 um2 of cells, 95,953 synthesized cells) and are the
-``brora_dpd_metal`` rows of ``runs/signoff.csv``. The base folder's path
-above is that of r24's build on the machine that ran it.
+``brora_dpd_metal`` rows of ``runs/signoff.csv``. ``METAL_ECO_BASE`` named
+r24's ``build/brora_dpd`` folder.
 
 The spare check on the metal change's layout first failed on the freed tie
 (``fault: u_regs/gen_metal\[0\].u_tie/gen_low.u_cell drives no net``),
