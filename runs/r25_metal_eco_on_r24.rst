@@ -92,5 +92,45 @@ bit from whichever of the pair drives the loaded net and measures the other
 ``tests/cases/metal_tie_broken.tcl``'s layout (a tie moved 30 um, a bit with
 two drivers), where it reported three faults.
 
+The project's steps of ``make signoff SIGNOFF_RELEASE=metal`` after the
+sign-off run were then run one by one on the revision change's layout, as
+``make signoff`` runs them, each passing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+     - time
+   * - ``metal-check-clocks``
+     - pass; core_clk 324.2 ps at SS in F2, F1 against F2 4.4 ps at SS and
+       3.3 ps at FF
+     - 1,276 s
+   * - ``metal-check-scan``
+     - SCAN SHIFT PASS, 1,758 cycles, on the change's final netlist with the
+       base's chains
+     - 949 s
+   * - ``metal-check-four-state``
+     - pass, divider starting at 0 and at 1
+     - 120 s
+   * - ``metal-check-slvt``
+     - 8,079 of 107,997 cells, 7.48%
+     - 8 s
+   * - ``metal-check-spares``
+     - pass; metal bit 0 from ``metal_revision_spare_0`` (TIEHI), the freed
+       TIELO 0.16 um from it
+     - 57 s
+   * - ``metal-check-switch-clock``
+     - pass, on the patched RTL
+     - 150 s
+   * - ``metal-integration-figures``
+     - tables of insertion, port margins, reference arrivals, power and
+       static drop equal to r24's
+     - 1,113 s
+   * - ``metal-readback``
+     - every timed port within the bounds at both sets of top conditions
+     - 93 s
+
 Not run: timing, routing, DRC and the project checks on the logic test's
-layout (it is not released); the revision change's project checks.
+layout (it is not released), and ``--release`` on the revision change's
+sign-off (its record rows were written by the run above).
