@@ -395,14 +395,38 @@ check-clocks-final: $(FINAL_GDS)
 check-scan-final: $(FINAL_GDS)
 	$(MAKE) --no-print-directory check-scan CHECK_SCAN_DB=$(FINAL_DB)
 
+# SIGNOFF_BESIDE_STEPS, where a release sets them, start side by side once
+# SIGNOFF_BESIDE_AFTER has passed, and the main steps wait for them before
+# SIGNOFF_BESIDE_UNTIL; their logs follow the main steps' output
+SIGNOFF_BESIDE_STEPS ?=
+SIGNOFF_BESIDE_AFTER ?=
+SIGNOFF_BESIDE_UNTIL ?=
+SIGNOFF_LOG_DIR = build/signoff_logs
 signoff:
 	@failed=""; \
+	mkdir -p "$$(readlink -m build)" $(SIGNOFF_LOG_DIR); \
+	rm -f $(SIGNOFF_LOG_DIR)/*; \
 	for step in $(SIGNOFF_STEPS); do \
+	  if [ "$$step" = "$(SIGNOFF_BESIDE_UNTIL)" ]; then wait; fi; \
 	  echo "== $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then echo "== $$step: pass"; else echo "== $$step: FAIL"; failed="$$failed $$step"; fi; \
+	  if [ "$$step" = "$(SIGNOFF_BESIDE_AFTER)" ]; then \
+	    for side in $(SIGNOFF_BESIDE_STEPS); do \
+	      case " $$failed " in \
+	        *" $$step "*) echo "not run: $$step failed" >$(SIGNOFF_LOG_DIR)/$$side.log ;; \
+	        *) ( $(MAKE) --no-print-directory $$side >$(SIGNOFF_LOG_DIR)/$$side.log 2>&1; echo $$? >$(SIGNOFF_LOG_DIR)/$$side.status ) & ;; \
+	      esac; \
+	    done; \
+	  fi; \
+	done; \
+	wait; \
+	for side in $(SIGNOFF_BESIDE_STEPS); do \
+	  echo "== $$side (beside the main steps)"; \
+	  cat $(SIGNOFF_LOG_DIR)/$$side.log 2>/dev/null; \
+	  if [ "$$(cat $(SIGNOFF_LOG_DIR)/$$side.status 2>/dev/null)" = 0 ]; then echo "== $$side: pass"; else echo "== $$side: FAIL"; failed="$$failed $$side"; fi; \
 	done; \
 	echo "== signoff results"; \
-	for step in $(SIGNOFF_STEPS); do \
+	for step in $(SIGNOFF_STEPS) $(SIGNOFF_BESIDE_STEPS); do \
 	  case " $$failed " in *" $$step "*) echo "  $$step FAIL" ;; *) echo "  $$step pass" ;; esac; \
 	done; \
 	test -z "$$failed"

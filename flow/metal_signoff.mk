@@ -9,8 +9,11 @@
 METAL_SIGNOFF_DIR ?= build/signoff/$(DESIGN)_metal
 # more arguments of the sign-off run, such as -j 4
 SIGNOFF_ARGS ?=
-METAL_SIGNOFF_STEPS = metal-base-identity metal-eco-final bumps metal-handoff metal-signoff-run metal-check-clocks metal-check-scan metal-check-four-state \
-  metal-check-slvt metal-check-spares metal-check-switch-clock metal-integration-figures metal-readback
+METAL_SIGNOFF_STEPS = metal-base-identity metal-eco-final bumps metal-handoff metal-signoff-run metal-integration-figures metal-readback
+# the checks of the change's layout alone run beside the hand-off and the
+# sign-off run; the integration figures and the read-back need their reports
+METAL_SIGNOFF_BESIDE_STEPS = metal-check-clocks metal-check-scan metal-check-four-state metal-check-slvt metal-check-spares \
+  metal-check-switch-clock
 METAL_MAKE = $(MAKE) --no-print-directory -o $(METAL_ECO_GDS) BUILD_DIR=$(METAL_ECO_DIR) METAL_ECO_BASE=$(METAL_ECO_BASE) \
   METAL_ECO_DIR=$(METAL_ECO_DIR)
 
@@ -27,9 +30,12 @@ base-digest: $(FINAL_GDS)
 metal-base-identity: $(METAL_ECO_BASE_DB) $(METAL_ECO_BASE_DEF)
 	$(PYTHON_EXE) flow/base_digest.py check $(METAL_ECO_BASE) $(BASE_DIGEST)
 
+# two steps side by side may both link; a link already in place is kept
 metal-base-reports: $(METAL_ECO_GDS)
-	ln -sfn $(abspath $(METAL_ECO_BASE))/scan $(METAL_ECO_DIR)/scan
-	ln -sfn $(abspath $(METAL_ECO_BASE))/pdn $(METAL_ECO_DIR)/pdn
+	for stage in scan pdn; do \
+	  ln -sfn $(abspath $(METAL_ECO_BASE))/$$stage $(METAL_ECO_DIR)/$$stage 2>/dev/null || \
+	    [ "$$(readlink $(METAL_ECO_DIR)/$$stage)" = "$(abspath $(METAL_ECO_BASE))/$$stage" ]; \
+	done
 
 metal-handoff: $(METAL_ECO_GDS)
 	$(METAL_MAKE) handoff
@@ -68,4 +74,7 @@ metal-views:
 # make signoff signs off the release that SIGNOFF_RELEASE names
 ifeq ($(SIGNOFF_RELEASE),metal)
 SIGNOFF_STEPS = $(METAL_SIGNOFF_STEPS)
+SIGNOFF_BESIDE_STEPS = $(METAL_SIGNOFF_BESIDE_STEPS)
+SIGNOFF_BESIDE_AFTER = metal-eco-final
+SIGNOFF_BESIDE_UNTIL = metal-integration-figures
 endif
