@@ -7,13 +7,16 @@ Its south edge abuts the converter wrapper, which is already laid out, so the
 south pin order below is fixed by the wrapper and must not change.
 
 The figures in these notes are measured on the routed database of run |run|,
-which is release 1.1 and the same layout as release 1.0. Its sign-off gave
-SIGNOFF PASS in every mode and corner, and each table names its run.
-``make integration-figures`` collected them from the run's build and sign-off
-folders into text tables in ``build/brora_dpd/integration/``. ``BUILD_DIR``
-and ``SIGNOFF_DIR`` on its command line name the folders of another run.
+the layout of release 1.2 (release 1.1's design with the revision register
+and the spare cells, placed and routed anew). Its sign-off passed every
+check in every mode and corner but the comparison of the hand-off views
+with release 1.1's, which its own views then replaced. Each table names its
+run. ``make integration-figures`` collected them from the run's build and
+sign-off folders into text tables in ``build/brora_dpd/integration/``.
+``BUILD_DIR`` and ``SIGNOFF_DIR`` on its command line name the folders of
+another run.
 
-.. |run| replace:: r19 (make signoff on a clean clone, release 1.1 at commit cc993fc)
+.. |run| replace:: r24 (make signoff on a clean clone of commit 761f94e, the layout of release 1.2)
 
 Edges and pins
 --------------
@@ -44,7 +47,8 @@ Phase group ``p`` holds lanes ``p`` and ``p+4``. For each lane the sixteen
 bits alternate ``in_data`` and ``out_data``, bit 0 first (``in_data[16*l]``,
 ``out_data[16*l]``, ``in_data[16*l+1]``, and so on). The south edge carries 310
 pins. The floorplan check (``make check-floorplan``) holds the placed
-database to this order.
+database to this order. Release 1.2 keeps release 1.1's pins, layers and
+positions.
 
 Clocks
 ------
@@ -87,11 +91,13 @@ Insertion delay
 One tree below the mux clocks every ``core_clk`` register, the banks and the
 register files' read ports, so the launch time at the DAC retimers is the same
 in both rate modes. The mean insertion delay from the selected pin differs
-between F1 and F2 by 3.3 ps at SS and 2.5 ps at FF (run |run|), so one
+between F1 and F2 by 4.4 ps at SS and 3.3 ps at FF (run |run|), so one
 balancing of the transceiver's tree serves both modes. The figures below come
 from ``make check-clocks-final``, which reads the final layout with its
 extracted parasitics, one corner a session, and measures the clock arrival
-from the pin at every register and macro clock pin.
+from the pin at every register and macro clock pin. The ``core_clk`` sinks
+include the clock pins of the 249 spare flip-flops, which the tree reaches
+and balances with the rest.
 
 .. list-table:: Insertion delay from the clock pins in ps, run |run|
    :header-rows: 1
@@ -107,113 +113,113 @@ from the pin at every register and macro clock pin.
    * - func_f1, SS
      - ``clk_f1``
      - ``core_clk``
-     - 11,956
-     - 249.0
-     - 288.2
-     - 323.7
-     - 74.7
+     - 12,205
+     - 262.7
+     - 283.0
+     - 319.8
+     - 57.1
    * - func_f1, SS
      - ``clk_f1``
      - ``aclk``
      - 120
-     - 371.9
-     - 375.7
-     - 405.0
-     - 33.2
+     - 354.9
+     - 358.3
+     - 366.5
+     - 11.6
    * - func_f1, SS
      - ``orx_clk``
      - ``orx_clk``
      - 74
-     - 98.5
-     - 105.0
-     - 129.0
-     - 30.4
+     - 92.7
+     - 97.9
+     - 112.2
+     - 19.6
    * - func_f1, FF
      - ``clk_f1``
      - ``core_clk``
-     - 11,956
-     - 166.7
-     - 188.6
-     - 218.2
-     - 51.6
+     - 12,205
+     - 167.4
+     - 185.5
+     - 220.4
+     - 53.1
    * - func_f1, FF
      - ``clk_f1``
      - ``aclk``
      - 120
-     - 223.2
-     - 226.1
-     - 245.9
-     - 22.7
+     - 213.7
+     - 216.8
+     - 224.3
+     - 10.6
    * - func_f1, FF
      - ``orx_clk``
      - ``orx_clk``
      - 74
-     - 66.0
-     - 71.5
-     - 86.3
-     - 20.3
+     - 60.4
+     - 64.7
+     - 75.1
+     - 14.7
    * - func_f2, SS
      - ``clk_f2``
      - ``core_clk``
-     - 11,956
-     - 252.3
-     - 291.6
-     - 327.1
-     - 74.7
+     - 12,205
+     - 267.1
+     - 287.4
+     - 324.2
+     - 57.1
    * - func_f2, SS
      - ``clk_f2``
      - ``aclk``
      - 120
-     - 375.2
-     - 379.0
-     - 408.4
-     - 33.2
+     - 359.4
+     - 362.7
+     - 370.9
+     - 11.6
    * - func_f2, SS
      - ``orx_clk``
      - ``orx_clk``
      - 74
-     - 98.5
-     - 105.0
-     - 129.0
-     - 30.4
+     - 92.7
+     - 97.9
+     - 112.2
+     - 19.6
    * - func_f2, FF
      - ``clk_f2``
      - ``core_clk``
-     - 11,956
-     - 169.2
-     - 191.1
-     - 220.8
-     - 51.6
+     - 12,205
+     - 170.7
+     - 188.8
+     - 223.8
+     - 53.1
    * - func_f2, FF
      - ``clk_f2``
      - ``aclk``
      - 120
-     - 225.7
-     - 228.6
-     - 248.4
-     - 22.7
+     - 217.0
+     - 220.1
+     - 227.6
+     - 10.6
    * - func_f2, FF
      - ``orx_clk``
      - ``orx_clk``
      - 74
-     - 66.0
-     - 71.5
-     - 86.3
-     - 20.3
+     - 60.4
+     - 64.7
+     - 75.1
+     - 14.7
 
 Each channel of facing bank pins has a clock branch of its own, so the banks'
 clock pins arrive within the spread of the registers. In every mode and
-corner the earliest ``core_clk`` sink is a bank clock pin and the latest is a
-register, and
-``core_clk`` meets the specification's 350 ps insertion and 80 ps skew in
-every mode and corner.
+corner the earliest ``core_clk`` sink is the register
+``u_solver/fit[299]_reg`` and the latest is the spare flip-flop
+``spare_33_sdfhx1_0``, and ``core_clk`` meets the specification's 350 ps
+insertion and 80 ps skew in every mode and corner.
 
-The ``aclk`` maximum at SS is 405.0 ps in F1 and 408.4 ps in F2, within the
-specification's 420 ps. The latest ``aclk`` sink in every mode and corner is
+The ``aclk`` maximum at SS is 366.5 ps in F1 and 370.9 ps in F2, within the
+specification's 420 ps. The latest ``aclk`` sink in both functional modes is
 the reset synchronizer stage ``u_rst_core_aclk/release_q[0]_reg``, and the
-latest ``orx_clk`` sink is ``u_rst_orx/release_q[0]_reg``. The port
-registers lie within 29.2 ps of their own mean in every mode and corner (the
-sign-off's port skew check).
+latest ``orx_clk`` sink is the write clock pin of the register file
+``u_obs/u_obs_ram_0``. The port registers lie within 13.6 ps of their own
+mean in every mode and corner (the sign-off's port skew check).
 
 .. list-table:: Macro clock pins in ps, run |run|
    :header-rows: 1
@@ -223,27 +229,29 @@ sign-off's port skew check).
      - register files, ``rclk`` (``core_clk``)
      - register files, ``wclk`` (``orx_clk``)
    * - func_f1, SS
-     - 249.0 to 285.6
-     - 303.9 to 305.6
-     - 114.0 to 116.0
+     - 268.5 to 284.6
+     - 303.2 to 304.9
+     - 109.6 to 112.2
    * - func_f1, FF
-     - 166.7 to 191.0
-     - 204.0 to 205.9
-     - 76.7 to 78.9
+     - 181.8 to 190.4
+     - 203.0 to 204.8
+     - 72.4 to 75.1
    * - func_f2, SS
-     - 252.3 to 288.9
-     - 307.2 to 308.9
-     - 114.0 to 116.0
+     - 272.9 to 289.0
+     - 307.6 to 309.3
+     - 109.6 to 112.2
    * - func_f2, FF
-     - 169.2 to 193.5
-     - 206.5 to 208.4
-     - 76.7 to 78.9
+     - 185.1 to 193.7
+     - 206.3 to 208.1
+     - 72.4 to 75.1
 
 In scan_shift every root takes ``clk_f2`` through its test mux, and the clock
 check times the clock gates open, with their test input held low and the
-enable free. The shift skew is 74.7 ps on ``core_clk``, 33.2 ps on ``aclk``
-and 30.4 ps on ``orx_clk`` at SS, and 51.6, 22.7 and 20.3 ps at FF, within the
-specification's 80 ps. The reference arrivals below cover scan_shift as well.
+enable free. The shift skew is 57.1 ps on ``core_clk``, 25.1 ps on ``aclk``
+and 29.4 ps on ``orx_clk`` at SS, and 53.1, 10.6 and 14.7 ps at FF, within the
+specification's 80 ps. At SS the latest ``aclk`` and ``orx_clk`` sinks in
+shift are lockup latches (``scan_lockup_1``, ``scan_lockup_2``). The
+reference arrivals below cover scan_shift as well.
 
 Reference arrivals
 ~~~~~~~~~~~~~~~~~~
@@ -269,50 +277,50 @@ parasitics.
      - ``axi_aclk`` at its pin
      - ``orx_clk`` reference
    * - func_f1, SS
-     - 288.2
-     - 375.7
-     - 421.9
-     - 104.5
+     - 283.0
+     - 358.3
+     - 405.2
+     - 97.3
    * - func_f1, TT
-     - 222.2
-     - 277.8
-     - 310.1
-     - 82.2
+     - 218.4
+     - 265.7
+     - 298.4
+     - 75.5
    * - func_f1, FF
-     - 188.6
-     - 226.1
-     - 250.3
-     - 71.2
+     - 185.5
+     - 216.8
+     - 241.4
+     - 64.3
    * - func_f2, SS
-     - 291.6
-     - 379.0
-     - 425.3
-     - 104.5
+     - 287.4
+     - 362.7
+     - 409.6
+     - 97.3
    * - func_f2, TT
-     - 224.9
-     - 280.5
-     - 312.8
-     - 82.2
-   * - func_f2, FF
-     - 191.1
-     - 228.6
-     - 252.8
-     - 71.2
-   * - scan_shift, SS
-     - 291.6
-     - 301.6
-     - 347.7
-     - 264.9
-   * - scan_shift, TT
-     - 224.9
-     - 232.4
-     - 264.6
-     - 207.5
-   * - scan_shift, FF
-     - 191.1
-     - 197.6
      - 221.9
-     - 179.0
+     - 269.3
+     - 301.9
+     - 75.5
+   * - func_f2, FF
+     - 188.8
+     - 220.1
+     - 244.7
+     - 64.3
+   * - scan_shift, SS
+     - 287.4
+     - 325.8
+     - 372.5
+     - 273.1
+   * - scan_shift, TT
+     - 221.9
+     - 253.4
+     - 286.0
+     - 213.0
+   * - scan_shift, FF
+     - 188.8
+     - 217.5
+     - 242.0
+     - 183.0
 
 In scan_shift every root takes ``clk_f2``, so the ``orx_clk`` column there is
 counted from ``clk_f2`` as well.
@@ -325,7 +333,7 @@ block. The transceiver must meet the outside share in the table, counted from
 the reference edge of the interface. An input may change from 0 ps after that
 edge, and an output may change from 0 ps after it, so the transceiver provides
 its own hold margin at the capturing register. In F1 at SS, for example,
-``in_data`` must reach the block's pin within 288.2 + 361.7 = 649.9 ps after
+``in_data`` must reach the block's pin within 283.0 + 361.7 = 644.7 ps after
 the ``clk_f1`` edge at the pin.
 
 .. list-table:: Budgets outside the block in functional operation
@@ -392,7 +400,7 @@ kit's Liberty and the flow's own extraction, not from the sign-off's reports.
 The functional hold column is the worse of func_f1 and func_f2.
 
 Inside the block, setup and hold pass in every mode and corner of run |run|,
-with setup +2.3 ps in func_f1 at SS and hold +9.2 ps at FF. The sign-off's
+with setup +10.6 ps in func_f1 at SS and hold +4.9 ps at FF. The sign-off's
 crossings, electrical, slack and clocks checks pass. Every synchronizer first
 stage feeds only its second stage, and no pin exceeds a slew or capacitance
 limit in any mode or corner.
@@ -407,53 +415,53 @@ limit in any mode or corner.
      - setup, scan_shift at SS
      - hold, scan_shift at FF
    * - sample input
-     - 152.7
-     - 299.9
-     - 19.8
-     - 5,337.3
-     - 19.8
+     - 139.8
+     - 288.6
+     - 12.8
+     - 5,325.9
+     - 12.8
    * - DAC output
-     - 333.8
-     - 481.1
-     - 30.6
-     - 5,518.4
-     - 30.6
+     - 338.1
+     - 483.7
+     - 33.1
+     - 5,521.1
+     - 33.1
    * - observation
-     - 1,943.0
-     - 1,943.0
-     - 15.4
-     - 5,530.6
-     - 18.1
+     - 1,957.7
+     - 1,957.7
+     - 13.4
+     - 5,545.3
+     - 16.1
    * - register bus inputs
-     - 500.6
-     - 743.4
-     - 41.6
-     - 5,392.5
-     - 14.9
+     - 493.1
+     - 735.9
+     - 42.7
+     - 5,386.3
+     - 16.1
    * - register bus outputs
-     - 312.6
-     - 555.4
-     - 15.0
-     - 5,507.8
-     - 45.9
+     - 452.2
+     - 695.1
+     - 20.0
+     - 5,495.4
+     - 49.5
    * - reset pins, recovery at the first synchronizer stage
-     - 78.7
-     - 229.5
+     - 73.6
+     - 224.9
      -
-     - 5,532.0
+     - 5,527.4
      -
    * - ``scan_in``
-     - 236.1
-     - 383.4
-     - 21.7
-     - 5,420.7
-     - 21.7
+     - 283.0
+     - 431.8
+     - 18.6
+     - 5,469.2
+     - 18.6
    * - ``scan_out``
      -
      -
      -
-     - 5,341.9
-     - 84.4
+     - 5,366.7
+     - 59.7
 
 The budgets assume the drivers and loads below. A weaker driver or a larger
 load at the transceiver's side takes time from the outside share.
@@ -582,8 +590,10 @@ with ``scan_in``. In test mode every register runs from ``clk_f2`` at up to
      - solver clock gate
 
 The chains hold 12,140 scan flip-flops, every flip-flop of the block except
-the reset synchronizers' two asynchronous stages. The kit's scan flip-flop has
-only an inverted output, so a chain of odd length inverts its data between
+the reset synchronizers' two asynchronous stages and the 249 spare
+flip-flops. The spare flip-flops stay off the chains with their data inputs
+tied low, so they add no shift cycle. The kit's scan flip-flop has only an
+inverted output, so a chain of odd length inverts its data between
 ``scan_in`` and ``scan_out``. Each ``scan_out`` is the last flip-flop of its
 chain gated with ``scan_en``, so it is 0 whenever ``scan_en`` is low.
 
@@ -615,7 +625,7 @@ and the array centred on the block.
 The power below is the sign-off's figure at TT (0.70 V, 25 C) in func_f1, with
 the switching activity of the testbench's workload run (``test=workload``),
 which carries sustained F1 traffic at eight samples per cycle through one full
-calibration update and a swap in 23,902 ns. Every one of the 361,430 pins is
+calibration update and a swap in 23,919 ns. Every one of the 364,430 pins is
 annotated. The activity comes from a simulation without cell delays, so glitch
 power is not included.
 
@@ -625,15 +635,15 @@ power is not included.
    * - group
      - power (mW)
    * - clock network
-     - 10.3
+     - 10.5
    * - registers
-     - 13.5
+     - 13.9
    * - combinational logic
-     - 14.2
+     - 14.3
    * - macros (estimate)
      - 82.9
    * - total
-     - 120.9
+     - 121.6
    * - leakage, included above
      - 1.6, of which 1.4 in the macros
 
@@ -641,7 +651,7 @@ The macro figure adds the macros' Liberty power (36.9 mW) to the power stated
 for them in the drop analysis (5 mW for each 256x128 bank and 2 mW for each
 128x64 register file, 46 mW in all). Both macros have typical views only, so
 the macro figure and everything that rests on it are estimates. The energy of
-the workload run is 2,889 nJ.
+the workload run is 2,908 nJ.
 
 Static drop
 ~~~~~~~~~~~
@@ -680,10 +690,10 @@ the die's lower left corner.
      - drop
      - worst at
    * - VDD
-     - 2.42% (16.9 mV)
+     - 2.43% (17.0 mV)
      - ``u_obs/u_obs_ram_0/u_macro`` at (6.34, 23.42) um
    * - VSS
-     - 1.63% (11.4 mV)
+     - 1.64% (11.4 mV)
      - ``u_obs/u_obs_ram_2/u_macro`` at (36.36, 23.04) um
 
 The worst drop lies at the register files in the south-west corner. The limit
@@ -695,10 +705,9 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views from the final database of the run. The
-views kept in ``views/`` are those that run |run| wrote, and its sign-off
-found them equal to the rebuild. Macros have typical
-timing views only, so every view that times a path through a bank or register
-file gives an estimate there.
+views kept in ``views/`` are those that run |run| wrote. Macros have typical
+timing views only, so every view that times a path through a bank or
+register file gives an estimate there.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -790,13 +799,18 @@ core period and a maximum delay of one core period without clock latency. A
 top that leaves the resets untimed, as section Resets allows, does not use
 them.
 
-Read back that way on the views that run |run| wrote,
-with the written constraints, every timed port and edge in every mode at SS
-and FF but the reset pins, which that read-back did not time, gives the
-flat design's slack within 0.01 ps, and both edges of the
-forwarded clock arrive at the pin within 0.01 ps of the flat design
-(``runs/handoff_readback.rst``, section Corrected models). The margin that a
-top adds at the block's pins is therefore the read-back's rounding:
+Read back that way on the views that run |run| wrote, with the written
+constraints, every timed port and edge in every mode at SS and FF, the reset
+pins included, gives the flat design's slack within 0.01 ps, and both edges of the forwarded clock arrive at the pin within
+0.01 ps of the flat design. The written constraints' drivers and loads are
+the specification's (BUFx4 drivers, 5 fF at the DAC and scan outputs, 10 fF
+at the register bus). The models are corrected over input slew and output
+load, so under a second set of top conditions (BUFx2 drivers at the data
+inputs, 15 fF at the DAC and scan outputs, 20 fF at the register bus outputs
+and every port delay 20 ps later) they read every port and edge at most
+0.42 ps better and 0.45 ps worse than the flat design, the reset pins
+included. The margin that a top adds at the block's pins is the most that
+the models read better under either set:
 
 .. list-table:: Margin a top adds when it times the models, in ps, from the read-back of the corrected models on run |run|'s layout
    :header-rows: 1
@@ -805,28 +819,24 @@ top adds at the block's pins is therefore the read-back's rounding:
      - setup
      - hold
    * - sample input, observation input, register bus inputs, scan inputs
-     - 0.0
-     - 0.0
+     - 0.2
+     - 0.4
    * - DAC outputs, register bus outputs, scan outputs
      - 0.0
      - 0.0
+   * - reset pins, recovery
+     - 0.4
+     -
 
-The views of run |run| were corrected by one amount per arc, so they follow
-the block's own side only at the written constraints' drivers and loads,
-which are the specification's (BUFx4 drivers, 5 fF at the DAC and scan
-outputs, 10 fF at the register bus). Their reset arcs are as
-``write_timing_model`` wrote them, and under the written bound they read up
-to 148.8 ps better than the flat design in the functional modes and 303.6 ps
-in scan_shift at SS. With BUFx2 drivers, 15 fF at the DAC and scan outputs,
-20 fF at the register bus outputs and port delays 20 ps later, single DAC
-outputs read up to 16.5 ps better for hold through them. Models corrected
-over input slew and output load, written by the present hand-off from the
-same layout, read every port and edge under those conditions at most
-0.53 ps better and 0.50 ps worse than the flat design, the reset pins
-included (Hand-off views read back, section Second set of top conditions).
-A top that loads ``axi_aclk`` with other than 10 fF, or drives the clock
-pins with other than ``BUFx8``, times the register bus or the block flat,
-since the models do not follow either.
+Release 1.1's models (run r19) were corrected by one amount per arc, with
+the reset arcs as ``write_timing_model`` wrote them. Under the written bound
+their reset arcs read up to 148.8 ps better than the flat design in the
+functional modes and 303.6 ps in scan_shift at SS, and under the second set
+single DAC outputs read up to 16.5 ps better for hold (Hand-off views read
+back, section Second set of top conditions). A top that loads ``axi_aclk``
+with other than 10 fF, or drives the clock pins with other than ``BUFx8``,
+times the register bus or the block flat, since the models do not follow
+either.
 
 The models have no arcs at 22 register bus inputs (``s_axi_wstrb[3:0]``,
 ``s_axi_wdata[31:18]``, ``s_axi_araddr[1:0]``, ``s_axi_awaddr[1:0]``) or at
