@@ -384,8 +384,12 @@ bumps: $(PDN_DB)
 # the committed ones, and the read-back of the views comes last, since its
 # flat figures need the sign-off's reference registers and the clock and
 # scan checks' reports
-SIGNOFF_STEPS = final bumps handoff signoff-run check-clocks-final check-scan-final check-four-state check-slvt check-spares check-switch-clock \
-  integration-figures readback
+SIGNOFF_STEPS = final bumps handoff signoff-run integration-figures readback
+# the checks of the final layout alone run beside the sign-off run (the
+# hand-off runs many sessions of its own), and the integration figures wait for them
+SIGNOFF_BESIDE_STEPS = check-clocks-final check-scan-final check-four-state check-slvt check-spares check-switch-clock
+SIGNOFF_BESIDE_AFTER = handoff
+SIGNOFF_BESIDE_UNTIL = integration-figures
 signoff-run: $(FINAL_GDS)
 	signoff run signoff/$(DESIGN).toml --record --out build/signoff/$(DESIGN)
 
@@ -395,12 +399,9 @@ check-clocks-final: $(FINAL_GDS)
 check-scan-final: $(FINAL_GDS)
 	$(MAKE) --no-print-directory check-scan CHECK_SCAN_DB=$(FINAL_DB)
 
-# SIGNOFF_BESIDE_STEPS, where a release sets them, start side by side once
-# SIGNOFF_BESIDE_AFTER has passed, and the main steps wait for them before
-# SIGNOFF_BESIDE_UNTIL; their logs follow the main steps' output
-SIGNOFF_BESIDE_STEPS ?=
-SIGNOFF_BESIDE_AFTER ?=
-SIGNOFF_BESIDE_UNTIL ?=
+# SIGNOFF_BESIDE_STEPS start side by side once SIGNOFF_BESIDE_AFTER has
+# passed, and the main steps wait for them before SIGNOFF_BESIDE_UNTIL;
+# their logs follow the main steps' output
 SIGNOFF_LOG_DIR = build/signoff_logs
 signoff:
 	@failed=""; \

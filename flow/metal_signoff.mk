@@ -10,8 +10,8 @@ METAL_SIGNOFF_DIR ?= build/signoff/$(DESIGN)_metal
 # more arguments of the sign-off run, such as -j 4
 SIGNOFF_ARGS ?=
 METAL_SIGNOFF_STEPS = metal-base-identity metal-eco-final bumps metal-handoff metal-signoff-run metal-integration-figures metal-readback
-# the checks of the change's layout alone run beside the hand-off and the
-# sign-off run; the integration figures and the read-back need their reports
+# the checks of the change's layout alone run beside the sign-off run;
+# the integration figures and the read-back need their reports
 METAL_SIGNOFF_BESIDE_STEPS = metal-check-clocks metal-check-scan metal-check-four-state metal-check-slvt metal-check-spares \
   metal-check-switch-clock
 METAL_MAKE = $(MAKE) --no-print-directory -o $(METAL_ECO_GDS) BUILD_DIR=$(METAL_ECO_DIR) METAL_ECO_BASE=$(METAL_ECO_BASE) \
@@ -75,6 +75,6 @@ metal-views:
 ifeq ($(SIGNOFF_RELEASE),metal)
 SIGNOFF_STEPS = $(METAL_SIGNOFF_STEPS)
 SIGNOFF_BESIDE_STEPS = $(METAL_SIGNOFF_BESIDE_STEPS)
-SIGNOFF_BESIDE_AFTER = metal-eco-final
+SIGNOFF_BESIDE_AFTER = metal-handoff
 SIGNOFF_BESIDE_UNTIL = metal-integration-figures
 endif
