@@ -1,4 +1,4 @@
-# written by make base-digest (flow/base_digest.py) from the build of run r24
+# written by flow/base_digest.py, which make base-digest runs, from the build of run r26
 # sha256 of each file; GDS date words and SPEF date lines left out
 d63c6432e1be4580e16398b3cea2fafdc850fb4a2deb539794f5b0ef79178cb0  synth/brora_dpd.v
 190859ada1af8534b2c6e9e722b2ad04282562669384c5b1b8b5a153e76d5dd6  floorplan/brora_dpd.odb

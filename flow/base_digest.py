@@ -106,7 +106,7 @@ if mode == "write" and len(sys.argv) == 5:
     build, out, run = sys.argv[2:5]
     found = digests(build)
     with open(out, "w") as handle:
-        handle.write(f"# written by make base-digest (flow/base_digest.py) from the build of run {run}\n")
+        handle.write(f"# written by flow/base_digest.py, which make base-digest runs, from the build of run {run}\n")
         handle.write("# sha256 of each file; GDS date words and SPEF date lines left out\n")
         for name in STAGE_FILES:
             handle.write(f"{found[name]}  {name}\n")
