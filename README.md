@@ -63,8 +63,12 @@ and the ECO's test_mode and spare clock-pin repairs, and emptied
 repeated r23 byte for byte through the detailed route and passes slack and
 electrical, but its sign-off fails the rebuilt check: 761f94e kept release
 1.1's written constraints and timing models, and r24's differ (reference
-registers, the new model corrections). r24's views are now committed, so
-release 1.2 needs one more clean run of the same stage inputs.
+registers, the new model corrections). r24's views are now committed. Run
+r26, `make signoff` on a fresh clone of commit 84767ca (the same stage
+inputs with r24's views), rebuilt every database, netlist and GDS of r24
+byte for byte (GDS dates and SPEF date lines aside, `eco/brora_dpd_base.sha256`)
+and wrote views equal to the committed ones; its sign-off run was in
+progress when this was written, so release 1.2 is not yet signed off.
 
 ## RTL freeze
 
