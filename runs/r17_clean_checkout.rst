@@ -68,7 +68,7 @@ lock check was not applicable in the clone's folder.
    * - setup, func_f1 SS
      - +3.4 ps
      - +2.3 ps
-   * - setup, func_f2 SS
+   * - setup, func_f2 SS (see below)
      - +233.0 ps
      - +229.5 ps
    * - hold, FF (every mode)
@@ -95,6 +95,11 @@ lock check was not applicable in the clone's folder.
    * - sign-off
      - FAIL, 24 pass
      - OPEN, 27 pass, open rebuilt only
+
+The func_f2 row above is the recovery slack of the reset pins at SS, which
+was read in place of the setup slack. The setup slack of the same layout in
+func_f2 at SS is +252.9 ps (run r19's sign-off report, whose databases are
+r17's byte for byte); r15's figure was not read again.
 
 Project checks
 --------------

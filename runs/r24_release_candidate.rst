@@ -121,9 +121,9 @@ to the record run and the project checks.
      - r23 (development)
      - r24
    * - setup at SS, func_f1 / func_f2 / scan_shift
-     - +2.3 / +229.5 / +4,286.8 ps
+     - +2.3 / +252.9 / +4,286.8 ps
      - +11.7 / +262.3 / +4,308.2 ps
-     - +10.6 / +224.9 / +4,313.3 ps
+     - +10.6 / +261.2 / +4,313.3 ps
    * - hold at FF / TT / SS, every mode
      - +9.2 / +18.6 / +31.0 ps
      - -10.4 / +12.0 / +34.2 ps
@@ -148,6 +148,11 @@ to the record run and the project checks.
      - PASS, 29 pass; PASS under ``--release``
      - FAIL on three items
      - FAIL on rebuilt only, 28 pass
+
+The func_f2 figures of r19 and r24 in this table first gave the recovery
+slack of the reset pins (+229.5 and +224.9 ps) in place of the setup slack;
+they were corrected from the two runs' sign-off reports. r23's figure was
+not read again.
 
 Project checks
 --------------

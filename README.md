@@ -98,7 +98,7 @@ read-back included; only its sign-off run failed, on rebuilt.
 | update length | 6,000 + 96,000 / lanes (30,000 at 4 lanes) | 22,846 in `test=workload` | bench | 22,846 |
 | lag lanes | 4 to 16 | 4 | r01 | 4 |
 | cells | about 50,000 (estimate) | 95,895 synthesized, 106,533 placed on the final layout | r19 | 95,953 synthesized (the revision register adds 58), 107,997 on the final layout with 1,411 spare cells |
-| setup at SS, all modes | met | +2.3 ps func_f1, +229.5 ps func_f2, +4,286.8 ps scan_shift | sign-off | +10.6 ps func_f1, +224.9 ps func_f2, +4,313.3 ps scan_shift |
+| setup at SS, all modes | met | +2.3 ps func_f1, +252.9 ps func_f2, +4,286.8 ps scan_shift | sign-off | +10.6 ps func_f1, +261.2 ps func_f2, +4,313.3 ps scan_shift |
 | hold at FF (and TT, SS), all modes | met | +9.2 ps at FF, +18.6 ps at TT, +31.0 ps at SS in every mode | sign-off | +4.9 ps at FF, +20.5 ps at TT, +33.8 ps at SS |
 | slew, capacitance | within the Liberty limits | none over in any mode or corner | sign-off | none over (worst 0.275 ns at SS against 0.32) |
 | SLVT share | at most 35% of cells | 8.17% (8,699 of 106,533 cells) on the final layout | `make check-slvt` | 7.48% (8,079 of 107,997 cells) |
