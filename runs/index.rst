@@ -282,4 +282,13 @@ Runs
      - 
      - 
      - 0 router violations after the changed nets' route
-     - no cell added, moved or removed; 1 and 9 nets routed again, 0 other nets changed (runs/r25_metal_eco_on_r24.rst)
+     - no cell added, moved or removed; 1 and 9 nets routed again, 0 other nets changed; the revision change's sign-off SIGNOFF PASS (30 checks) and its project checks pass (runs/r25_metal_eco_on_r24.rst)
+   * - r26 make signoff on a clean clone, release 1.2
+     - 84767ca
+     - GDS, hand-off, sign-off run, release run, project checks
+     - +10.6 (sign-off, SS)
+     - 0
+     - +4.9 at FF (sign-off)
+     - 0 (global route)
+     - 0 (sign-off DRC, 100 windows)
+     - 14,916.6 um2 cells; SIGNOFF PASS (29 checks); release run and project checks running at the time of writing; databases, netlists and GDS byte-equal to r24's (runs/r26_release.rst)
