@@ -67,8 +67,10 @@ registers, the new model corrections). r24's views are now committed. Run
 r26, `make signoff` on a fresh clone of commit 84767ca (the same stage
 inputs with r24's views), rebuilt every database, netlist and GDS of r24
 byte for byte (GDS dates and SPEF date lines aside, `eco/brora_dpd_base.sha256`)
-and wrote views equal to the committed ones; its sign-off run was in
-progress when this was written, so release 1.2 is not yet signed off.
+and wrote views equal to the committed ones. Its sign-off gave `SIGNOFF
+PASS` for brora_dpd (29 checks, `runs/r26_release.rst`); its project checks
+and the `--release` run on its build were still running when this was
+written, so release 1.2 is not yet signed off.
 
 ## RTL freeze
 
