@@ -90,14 +90,38 @@ The release run
 
 ``signoff run signoff/brora_dpd.toml --release -j 10 --out
 build/signoff_release`` was started on the same build when the record run
-had ended (14:07), beside the project checks, and had not ended when this
-was written.
+had ended (14:07), beside the project checks, and ended after 2,895 s:
+
+.. code-block:: text
+
+   PASS  rebuilt      11 of 11 items passed, 3 s
+   PASS  slack        63 of 63 items passed, 966 s
+   PASS  drc          3 of 3 items passed, 2642 s
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS brora_dpd: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Its figures line equals the record run's.
 
 Project checks
 --------------
 
-``make signoff`` then runs the project checks one after another. When this
-was written, ``check-clocks-final`` had passed and the rest were running.
+``make signoff`` then runs the project checks one after another:
+
+.. code-block:: text
+
+   == check-clocks-final: pass
+   pass func_f2 ss core_clk_max_ps          324.2 ps  limit  350 ps
+   pass func_f2 ss aclk_max_ps              370.9 ps  limit  420 ps
+   pass func_f2 ss core_clk_skew_ps          57.1 ps  limit   80 ps
+   pass both    ss mode_difference            4.4 ps  limit   20 ps
+   pass both    ff mode_difference            3.3 ps  limit   20 ps
+   == check-scan-final: pass (SCAN SHIFT PASS, 1758 cycles at 10 ns)
+   == check-four-state: pass (with the divider starting at 0 and at 1)
+   == check-slvt: pass (SLVT 8079 of 107997 cells, 7.48%, limit 35%)
+   == check-spares: pass (spare cells 1411, 179.1 um2, 1.20% of 14916.6 um2 of standard cells)
+   == check-switch-clock: pass
+
+When this was written, ``integration-figures`` and ``readback`` were running.
 
 Against release 1.1
 -------------------
@@ -134,7 +158,7 @@ Against release 1.1
      - 2.43% and 1.64%
    * - sign-off, release run
      - PASS, 29 checks; PASS, 30 checks
-     - PASS, 29 checks; release run not ended
+     - PASS, 29 checks; PASS, 30 checks
 
 Against release 1.1, release 1.2 has 8.3 ps more setup margin, 4.3 ps less
 hold margin at FF and 17.6 ps less core_clk skew, and its cell area is
