@@ -7,16 +7,15 @@ Its south edge abuts the converter wrapper, which is already laid out, so the
 south pin order below is fixed by the wrapper and must not change.
 
 The figures in these notes are measured on the routed database of run |run|,
-the layout of release 1.2 (release 1.1's design with the revision register
-and the spare cells, placed and routed anew). Its sign-off passed every
-check in every mode and corner but the comparison of the hand-off views
-with release 1.1's, which its own views then replaced. Each table names its
-run. ``make integration-figures`` collected them from the run's build and
+which is release 1.2 (release 1.1's design with the revision register and
+the spare cells, placed and routed anew). Its sign-off gave SIGNOFF PASS in
+every mode and corner. Run r24 built the same databases byte for byte and
+gave the same tables. Each table names its run. ``make integration-figures`` collected them from the run's build and
 sign-off folders into text tables in ``build/brora_dpd/integration/``.
 ``BUILD_DIR`` and ``SIGNOFF_DIR`` on its command line name the folders of
 another run.
 
-.. |run| replace:: r24 (make signoff on a clean clone of commit 761f94e, the layout of release 1.2)
+.. |run| replace:: r26 (make signoff on a clean clone, release 1.2 at commit 84767ca)
 
 Edges and pins
 --------------
@@ -705,7 +704,8 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views from the final database of the run. The
-views kept in ``views/`` are those that run |run| wrote. Macros have typical
+views kept in ``views/`` are those that run r24 wrote, and run |run| wrote
+them again byte for byte. Macros have typical
 timing views only, so every view that times a path through a bank or
 register file gives an estimate there.
 

@@ -291,4 +291,4 @@ Runs
      - +4.9 at FF (sign-off)
      - 0 (global route)
      - 0 (sign-off DRC, 100 windows)
-     - 14,916.6 um2 cells; SIGNOFF PASS (29 checks); release run and project checks running at the time of writing; databases, netlists and GDS byte-equal to r24's (runs/r26_release.rst)
+     - 14,916.6 um2 cells; SIGNOFF PASS (29 checks), 30 under --release; every project step passed; databases, netlists and GDS byte-equal to r24's (runs/r26_release.rst)

@@ -121,7 +121,17 @@ Project checks
    == check-spares: pass (spare cells 1411, 179.1 um2, 1.20% of 14916.6 um2 of standard cells)
    == check-switch-clock: pass
 
-When this was written, ``integration-figures`` and ``readback`` were running.
+.. code-block:: text
+
+   == integration-figures: pass
+   == readback: pass (every timed port within the bounds, both sets of top conditions)
+   == signoff results: every step pass
+
+``make signoff`` ended at 15:09 with exit 0 after 27,196 s, every step run
+by the outer make, none by hand, and the clone left at 84767ca. The tables
+of ``make integration-figures`` equal r24's but for the sign-off verdict
+(PASS against r24's FAIL on rebuilt), so the integration notes now name
+r26.
 
 Against release 1.1
 -------------------

@@ -12,65 +12,57 @@ coefficients. The block is one flat ASAP7 level, `brora_dpd`, with eight
 
 ![floorplan](runs/floorplan.png)
 
-The floorplan of run r18's final layout (release 1.0, the same layout as release 1.1), drawn by `make floorplan-image`:
+The floorplan of run r26's final layout (release 1.2), drawn by `make floorplan-image`:
 the banks stand along the north edge in facing pairs and the register files
 in the south-west corner above the observation pins. The stream corrector
 fills the south band above the sample pins, the correlator the north centre,
 and the least-squares accumulator and solver the middle band. Black lines are
-the clock trunk. The routed layout is `runs/layout.png`.
+the clock trunk, and magenta boxes the spare clusters (enlarged). The routed layout is `runs/layout.png`.
 
-**Status: release 1.1 is signed off; release 1.2 is built but not yet
-signed off.** Release 1.1 (commit cc993fc) was signed off by run r19
-(`runs/r19_release.rst`): `make signoff` on a fresh clone with an empty
-build folder and home gave `SIGNOFF PASS` for brora_dpd in func_f1, func_f2
-and scan_shift at SS, TT and FF on one routed database, with 29 checks
-passing and every project check passing, the read-back of the hand-off views
-included, and `signoff run signoff/brora_dpd.toml --release` on the same
-build gave `SIGNOFF PASS` with 30 checks. Release 1.0 (commit fbc4b8c, run
-r18) and release 1.1 stay buildable from their commits.
+**Status: release 1.2 is signed off; release 1.3 is prepared and not yet
+made.** Release 1.2 (commit 84767ca) was signed off by run r26
+(`runs/r26_release.rst`): `make signoff` on a fresh clone with an empty
+build folder and home, run unchanged to its end, gave `SIGNOFF PASS` for
+brora_dpd in func_f1, func_f2 and scan_shift at SS, TT and FF on one routed
+database with 29 checks, and every project step passed, the read-back of
+the hand-off views included. `signoff run signoff/brora_dpd.toml --release`
+on the same build gave `SIGNOFF PASS` with 30 checks. r26 rebuilt the
+databases of run r24 byte for byte. Releases 1.0 (commit fbc4b8c, run r18)
+and 1.1 (commit cc993fc, run r19) stay buildable from their commits.
 
-The commits after release 1.1 prepare release 1.2, a base layout ready for
-metal-only changes, and the metal-only change that is to follow it as
-release 1.3:
+Release 1.2 is release 1.1's design made ready for metal-only changes:
 
 - a read-only `REVISION` register at 0x050 (interface, section Register
   map) with a base field and a metal field; each metal bit comes from a kit
   tie cell, with a tie of the other value placed beside it, so that metal
-  alone can change the bit (review case S5);
+  alone can change the bit (review case S5). Release 1.2 reads metal
+  revision 0;
 - 83 spare clusters placed by the floorplan stage, each with two inverters,
   two NAND2, two NOR2, an AOI21, an OAI21, an AO22 (the kit has no 2:1
   multiplexer), a buffer, two scan flops, a set-reset flop and a tie of
-  each value, within 25 um of every register and at about 1.3% of the
-  standard-cell area (plan, section Spare cells), checked by
-  `make check-spares`;
-- the metal-only ECO stage (`make metal-eco-final`, `flow/metal_eco.mk`):
-  the patch in `eco/` applied to copies of the RTL and the bench, their
-  synthesis, the changed cones mapped onto spare and tie cells with only
-  connections changed, the changed nets routed again, and the final views,
-  with its own sign-off configuration (`signoff/brora_dpd_metal.toml`, with
-  `[frozen]`);
+  each value, within 22.8 um of every register and at 1.20% of the
+  standard-cell area on the final layout (plan, section Spare cells),
+  checked by `make check-spares`;
 - timing models corrected over eight input drivers and twelve output loads,
   with the reset pins' arcs, and a read-back at a second set of top
-  conditions (`runs/handoff_readback.rst`).
+  conditions (`runs/handoff_readback.rst`);
+- an ECO hold step on the ECO route's own wires, after which only the new
+  nets are routed (`runs/r24_release_candidate.rst`).
 
-Run r23 built the release 1.2 layout in a development build folder
-(`runs/r23_spares_revision.rst`); the figures in the last column of the
-table below are its own. Release 1.2 is signed off only by a `make signoff`
-on a fresh clone of its commit. Commit 761f94e added to r23's flow a hold
-repair on the ECO route's own wires with only its new nets routed after,
-and the ECO's test_mode and spare clock-pin repairs, and emptied
-`signoff/pending`. Its clean-clone run r24 (`runs/r24_release_candidate.rst`)
-repeated r23 byte for byte through the detailed route and passes slack and
-electrical, but its sign-off fails the rebuilt check: 761f94e kept release
-1.1's written constraints and timing models, and r24's differ (reference
-registers, the new model corrections). r24's views are now committed. Run
-r26, `make signoff` on a fresh clone of commit 84767ca (the same stage
-inputs with r24's views), rebuilt every database, netlist and GDS of r24
-byte for byte (GDS dates and SPEF date lines aside, `eco/brora_dpd_base.sha256`)
-and wrote views equal to the committed ones. Its sign-off gave `SIGNOFF
-PASS` for brora_dpd (29 checks, `runs/r26_release.rst`); its project checks
-and the `--release` run on its build were still running when this was
-written, so release 1.2 is not yet signed off.
+Release 1.3 is to be the metal-only change of the revision's metal field
+to 1 on release 1.2's layout (`eco/metal_revision.patch`). The metal ECO
+stage (`make metal-eco-final`, `flow/metal_eco.mk`) applies the patch to
+copies of the RTL and the bench, synthesizes them, maps each changed cone
+onto spare and tie cells with only connections changed, routes the changed
+nets alone, and writes the final views; `signoff/brora_dpd_metal.toml` signs
+the change off with `[frozen]` against release 1.2's final database.
+`make signoff SIGNOFF_RELEASE=metal` rebuilds release 1.2's layout, checks
+it against the digests of r26's databases, netlists and GDS
+(`eco/brora_dpd_base.sha256`), applies the change and runs its hand-off,
+sign-off and project checks. On r24's layout, which r26 repeats byte for
+byte, the change's sign-off gave `SIGNOFF PASS` with 30 checks and every
+project step passed (run r25, `runs/r25_metal_eco_on_r24.rst`). The clean
+run that makes release 1.3 has not been run.
 
 ## RTL freeze
 
@@ -86,14 +78,11 @@ failing test.
 
 Figures of release 1.1 come from its release run r19 (`make signoff` on a
 clean clone at commit cc993fc), unless a row names another run; r17 and r18
-gave the same figures. The last column comes from run r24 (`make signoff`
-on a clean clone of 761f94e, `runs/r24_release_candidate.rst`), the layout
-of release 1.2 (the revision register and the spare cells), whose sign-off
-fails only the rebuilt check against release 1.1's views; r24's views are
-now committed. Every project step of r24's `make signoff` passed, the
-read-back included; only its sign-off run failed, on rebuilt.
+gave the same figures. Figures of release 1.2 come from its release run r26
+(`make signoff` on a clean clone at commit 84767ca); r24 gave the same
+figures from the same databases.
 
-| target | limit | release 1.1, r19 | source | release 1.2 layout, r24 |
+| target | limit | release 1.1, r19 | source | release 1.2, r26 |
 |---|---|---|---|---|
 | throughput | 8 samples per cycle | 8.000 | bench `test=workload` | 8 (sign-off bench) |
 | latency, input pin to output pin | at most 10 core cycles | 10 | every bench run | 10 |
@@ -120,8 +109,8 @@ read-back included; only its sign-off run failed, on rebuilt.
 | four-state control outputs after reset | none unknown | none, divider starting at 0 and at 1 | `make check-four-state` | none |
 | bench coverage | 90% of lines and branches | 97.7% | CI | passes (sign-off coverage) |
 | mutants caught | 85% of all, 70% of control | 96.7% and 95% | CI | passes (sign-off mutants) |
-| sign-off in func_f1, func_f2, scan_shift at SS and FF | SIGNOFF PASS | `SIGNOFF PASS`, 29 checks; 30 under `--release` | r19 | `SIGNOFF FAIL` on rebuilt only (release 1.1's views), 28 checks pass |
-| timing models against the flat design | | every timed port and edge within 0.01 ps, every mode at SS and FF | `make readback` in r19 | every timed port within the bounds at both sets of top conditions (`make readback`) |
+| sign-off in func_f1, func_f2, scan_shift at SS and FF | SIGNOFF PASS | `SIGNOFF PASS`, 29 checks; 30 under `--release` | r19 | `SIGNOFF PASS`, 29 checks; 30 under `--release` |
+| timing models against the flat design | | every timed port and edge within 0.01 ps, every mode at SS and FF | `make readback` in r19 | every timed port within the bounds at both sets of top conditions (`make readback` in r26) |
 
 ## What is closed and what is open
 
@@ -162,8 +151,9 @@ Closed:
 - stages, the hand-off and the supply bump file write under another name
   and take their place when whole, so a stage stopped at any point runs
   again at the next make (`runs/r21_stopped_stage.rst`);
-- release 1.0 (commit fbc4b8c), signed off by r18, and release 1.1 (commit
-  cc993fc), signed off by r19.
+- release 1.0 (commit fbc4b8c), signed off by r18, release 1.1 (commit
+  cc993fc), signed off by r19, and release 1.2 (commit 84767ca), signed off
+  by r26;
 - the `REVISION` register in the RTL, the interface and the bench (read
   after reset, under traffic and after each reset alone), and the spare
   clusters and metal revision ties in the floorplan and placement stages,
@@ -176,16 +166,11 @@ Closed:
   edges (`runs/handoff_readback.rst`).
 
 Open:
-- release 1.2 is not signed off. r23's three misses (test_mode slew, a
-  hold miss at FF after the ECO's whole route, spare flops' clock-pin slew)
-  are closed in r24 by the ECO's repairs (`runs/r24_release_candidate.rst`),
-  whose sign-off fails only the rebuilt check, against release 1.1's views.
-  r24's views and `runs/signoff.csv` are committed; a clean `make signoff`
-  of this commit (the stage inputs of 761f94e) with `--release` beside it is
-  the next step, about 5.5 hours. The ECO's second route of the new hold
-  buffers' four nets runs the detailed router over the whole die (45
-  minutes, 20.7 GB) and writes the clock trees' 130 nondefault-rule nets
-  back without the TAPER flag on their pin vias, with the same shapes;
+- in release 1.2, the ECO's second route of the new hold buffers' four nets
+  runs the detailed router over the whole die (45 minutes, 20.7 GB) and
+  writes the clock trees' 130 nondefault-rule nets back without the TAPER
+  flag on their pin vias, with the same shapes; setup (+10.6 ps) and hold
+  at FF (+4.9 ps) pass with little margin;
 - release 1.3, the metal-only change of the revision's metal field, is not
   made. The ECO stage routes only the changed nets, in a session of its own
   in which every other net is held as a special net, and fails on any
@@ -196,10 +181,13 @@ Open:
   `tests/cases/eco_logic.patch` (three spares, nine nets, 1,013 s) ended
   with no routing violation and no other net changed, and passed the
   sign-off's frozen and equivalence checks; the revision change's views
-  equal r24's byte for byte. `make signoff SIGNOFF_RELEASE=metal` runs the
-  change's sign-off and project checks (`flow/metal_signoff.mk`); its steps
-  were tried one by one in development folders, and a release run of it
-  needs release 1.2 first. Weaknesses: the pin-access judgement is the stage's own geometry (M1
+  equal r24's byte for byte. The change's sign-off on r24's layout gave
+  `SIGNOFF PASS` (30 checks) and every project step passed, in development
+  folders and one step at a time; `make signoff SIGNOFF_RELEASE=metal`
+  (`flow/metal_signoff.mk`), which runs them all after rebuilding release
+  1.2's layout from a clean checkout, has been tried only on short step
+  lists, and the clean run that makes release 1.3 (about seven hours) is
+  the next step. Weaknesses: the pin-access judgement is the stage's own geometry (M1
   pins, M2 taken as horizontal, ASAP7's via sizes), not the router's access
   points, and on r23's layout it took the logic test's two NOR2 cells 52
   and 68 um from their cones instead of 16 um (26 and 19 um on r24's); the retry rounds have not yet been needed,
@@ -272,7 +260,7 @@ changes.
 `build/` may be a link to a folder elsewhere. The SDC sets no clock-path
 transition limit, so there is no clock-path slew script; the sign-off checks
 clock-pin slew at the typical corner. `runs/signoff.csv` holds the figures of
-run r24, written by `signoff run --record` (r18's and r19's before it). CI (7 steps since the spare check joined it) took 17.4 minutes (1,041 s) on a clean clone of commit b4f7433 with an empty home folder, beside the project checks of run r24 and a sign-off run, 14.0 minutes (842 s) on a clean clone of commit 9876d27 with an empty home folder, beside the ECO stage of a clean-checkout flow run, 15.5 minutes (930 s) on a clean clone of commit c8b6aab with an empty home folder, beside a 6-thread detailed route, and 13.5 minutes (811 s) on a clean clone of commit 7b7dc22 beside a flow run. Before that, with 6 steps, it took 13.3 minutes (800 s) on a clean clone of commit a7bfb00 (the code of release 1.1) with an empty home folder and the machine otherwise idle, 12.6 minutes (758 s) on a clean clone of commit cc993fc with an empty home folder, at low priority beside r19's detailed route and three DRC runs, 12.1 minutes (723 s) on a clean clone of commit fc82be4 with an empty home folder and the machine otherwise idle, 12.3 minutes (736 s) on a clean clone of commit fbc4b8c with an empty home folder, at low priority beside r18's ECO and a sign-off run, 14.1 minutes (846 s) on a clean clone of commit 32dd7c6 with an
+runs r24 and r26 (equal), written by `signoff run --record` (r18's and r19's before it), and the metal-only change's (`brora_dpd_metal`, run r25). CI (7 steps) took 19.0 minutes (1,141 s) on a clean clone of commit c283065, which runs the placed design's three checks side by side, with an empty home folder, beside run r26's flow and a sign-off run; with the spare check joined, it took 17.4 minutes (1,041 s) on a clean clone of commit b4f7433 with an empty home folder, beside the project checks of run r24 and a sign-off run, 14.0 minutes (842 s) on a clean clone of commit 9876d27 with an empty home folder, beside the ECO stage of a clean-checkout flow run, 15.5 minutes (930 s) on a clean clone of commit c8b6aab with an empty home folder, beside a 6-thread detailed route, and 13.5 minutes (811 s) on a clean clone of commit 7b7dc22 beside a flow run. Before that, with 6 steps, it took 13.3 minutes (800 s) on a clean clone of commit a7bfb00 (the code of release 1.1) with an empty home folder and the machine otherwise idle, 12.6 minutes (758 s) on a clean clone of commit cc993fc with an empty home folder, at low priority beside r19's detailed route and three DRC runs, 12.1 minutes (723 s) on a clean clone of commit fc82be4 with an empty home folder and the machine otherwise idle, 12.3 minutes (736 s) on a clean clone of commit fbc4b8c with an empty home folder, at low priority beside r18's ECO and a sign-off run, 14.1 minutes (846 s) on a clean clone of commit 32dd7c6 with an
 empty home folder beside a flow run, 12.4 minutes (744 s) on a clean
 checkout of commit 8018ea3, 14 minutes on a clean
 clone of commit 76d9b85 at low priority beside two flow runs, one of them in
