@@ -56,7 +56,9 @@ copies of the RTL and the bench, synthesizes them, maps each changed cone
 onto spare and tie cells with only connections changed, routes the changed
 nets alone, and writes the final views; `signoff/brora_dpd_metal.toml` signs
 the change off with `[frozen]` against release 1.2's final database.
-`make signoff SIGNOFF_RELEASE=metal` rebuilds release 1.2's layout, checks
+`make signoff`, which now signs off this release (`SIGNOFF_RELEASE = metal`
+in `flow/config.mk`; `SIGNOFF_RELEASE=base` gives release 1.2's), rebuilds
+release 1.2's layout, checks
 it against the digests of r26's databases, netlists and GDS
 (`eco/brora_dpd_base.sha256`), applies the change and runs its hand-off,
 sign-off and project checks. On r24's layout, which r26 repeats byte for
@@ -240,11 +242,14 @@ make integration-figures  # the integration notes' tables from a finished run
 make readback       # the hand-off views read as the top reads them, port by port
 make check-spares   # spare reach and share, metal revision ties, on the final layout
 make metal-eco-final  # the metal-only change of eco/ on the final layout (build/metal_eco)
-make signoff        # all of the above from a clean checkout, the sign-off run,
-                    # the project's own checks and the read-back (hours; outside CI)
-make signoff SIGNOFF_RELEASE=metal  # the base layout, the metal-only change on it, the
-                    # change's hand-off, its sign-off run (signoff/brora_dpd_metal.toml)
-                    # and the project's checks on its layout (flow/metal_signoff.mk)
+make signoff        # the release that SIGNOFF_RELEASE in flow/config.mk names, from a
+                    # clean checkout (hours; outside CI). metal, the default: the base
+                    # layout checked against eco/brora_dpd_base.sha256, the metal-only
+                    # change on it, its hand-off, its sign-off run
+                    # (signoff/brora_dpd_metal.toml) and the project's checks on its
+                    # layout (flow/metal_signoff.mk)
+make signoff SIGNOFF_RELEASE=base  # release 1.2: all of the above to the final layout,
+                    # the sign-off run, the project's own checks and the read-back
 make ci             # what CI runs (the test command)
 ```
 
