@@ -5,9 +5,9 @@ The plan was reviewed before design work by reviewers who had no part in it
 and read only the requirements and the plan. Each finding below gives the
 failing case they worked through, its severity, the fix now in the plan, and
 the test or run that covers it. A second reading of the plan and the
-requirements added cases S1 to S4, and the review of the first release added
-case S5. Bench runs are named by their plusargs
-(Verilator testbench ``brora_dpd_tb``).
+requirements added cases S1 to S4, the review of the first release added
+case S5, and a reading of release 1.2 added case S6. Bench runs are named by
+their plusargs (Verilator testbench ``brora_dpd_tb``).
 
 .. list-table::
    :header-rows: 1
@@ -146,11 +146,13 @@ case S5. Bench runs are named by their plusargs
        envelope rises through the window (a carrier at a quarter of the DAC
        rate)
      - serious
-     - lags are ranked by ``C(d)^2 / E(d)``, the correlation normalised by
-       the reference energy at that lag, compared with 24 significant bits;
-       the raw magnitude picked lag 474 for a true lag of 472
-     - bench run ``test=envelope``; model test of the normalised rank; unit
-       cases ``envelope_f1`` and ``envelope_f2`` of the correlator
+     - lags are ranked by ``C(d)^2 / E(d)`` with 24 significant bits, and
+       the update fails when the best lag of another DAC phase scores
+       within 1/16 of the winner. The rank alone does not remove the
+       envelope's weight: lags half a period apart score alike to about one
+       part in a million, so noise and the tie rule chose between them
+     - bench runs ``test=envelope`` and ``test=carrier``; model tests of
+       the rank and the rival
    * - S4
      - an update started while ``obs_valid`` is already low had no defined end
      - serious
@@ -168,3 +170,11 @@ case S5. Bench runs are named by their plusargs
        with a tie of the other value placed beside it
      - bench reads of ``REVISION`` after reset and under traffic; the
        project's spare check on the placed and final layouts
+   * - S6
+     - a steady carrier at a tenth of the DAC rate repeats every 10 samples,
+       so lags 10 apart pair the ORX samples with DAC phases two apart and
+       score alike; updates were written at such lags and raised the
+       residual gain spread from 0.049 to 0.085
+     - serious
+     - the same rival test as S3 fails the update instead of writing it
+     - bench run ``test=carrier``; model test of the rival

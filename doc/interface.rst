@@ -342,7 +342,11 @@ stages in order. ``STATUS.stage`` shows the one in progress.
    d]`` and ``E(d) = sum over m = 0..63 of x[K*m + d]^2``, ``y`` is the ORX
    sample, ``x`` the capture sample and ``K`` is 9 in F1 and 7 in F2. The
    comparison keeps 24 significant bits as the plan defines (section "Lag
-   search"), and of equal lags the smallest wins.
+   search"), and of equal lags the smallest wins. The search also keeps the
+   best lag whose remainder modulo 4 differs from that of the winner, which
+   pairs the ORX samples with other DAC phases, and the lag is ambiguous when
+   that lag scores within 1/16 of the winner, with the comparison that the
+   plan gives.
 4. The accumulation forms, for every phase, the eight sums of the plan
    (section "Calibration arithmetic") over all 1,536 ORX samples at that
    lag.
@@ -352,7 +356,9 @@ stages in order. ``STATUS.stage`` shows the one in progress.
    with ``CONFIG.auto_swap`` set a swap follows at once.
 
 The update fails (``result`` 3, shadow set left as copied in stage 1) when
-every ``C(d)`` is zero, or when the fit is singular as the plan defines it.
+every ``C(d)`` is zero, when the lag is ambiguous, or when the fit is singular
+as the plan defines it. ``LAG`` and ``PEAK`` hold the winner of the search
+after an ambiguous lag too.
 An update ends as aborted (``result`` 2, ``EVENTS.aborted``, cause in
 ``ABORT_CAUSE``, shadow set left as copied in stage 1) when, between its
 start and the shadow write, ``rst_orx_n`` is asserted, ``CONFIG.clk_sel`` is

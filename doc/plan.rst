@@ -178,19 +178,48 @@ either there is no best lag yet or ``a`` beats ``b``:
 where ``bitlen(v)`` is the number of bits of ``v`` without leading zeros and
 ``|`` is a bitwise OR. Both pairs keep 24 significant bits, and a lag that only
 equals the best does not replace it, so the smallest of equal lags wins.
-``PEAK`` is ``|C(lag)| >> 2``. The update fails when every ``C(d)`` is zero.
+``PEAK`` is ``|C(lag)| >> 2``.
 
-The raw magnitude ``|C(d)|`` is not a safe rank. For a carrier at a quarter of
-the DAC rate, ``x[n+2] = -x[n] a[n+2] / a[n]`` under an envelope ``a``, so with
-a rising envelope ``|C(d0 + 2)|`` exceeds ``|C(d0)|`` at the true lag ``d0``,
-and the lag of another DAC phase would win (review case S3). Dividing by the
-reference energy at each lag removes the envelope's weight.
+ORX sample ``m`` of lag ``d`` meets the DAC phase ``(K*m + d) mod 4``, so two
+lags pair every ORX sample with the same converter only when they are equal
+modulo 4. Where the reference repeats within the window, a lag of another
+phase scores as the loop delay does: a carrier at a quarter of the DAC rate
+gives ``x[n+2] = -x[n]`` up to its envelope (review case S3), and one at a
+tenth repeats every 10 samples (review case S6). The rank alone then decides by
+noise and the tie rule, and the fit would correct the wrong converter.
+
+The search therefore also keeps the rival ``r``, the best lag whose remainder
+modulo 4 differs from that of the best lag ``b``, with the same comparison.
+For each lag ``a`` with a non-zero ``C(a)``, in ascending order:
+
+- when ``a`` replaces ``b`` and ``a mod 4`` differs from ``b mod 4``, the old
+  ``b`` becomes ``r``;
+- when ``a`` replaces ``b`` and the remainders are equal, ``r`` stays;
+- when ``a`` does not replace ``b`` and ``a mod 4`` differs from ``b mod 4``,
+  ``a`` becomes ``r`` if there is no rival yet or ``a`` beats ``r``.
+
+After the last lag the lag is ambiguous when a rival exists and comes within
+1/16 of the best. With ``s`` and ``t`` taken from ``b`` and ``r`` as above:
+
+.. code-block:: text
+
+   ambiguous when 16*cr*cr*eb >= 15*cb*cb*er
+
+The update fails when every ``C(d)`` is zero or the lag is ambiguous, and
+``LAG`` and ``PEAK`` then hold ``b``. The margin is set well above the
+differences that the ORX noise and the 24 kept bits make between such lags,
+and below the neighbouring lags of a broadband reference. For the bench's
+filtered noise, whose neighbouring samples correlate by 25/28, the rival is
+expected near (25/28)^2 = 0.80 of the best.
 
 The correlator evaluates ``LAG_LANES`` consecutive lags in each pass of 64
 cycles, so ``1024 / LAG_LANES`` passes run back to back, and ranks each pass's
-lags during the next pass. The ranking takes seven cycles a lane, so it keeps
-up at 4 and 8 lanes; at 16 lanes (112 cycles a pass) it would not, and that
-size needs a second ranking unit before it can be used.
+lags during the next pass. The ranking takes seven cycles a lane, comparing the
+lane with the best lag and with the rival in two multipliers side by side, so
+it keeps up at 4 and 8 lanes; at 16 lanes (112 cycles a pass) it would not,
+and that size needs a second ranking unit before it can be used. The margin
+test takes one more seven-cycle turn of the rival's multiplier after the last
+pass.
 
 Accumulation
 ~~~~~~~~~~~~

@@ -115,7 +115,7 @@ if {$view eq "constraints"} {
   set derates {}
   set derate_line -1
   foreach line [split [string trimright $written \n] \n] {
-    if {[string match {set_timing_derate -cell_delay *get_lib_cells*} $line]} {
+    if {[string match {set_timing_derate -cell_* *get_lib_cells*} $line]} {
       if {$derate_line < 0} {
         set derate_line [llength $lines]
       }
