@@ -58,6 +58,7 @@ module brora_calib_ctrl
     SEQ_SOLVE,
     SEQ_WRITE,
     SEQ_SWAP,
+    SEQ_STOP,
     SEQ_DRAIN
   } seq_state_t;
 
@@ -251,7 +252,10 @@ module brora_calib_ctrl
   logic       abort_window;
   logic [2:0] cause;
 
-  assign capture_ready = (obs_state == OBS_IDLE) & ~ref_busy & (swap_age >= SWAP_SETTLE) & ~swap_req & ~swap_issue;
+  logic       swap_settled;
+
+  assign swap_settled = (swap_age >= SWAP_SETTLE) & ~swap_req & ~swap_issue;
+  assign capture_ready = (obs_state == OBS_IDLE) & ~ref_busy & swap_settled;
   assign capture_complete = (state == SEQ_CAPTURE) & ~ref_busy & obs_complete & (obs_state == OBS_IDLE);
 
   always_comb begin
@@ -277,6 +281,7 @@ module brora_calib_ctrl
   logic       finish;
   logic [2:0] finish_result;
   logic       issue_write;
+  logic       issue_copy;
 
   always_comb begin
     next_state = state;
@@ -287,6 +292,7 @@ module brora_calib_ctrl
     issue_capture = 1'b0;
     unit_issue = '0;
     issue_write = 1'b0;
+    issue_copy = 1'b0;
     issue_auto_swap = 1'b0;
 
     case (state)
@@ -300,8 +306,7 @@ module brora_calib_ctrl
 
       SEQ_WAIT: begin
         if (abort) begin
-          finish = 1'b1;
-          finish_result = RESULT_ABORTED;
+          next_state = SEQ_STOP;
         end else if (capture_ready) begin
           issue_capture = 1'b1;
           next_state = SEQ_CAPTURE;
@@ -369,6 +374,15 @@ module brora_calib_ctrl
         finish_result = RESULT_WRITTEN;
       end
 
+      // an abort ahead of the capture still leaves the shadow set as a copy
+      // of the active set, taken once a landing swap has settled
+      SEQ_STOP: begin
+        if (swap_settled) begin
+          issue_copy = 1'b1;
+          next_state = SEQ_DRAIN;
+        end
+      end
+
       // an aborted update ends once the capture and the running unit are quiet,
       // since a stopped unit would keep its read requests on the shared ports
       SEQ_DRAIN: begin
@@ -412,7 +426,7 @@ module brora_calib_ctrl
       solver_start <= 1'b0;
       solver_we <= 1'b0;
     end else begin
-      copy_to_shadow <= issue_capture;
+      copy_to_shadow <= issue_capture | issue_copy;
       ref_start <= issue_capture;
       corr_start <= unit_issue[CORR];
       ls_start <= unit_issue[LS];

@@ -208,6 +208,7 @@ module brora_correlator
   // rank by correlation squared over reference energy
   logic                finish;
   logic                best_found;
+  logic                best_ambiguous;
   logic [LAG_W-1:0]    best_lag;
   logic [CORR_W-2:0]   best;
 
@@ -221,6 +222,7 @@ module brora_correlator
     .pick_lag    (compare_base + LAG_W'(compare_lane)),
     .finish      (finish),
     .found       (best_found),
+    .ambiguous   (best_ambiguous),
     .lag         (best_lag),
     .magnitude   (best)
   );
@@ -235,7 +237,7 @@ module brora_correlator
     end else begin
       done <= finish;
       if (finish) begin
-        found <= best_found;
+        found <= best_found & ~best_ambiguous;
         lag <= best_lag;
         peak <= 32'(best >> 2);
       end

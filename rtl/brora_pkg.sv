@@ -9,7 +9,7 @@ package brora_pkg;
 
   // revision register: the base field changes with the base layers, the
   // metal field with a metal-only change
-  localparam logic [7:0] BASE_REVISION = 8'd1;
+  localparam logic [7:0] BASE_REVISION = 8'd2;
   localparam logic [3:0] METAL_REVISION = 4'd0;
 
   // stream
