@@ -500,7 +500,3 @@ views:
 floorplan-image: $(FINAL_GDS)
 	FLOORPLAN_DB=$(FINAL_DB) FLOORPLAN_PNG=runs/floorplan.png \
 	  openroad -python -no_init -no_splash -exit flow/floorplan_image.py
-
-# the metal-only change on the final layout, and its sign-off
-include flow/metal_eco.mk
-include flow/metal_signoff.mk

@@ -171,8 +171,3 @@ export ECO_HOLD_MARGIN_PS = 15
 # buffers' short nets are estimated and the router lays them and moves a
 # few neighbours (r23's route took one path 25.5 ps down, to -10.4 ps)
 export ECO_ROUTED_HOLD_MARGIN_PS = 8
-
-# the release that make signoff signs off: base (the layout from the RTL,
-# release 1.2) or metal (the metal-only change of eco/ on the base layout,
-# release 1.3)
-export SIGNOFF_RELEASE = metal
