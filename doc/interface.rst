@@ -147,8 +147,11 @@ count as zero.
 
 A swap makes the shadow set active between two words. Every word that enters
 after the swap is corrected with the new set in full, every earlier word with
-the old set in full. The exact word at which a swap lands is not given, but it
-is at most 8 core cycles after the command is accepted.
+the old set in full. The exact word at which a swap lands is not given. A
+swap lands at most 8 core cycles after its command takes effect (section
+Register map), or 8 core cycles after the swap before it where that is later.
+The response to ``COMMAND.swap`` waits for the swap, so no later write takes
+effect while it lands.
 
 Register map
 ------------
@@ -156,8 +159,14 @@ Register map
 Addresses are byte offsets in a 4 KiB window. Every register is 32 bits wide,
 reads of unused bits return 0, and ``s_axi_wstrb`` is ignored (every write is
 a full word). A read of an address not listed returns 0 with OKAY, and a write
-to it is ignored with OKAY. Fields marked "signed" read sign-extended to 32
-bits.
+to it, or to a read-only register, is ignored with OKAY. Fields marked
+"signed" read sign-extended to 32 bits.
+
+The slave carries out one transfer at a time. A write takes effect when the
+slave passes it to the register file, which is once the slave holds its
+address and data and every earlier response has been taken, and before the
+write's own response. The register file acts on it in the next core cycle, and
+"while busy" in this document refers to ``STATUS.busy`` in that cycle.
 
 .. list-table::
    :header-rows: 1
@@ -184,7 +193,8 @@ bits.
      - WO
      - 
      - [0] ``start``: start an update. [1] ``swap``: make the shadow set
-       active. Reads return 0
+       active. A write with neither bit set has no effect and is answered
+       OKAY, also while busy. Reads return 0
    * - 0x00C
      - ``START_DELAY``
      - RW
@@ -209,8 +219,8 @@ bits.
      - RW1C
      - 0
      - [0] ``done``: an update ended (any result). [1] ``aborted``: an
-       update was aborted. [2] ``swapped``: a swap took effect. Each bit is
-       set by its event and cleared by writing 1
+       update was aborted. [2] ``swapped``: a swap landed. Each bit is set
+       by its event and cleared by writing 1
    * - 0x01C
      - ``IRQ_ENABLE``
      - RW
@@ -220,7 +230,8 @@ bits.
      - ``LAG``
      - RO
      - 0
-     - [9:0] lag found by the last lag search
+     - [9:0] lag found by the last lag search. ``LAG`` and ``PEAK`` both
+       read 0 after a search in which every ``C(d)`` was zero
    * - 0x024
      - ``PEAK``
      - RO
@@ -231,15 +242,16 @@ bits.
      - ``UPDATE_CYCLES``
      - RO
      - 0
-     - [15:0] core cycles from the accepted start to the end of the last
-       update, saturating at 65535
+     - [15:0] length of the last update in core cycles (section
+       Calibration update), saturating at 65535
    * - 0x02C
      - ``ABORT_CAUSE``
      - RO
      - 0
      - [0] feedback receiver reset. [1] clock select changed. [2]
-       ``obs_valid`` low during the observation capture. Set at an abort,
-       cleared at the next start
+       ``obs_valid`` low during the observation capture. Holds the
+       conditions present in the cycle of the abort, cleared at the next
+       start
    * - 0x030
      - ``REF_ADDR``
      - RW
@@ -255,7 +267,8 @@ bits.
      - ``OBS_ADDR``
      - RW
      - 0
-     - [8:0] observation word index (0 to 383); a write loads ``OBS_DATA``
+     - [8:0] observation word index (0 to 383); a write loads ``OBS_DATA``,
+       and an index above 383 loads 0
    * - 0x048, 0x04C
      - ``OBS_DATA0``, ``OBS_DATA1``
      - RO
@@ -264,7 +277,7 @@ bits.
    * - 0x050
      - ``REVISION``
      - RO
-     - 0x00000100
+     - 0x00000200
      - [3:0] ``metal``: metal revision. [15:8] ``base``: base-layer
        revision
    * - 0x100 + 16p
@@ -318,20 +331,25 @@ shadow sets are the identity (gain 2^17, delay and offset 0).
 
 ``REVISION`` is a constant of the layout and ignores reset. The base field
 changes only with new base layers. The metal field is set by metal alone, so
-it tells apart layouts that share their base layers. This release reads base
-1 and metal 0.
+it tells apart layouts that share their base layers. Release 1.2 reads
+0x00000100, release 1.3, the metal-only change of release 1.2's layout, reads
+0x00000101, and release 1.4, a new base layout, reads 0x00000200.
 
 Calibration update
 ------------------
 
-A write of ``COMMAND.start`` while idle starts an update, which runs these
-stages in order. ``STATUS.stage`` shows the one in progress.
+A write of ``COMMAND.start`` while idle starts an update. ``busy`` is set 3
+core cycles after the write takes effect, or after the swap has landed when
+the write also sets ``swap``. The update runs these stages in order, and
+``STATUS.stage`` shows the one in progress.
 
-1. The active set is copied into the shadow set. The reference capture then
-   writes the 2,048 words that enter the input register from the next core
-   cycle on, invalid words as zeros. Reference word ``w`` (0 to 2,047) holds
-   samples ``8w`` to ``8w+7`` of the capture, so capture sample ``n`` is
-   lane ``n mod 8`` of word ``n div 8``.
+1. The active set, after any swap that is still landing, is copied into the
+   shadow set. The reference capture writes the 2,048 words that enter the
+   input register from 5 core cycles after the start takes effect, or later
+   while a swap is landing or an earlier observation capture is finishing,
+   invalid words as zeros. Reference word ``w`` (0 to 2,047) holds samples
+   ``8w`` to ``8w+7`` of the capture, so capture sample ``n`` is lane
+   ``n mod 8`` of word ``n div 8``.
 2. ``START_DELAY`` core cycles after the first reference word, a request
    crosses into ``orx_clk``. The observation capture then stores the 384
    words on ``obs_data`` of 384 consecutive ``orx_clk`` cycles. ORX sample
@@ -351,22 +369,31 @@ stages in order. ``STATUS.stage`` shows the one in progress.
    (section "Calibration arithmetic") over all 1,536 ORX samples at that
    lag.
 5. The solver fits gain, delay term and offset of every phase and computes
-   the new shadow set, shadow = active + step x correction.
-6. The shadow set is written in one cycle, ``result`` becomes 1 (written), and
+   the new shadow set, shadow = active + step x correction. ``FIT_*`` read 0
+   from the second core cycle of this stage until the solver writes them.
+6. ``STATUS.stage`` shows 5 for two core cycles. The shadow set is written in
+   the first, ``result`` becomes 1 (written) at the end of the second, and
    with ``CONFIG.auto_swap`` set a swap follows at once.
 
 The update fails (``result`` 3, shadow set left as copied in stage 1) when
 every ``C(d)`` is zero, when the lag is ambiguous, or when the fit is singular
 as the plan defines it. ``LAG`` and ``PEAK`` hold the winner of the search
 after an ambiguous lag too.
+
 An update ends as aborted (``result`` 2, ``EVENTS.aborted``, cause in
 ``ABORT_CAUSE``, shadow set left as copied in stage 1) when, between its
 start and the shadow write, ``rst_orx_n`` is asserted, ``CONFIG.clk_sel`` is
 written with a new value, or ``obs_valid`` is low in any of the 384 cycles of
-the observation capture, the first included. Every end sets ``EVENTS.done``
-and clears ``busy``. ``UPDATE_CYCLES`` then holds its length. With 8 lag lanes
-an update takes at most 18,000 core cycles (6,000 + 96,000 / lanes in
-general).
+the observation capture, the first included. An aborted update ends once the
+capture or calculation in progress has finished, within the update-length
+bound. An update aborted before its reference capture has started first
+copies the active set into the shadow set, after any landing swap has
+settled, and ends with ``UPDATE_CYCLES`` at most 10.
+
+Every end sets ``EVENTS.done`` and clears ``busy``. ``UPDATE_CYCLES`` then
+holds the length, the number of core cycles for which ``busy`` was set. With
+8 lag lanes an update takes at most 18,000 core cycles (6,000 + 96,000 /
+lanes in general).
 
 Where requests meet
 -------------------
@@ -384,33 +411,39 @@ Where requests meet
    * - ``COMMAND.start`` while ``busy``
      - refused with SLVERR, the running update goes on
    * - ``start`` and ``swap`` in one write while idle
-     - the swap takes effect first, then the update starts and copies the
-       new active set
+     - the swap lands first, then the update starts and copies the new
+       active set
    * - two swaps less than 8 core cycles apart
-     - the second takes effect 8 cycles after the first
+     - the second lands 8 core cycles after the first
    * - solver write and AXI write to the shadow set
      - cannot meet, since the second is refused while ``busy``
    * - ``REF_ADDR`` or ``OBS_ADDR`` written while ``busy``
      - refused with SLVERR, ``*_DATA`` keeps its value
-   * - read and write presented in the same cycle
-     - the write is taken first, so the read returns the written value
+   * - a read and a write, to any two registers
+     - carried out in the order in which the slave accepts them, a write
+       counting from the first of its address and data. Accepted in the same
+       cycle, the write goes first, so the read returns the written value
    * - read of ``*_DATA`` after a write of ``*_ADDR``
      - returns the addressed word, since the write response waits for it
    * - ``CONFIG.clk_sel`` changed while ``busy``
      - the update ends as aborted (cause 1), and the clock switches
    * - ``CONFIG.clk_sel`` written with its current value
      - no effect on a running update
+   * - ``START_DELAY`` or ``STEP`` written while ``busy``
+     - the write is made, and which value the running update uses is free
    * - ``EVENTS`` bit set by an event in the cycle of its clearing write
      - the bit stays set
    * - auto-swap and ``COMMAND.swap`` at the end of an update
-     - one swap takes effect
+     - a ``COMMAND.swap`` while ``busy`` is refused with SLVERR. Any later
+       one is a second swap of the same shadow set and changes
+       ``STATUS.active_set`` again
    * - ``rst_core_n`` during an update
      - the update ends without an event and every register returns to
        reset; ``result`` reads 0
    * - ``rst_orx_n`` during an update
      - the update ends as aborted (cause 0)
    * - ``rst_axi_n`` during an update
-     - the update goes on; the transfer in flight is dropped
+     - the update goes on
 
 Clock switch
 ------------
@@ -442,16 +475,18 @@ effect on that domain's clock. The clocks keep running through every reset.
      - clears the stream (``out_valid`` and ``out_data`` low within 8 core
        cycles), the update sequencer, both captures and the register file;
        the coefficient sets return to the identity and the clock to F1. The
-       bus slave accepts no new transfer and answers every transfer that it
-       has accepted with SLVERR. ``axi_aclk`` keeps running
+       reference banks and the observation register files keep their
+       contents. The bus slave accepts no new transfer and answers every
+       transfer that it has accepted with SLVERR. ``axi_aclk`` keeps running
      - 100 ns
    * - ``rst_orx_n``
      - clears the observation write side; an update in progress ends as
        aborted
      - 50 ns
    * - ``rst_axi_n``
-     - drops the bus transfer in flight and clears the bus slave; registers
-       keep their values. ``irq`` is low while it is asserted
+     - clears the bus slave, and no transfer in flight gets a response. A
+       write in flight may or may not take effect. Registers keep their
+       values. ``irq`` is low while it is asserted
      - 50 ns
 
 The lengths cover four synchronizer stages in the slowest clock that each

@@ -310,9 +310,9 @@ Update timing
    * - solver, four phases
      - 3,500
    * - shadow write
-     - 16
+     - 2
    * - total
-     - 15,332
+     - 15,318
 
 The bound is 6,000 + 96,000 / ``LAG_LANES`` cycles, which is 18,000 at 8
 lanes, 30,000 at 4 and 12,000 at 16.
@@ -396,10 +396,13 @@ in silicon, and the simulation is run once for each value.
 Both pin clocks are defined in both functional modes, because the mux's own
 synchronizers run on them. The crossings are ``orx_clk`` to and from
 ``core_clk``, ``core_clk`` into each pin clock's synchronizers, the interlock
-between ``clk_f1`` and ``clk_f2``, and the three reset pins. Each keeps a bound
-of one F1 period (``set_max_delay -ignore_clock_latency`` with
-``set_false_path -hold``). ``aclk`` is synchronous to ``core_clk``, so
-register accesses between them are ordinary timed paths.
+between ``clk_f1`` and ``clk_f2``, and the three reset pins. Each is bounded by
+one period of the selected core clock (904.22 ps in ``func_f1``, 1,162.57 ps
+in ``func_f2``) with ``set_max_delay -ignore_clock_latency`` and
+``set_false_path -hold``, except the interlock, which is bounded by one F1
+period in both modes. In ``scan_shift`` the reset pins are bounded by one
+shift period. ``aclk`` is synchronous to ``core_clk``, so register accesses
+between them are ordinary timed paths.
 
 Resets
 ------
@@ -622,10 +625,11 @@ the last flip-flop of its chain through an AND gate with ``scan_en``, so it is
 The kit's timing arcs for a scan flip-flop's scan input ignore its select, so
 in the functional modes the timer sees the scan hops as paths. Inside one root
 they are short and timed as they are. The hops through the lockup latches join
-roots that are unrelated in operation, and the functional constraints declare
-them false: a latch's output drives only the scan input of the next flip-flop,
-which takes its data input while ``scan_en`` is 0. The scan stage checks that
-structure when it traces the chains.
+roots that are unrelated in operation, so the functional constraints bound
+them by one core period without a hold check, as they do the crossings. A
+latch's output drives only the scan input of the next flip-flop, which takes
+its data input while ``scan_en`` is 0. The scan stage checks that structure
+when it traces the chains.
 
 Timing budgets
 --------------
@@ -652,7 +656,8 @@ Multipliers take two ranks.
    * - AXI4-Lite input to its register (``aclk``)
      - 1808.4 - 904.2 (50% outside) - 54.3 = 850 ps
    * - crossing bound (``set_max_delay``)
-     - one F1 period, 904.2 ps
+     - one core period, 904.2 ps (1,162.6 ps in F2). The ``clk_f1`` and
+       ``clk_f2`` interlock keeps one F1 period in both modes
 
 Port budgets count from the mean clock arrival at the port registers, so the
 insertion delay cancels. The clock gate and OR ahead of the core tree take
