@@ -22,6 +22,7 @@
     "rtl/brora_ls_mul.sv",
     "rtl/brora_ls_sum.sv",
     "rtl/brora_corr_square.sv",
+    "rtl/brora_corr_log.sv",
     "rtl/brora_corr_rank.sv",
     "rtl/brora_correlator.sv",
     "rtl/brora_ls_accum.sv",

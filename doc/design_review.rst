@@ -146,13 +146,15 @@ their plusargs (Verilator testbench ``brora_dpd_tb``).
        envelope rises through the window (a carrier at a quarter of the DAC
        rate)
      - serious
-     - lags are ranked by ``C(d)^2 / E(d)`` with 24 significant bits, and
-       the update fails when the best lag of another DAC phase scores
-       within 1/16 of the winner. The rank alone does not remove the
-       envelope's weight: lags half a period apart score alike to about one
-       part in a million, so noise and the tie rule chose between them
+     - lags are scored by the logarithm of ``C(d)^2 / E(d)``, each DAC
+       phase class keeps its best lag, and the update fails when the best
+       lag of another class explains the ORX within four times the
+       winner's shortfall from a perfect fit, or the winner explains less
+       than half of it. The score alone does not remove the envelope's
+       weight: lags half a period apart score alike to about one part in a
+       million, so noise and the tie rule chose between them
      - bench runs ``test=envelope`` and ``test=carrier``; model tests of
-       the rank and the rival
+       the score, the rival and both tests
    * - S4
      - an update started while ``obs_valid`` is already low had no defined end
      - serious
@@ -176,5 +178,5 @@ their plusargs (Verilator testbench ``brora_dpd_tb``).
        score alike; updates were written at such lags and raised the
        residual gain spread from 0.049 to 0.085
      - serious
-     - the same rival test as S3 fails the update instead of writing it
+     - the rival test of S3 fails the update instead of writing it
      - bench run ``test=carrier``; model test of the rival

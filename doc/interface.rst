@@ -355,16 +355,14 @@ the write also sets ``swap``. The update runs these stages in order, and
    words on ``obs_data`` of 384 consecutive ``orx_clk`` cycles. ORX sample
    ``m`` (0 to 1,535) is sample ``m mod 4`` of observation word ``m div 4``.
    The capture ends with an acknowledge back to the core side.
-3. The lag search finds the lag ``d`` in 0 to 1,023 that maximises
-   ``C(d)^2 / E(d)``, where ``C(d) = sum over m = 0..63 of y[m] * x[K*m +
-   d]`` and ``E(d) = sum over m = 0..63 of x[K*m + d]^2``, ``y`` is the ORX
+3. The lag search scores every lag ``d`` in 0 to 1,023 by ``L(d)``, the
+   base-2 logarithm of ``C(d)^2 / E(d)`` as the plan computes it (section
+   "Lag search"), where ``C(d) = sum over m = 0..63 of y[m] * x[K*m + d]``
+   and ``E(d) = sum over m = 0..63 of x[K*m + d]^2``, ``y`` is the ORX
    sample, ``x`` the capture sample and ``K`` is 9 in F1 and 7 in F2. The
-   comparison keeps 24 significant bits as the plan defines (section "Lag
-   search"), and of equal lags the smallest wins. The search also keeps the
-   best lag whose remainder modulo 4 differs from that of the winner, which
-   pairs the ORX samples with other DAC phases, and the lag is ambiguous when
-   that lag scores within 1/16 of the winner, with the comparison that the
-   plan gives.
+   lag of the highest score wins, of equal scores the smallest. The search
+   also finds the rival, the best lag whose remainder modulo 4 differs from
+   the winner's, and the energy ``Y`` of ``y[0..63]``.
 4. The accumulation forms, for every phase, the eight sums of the plan
    (section "Calibration arithmetic") over all 1,536 ORX samples at that
    lag.
@@ -376,9 +374,10 @@ the write also sets ``swap``. The update runs these stages in order, and
    with ``CONFIG.auto_swap`` set a swap follows at once.
 
 The update fails (``result`` 3, shadow set left as copied in stage 1) when
-every ``C(d)`` is zero, when the lag is ambiguous, or when the fit is singular
-as the plan defines it. ``LAG`` and ``PEAK`` hold the winner of the search
-after an ambiguous lag too.
+every ``C(d)`` is zero, when the winner explains less than half of ``Y``, when
+the rival scores within four times the winner's shortfall from a perfect fit
+(the plan gives both tests), or when the fit is singular as the plan defines
+it. ``LAG`` and ``PEAK`` hold the winner after a failed lag test too.
 
 An update ends as aborted (``result`` 2, ``EVENTS.aborted``, cause in
 ``ABORT_CAUSE``, shadow set left as copied in stage 1) when, between its

@@ -161,65 +161,65 @@ Lag search
 
    C(d) = sum over m = 0..63 of y[m] * x[K*m + d]      d = 0 .. 1023 (34-bit signed)
    E(d) = sum over m = 0..63 of x[K*m + d]^2           (37-bit unsigned)
+   Y    = sum over m = 0..63 of y[m]^2                 (29-bit unsigned)
 
-Lags are ranked by ``C(d)^2 / E(d)``, the correlation normalised by the
-reference energy at that lag. The lags are taken in ascending order, and lag
-``a`` replaces the best lag ``b`` found so far when ``C(a)`` is not zero and
-either there is no best lag yet or ``a`` beats ``b``:
+Each lag with a non-zero ``C(d)`` gets the score ``L(d) = 2 lg|C(d)| - lg
+E(d)``, the base-2 logarithm of ``C(d)^2 / E(d)`` in units of 2^-16. The
+block's logarithm ``lg`` interpolates a table of 64 points:
 
 .. code-block:: text
 
-   s  = max(0, bitlen(|C(a)| | |C(b)|) - 24)
-   t  = max(0, bitlen(E(a) | E(b)) - 24)
-   ca = |C(a)| >> s        cb = |C(b)| >> s
-   ea = E(a) >> t          eb = E(b) >> t
-   a beats b when ca*ca*eb > cb*cb*ea
+   e    = bitlen(v) - 1
+   x    = floor((v - 2^e) * 2^16 / 2^e)          the 16 bits below the leading one
+   lg v = 65536*e + B(x >> 10) + floor(S(x >> 10) * (x mod 1024) / 1024)
+   B(i) = round(65536 * log2(1 + i/64))           i = 0 .. 64
+   S(i) = B(i + 1) - B(i)
 
-where ``bitlen(v)`` is the number of bits of ``v`` without leading zeros and
-``|`` is a bitwise OR. Both pairs keep 24 significant bits, and a lag that only
-equals the best does not replace it, so the smallest of equal lags wins.
-``PEAK`` is ``|C(lag)| >> 2``.
+where ``bitlen(v)`` is the number of bits of ``v`` without leading zeros.
+``lg v`` is within 4 units of ``65536 * log2 v``. The lags are taken in
+ascending order. The winner ``w`` is the lag of the highest score, and a lag
+replaces it only with a strictly higher score, so the smallest of equal lags
+wins. ``LAG`` is ``w`` and ``PEAK`` is ``|C(w)| >> 2``.
 
 ORX sample ``m`` of lag ``d`` meets the DAC phase ``(K*m + d) mod 4``, so two
 lags pair every ORX sample with the same converter only when they are equal
 modulo 4. Where the reference repeats within the window, a lag of another
 phase scores as the loop delay does: a carrier at a quarter of the DAC rate
 gives ``x[n+2] = -x[n]`` up to its envelope (review case S3), and one at a
-tenth repeats every 10 samples (review case S6). The rank alone then decides by
-noise and the tie rule, and the fit would correct the wrong converter.
+tenth repeats every 10 samples (review case S6). The score then decides by
+noise and the tie rule, and a fit at the winner would correct the wrong
+converter.
 
-The search therefore also keeps the rival ``r``, the best lag whose remainder
-modulo 4 differs from that of the best lag ``b``, with the same comparison.
-For each lag ``a`` with a non-zero ``C(a)``, in ascending order:
-
-- when ``a`` replaces ``b`` and ``a mod 4`` differs from ``b mod 4``, the old
-  ``b`` becomes ``r``;
-- when ``a`` replaces ``b`` and the remainders are equal, ``r`` stays;
-- when ``a`` does not replace ``b`` and ``a mod 4`` differs from ``b mod 4``,
-  ``a`` becomes ``r`` if there is no rival yet or ``a`` beats ``r``.
-
-After the last lag the lag is ambiguous when a rival exists and comes within
-1/16 of the best. With ``s`` and ``t`` taken from ``b`` and ``r`` as above:
+Each class of lags with equal remainder modulo 4 therefore keeps its own best
+lag in the same way, and the rival ``r`` is the best of the other three
+classes' best lags, of equal scores the smaller lag. ``L(d) - lg Y`` is the
+base-2 logarithm of the share of the ORX energy that a gain at lag ``d``
+explains, so ``lg Y - L(w)`` is the winner's shortfall from a perfect fit. The
+update fails (``result`` 3) when any of these holds:
 
 .. code-block:: text
 
-   ambiguous when 16*cr*cr*eb >= 15*cb*cb*er
+   every C(d) is zero                                  LAG and PEAK read 0
+   lg Y - L(w) > 65536                                 the winner explains less than half
+   a rival exists and
+     L(w) - L(r) <= 4 * max(lg Y - L(w), 64)           the rival is as good within the noise
 
-The update fails when every ``C(d)`` is zero or the lag is ambiguous, and
-``LAG`` and ``PEAK`` then hold ``b``. The margin is set well above the
-differences that the ORX noise and the 24 kept bits make between such lags,
-and below the neighbouring lags of a broadband reference. For the bench's
-filtered noise, whose neighbouring samples correlate by 25/28, the rival is
-expected near (25/28)^2 = 0.80 of the best.
+Near a perfect fit the shortfall is ``(1 - rho^2) / ln 2`` for the share
+``rho^2`` of the ORX energy that the winner explains, so the rival must leave at
+least five times the winner's residual energy. A carrier's lags half a period or
+a period apart explain the ORX alike to within the noise and fail the update,
+while a rival that explains clearly less than the winner passes it, however
+close its score is in relative terms. The shortfall counts as at least 64
+units (2^-10), well above the error of ``lg``. A winner that explains less than
+half of the ORX energy is taken as noise, as when the feedback receiver sees
+no transmit signal.
 
 The correlator evaluates ``LAG_LANES`` consecutive lags in each pass of 64
 cycles, so ``1024 / LAG_LANES`` passes run back to back, and ranks each pass's
-lags during the next pass. The ranking takes seven cycles a lane, comparing the
-lane with the best lag and with the rival in two multipliers side by side, so
+lags during the next pass. The ranking takes one lane every seven cycles, so
 it keeps up at 4 and 8 lanes; at 16 lanes (112 cycles a pass) it would not,
-and that size needs a second ranking unit before it can be used. The margin
-test takes one more seven-cycle turn of the rival's multiplier after the last
-pass.
+and that size needs a second ranking unit before it can be used. The tests of
+the winner take four cycles after the last lane.
 
 Accumulation
 ~~~~~~~~~~~~

@@ -10,44 +10,29 @@ module brora_corr_rank
   input  logic signed [CORR_W-1:0] pick_sum,
   input  logic [ENERGY_W-1:0]      pick_energy,
   input  logic [LAG_W-1:0]         pick_lag,
+  input  logic [OBS_ENERGY_W-1:0]  obs_energy,
   output logic                     finish,
   output logic                     found,
-  output logic                     ambiguous,
+  output logic                     unresolved,
   output logic [LAG_W-1:0]         lag,
   output logic [CORR_W-2:0]        magnitude
 );
 
   localparam int MAG_W = CORR_W - 1;
-  localparam int KEEP_W = 24;
-  localparam int LEN_W = $clog2(ENERGY_W + 1);
-  localparam int SHIFT_W = $clog2(ENERGY_W - KEEP_W + 1);
-  localparam int SQUARE_W = 2 * KEEP_W;
-  localparam int RANK_W = 3 * KEEP_W;
-  localparam int STEPS = 7;
+  localparam int LOG_W = $clog2(ENERGY_W) + 16;
+  localparam int SCORE_W = LOG_W + 3;
+  localparam int CLASSES = 4;
 
-  function automatic logic [LEN_W-1:0] bit_length(input logic [ENERGY_W-1:0] value);
-    logic [LEN_W-1:0] length;
-    length = '0;
-    for (int i = 0; i < ENERGY_W; i++) begin
-      if (value[i]) begin
-        length = LEN_W'(i + 1);
-      end
-    end
-    return length;
-  endfunction
-
-  function automatic logic [SHIFT_W-1:0] excess(input logic [LEN_W-1:0] a, input logic [LEN_W-1:0] b);
-    logic [LEN_W-1:0] longest;
-    longest = (a > b) ? a : b;
-    return (longest > LEN_W'(KEEP_W)) ? SHIFT_W'(longest - LEN_W'(KEEP_W)) : '0;
-  endfunction
+  // 2^-16 units: the winner's shortfall from a perfect fit is counted as at
+  // least 2^-10, and the winner must reach half the orx energy
+  localparam logic signed [SCORE_W-1:0] LEAST_SHORTFALL = SCORE_W'(64);
+  localparam logic signed [SCORE_W-1:0] HALF = SCORE_W'(65536);
 
   // magnitude of the picked lane
   logic                  mag_valid;
   logic                  mag_final;
   logic [MAG_W-1:0]      mag;
   logic [ENERGY_W-1:0]   mag_energy;
-  logic [LEN_W-1:0]      mag_energy_length;
   logic [LAG_W-1:0]      mag_lag;
   logic [MAG_W-1:0]      negated;
 
@@ -67,286 +52,172 @@ module brora_corr_rank
     if (pick) begin
       mag <= pick_sum[CORR_W-1] ? negated : pick_sum[MAG_W-1:0];
       mag_energy <= pick_energy;
-      mag_energy_length <= bit_length(pick_energy);
       mag_lag <= pick_lag;
     end
   end
 
-  // best lag so far
-  logic [MAG_W-1:0]    best_mag;
-  logic [LEN_W-1:0]    best_length;
-  logic [ENERGY_W-1:0] best_energy;
-  logic [LEN_W-1:0]    best_energy_length;
-
-  // after the last lag the best lag runs through the rival's multiplier once
-  // more as the candidate, for the margin test
-  logic check_load;
-  logic checking;
-  logic load;
-
-  assign load = mag_valid | check_load;
-
-  // candidate lag, held through its compare
-  logic                  cand_final;
-  logic [MAG_W-1:0]      cand_mag;
-  logic [LEN_W-1:0]      cand_length;
-  logic [ENERGY_W-1:0]   cand_energy;
-  logic [LEN_W-1:0]      cand_energy_length;
-  logic [LAG_W-1:0]      cand_lag;
-  logic [STEPS-1:0]      step;
+  // steps of a lane: log2 |C| and log2 E through one log unit, then the
+  // score 2 log2 |C| - log2 E, then the compare. Lanes come seven cycles
+  // apart, so the picked lane's registers hold until its compare
+  logic [3:0] step;
+  logic [2:0] end_step;
+  logic       last_lane;
 
   always_ff @(posedge clk) begin
     if (clear) begin
       step <= '0;
-      cand_final <= 1'b0;
-      check_load <= 1'b0;
-      checking <= 1'b0;
+      last_lane <= 1'b0;
     end else begin
-      step <= {step[STEPS-2:0], load};
-      check_load <= step[STEPS-1] & cand_final & ~checking;
+      step <= {step[2:0], mag_valid};
       if (mag_valid) begin
-        cand_final <= mag_final;
-      end else if (check_load) begin
-        cand_final <= 1'b0;
-      end
-      if (check_load) begin
-        checking <= 1'b1;
-      end else if (step[STEPS-1]) begin
-        checking <= 1'b0;
+        last_lane <= mag_final;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (mag_valid) begin
-      cand_mag <= mag;
-      cand_length <= bit_length(ENERGY_W'(mag));
-      cand_energy <= mag_energy;
-      cand_energy_length <= mag_energy_length;
-      cand_lag <= mag_lag;
-    end else if (check_load) begin
-      cand_mag <= best_mag;
-      cand_length <= best_length;
-      cand_energy <= best_energy;
-      cand_energy_length <= best_energy_length;
-      cand_lag <= lag;
-    end
-  end
+  logic [ENERGY_W-1:0] log_value;
+  logic [LOG_W-1:0]    log_result;
 
-  // both pairs cut to 24 significant bits
-  logic [SHIFT_W-1:0] corr_shift;
-  logic [SHIFT_W-1:0] energy_shift;
-  logic [KEEP_W-1:0]  best_corr_kept;
-  logic [KEEP_W-1:0]  cand_energy_kept;
-  logic [KEEP_W-1:0]  best_energy_kept;
-
-  assign corr_shift = excess(cand_length, best_length);
-  assign energy_shift = excess(cand_energy_length, best_energy_length);
-
-  always_ff @(posedge clk) begin
+  always_comb begin
     if (step[0]) begin
-      best_corr_kept <= KEEP_W'(best_mag >> corr_shift);
-      cand_energy_kept <= KEEP_W'(cand_energy >> energy_shift);
-      best_energy_kept <= KEEP_W'(best_energy >> energy_shift);
-    end
-  end
-
-  // one multiplier, four products: each square, then each square times
-  // the other lag's energy. The multiplier input takes no select, because
-  // one does not fit the period in front of the booth rows. Instead
-  // operand_b is zero in the two cycles before the squares, so that the
-  // multiplier output is zero while they are formed, and operand_square is
-  // zero while the output is fed back.
-  logic [KEEP_W-1:0]                 operand_b;
-  logic [KEEP_W-1:0]                 operand_square;
-  logic [SQUARE_W-1:0]               operand_a;
-  logic signed [SQUARE_W+KEEP_W+1:0] product;
-
-  always_ff @(posedge clk) begin
-    if (clear) begin
-      operand_b <= '0;
-      operand_square <= '0;
+      log_value = mag_energy;
+    end else if (end_step[0]) begin
+      log_value = ENERGY_W'(obs_energy);
     end else begin
-      if (step[0]) begin
-        operand_b <= KEEP_W'(cand_mag >> corr_shift);
-        operand_square <= KEEP_W'(cand_mag >> corr_shift);
-      end else if (step[1]) begin
-        operand_b <= best_corr_kept;
-        operand_square <= best_corr_kept;
-      end else if (step[2]) begin
-        operand_b <= best_energy_kept;
-        operand_square <= '0;
-      end else if (step[3]) begin
-        operand_b <= cand_energy_kept;
-        operand_square <= '0;
-      end else begin
-        operand_b <= '0;
-        operand_square <= '0;
-      end
+      log_value = ENERGY_W'(mag);
     end
   end
 
-  assign operand_a = product[SQUARE_W-1:0] | SQUARE_W'(operand_square);
-
-  brora_ls_mul #(.A_W(SQUARE_W + 1), .B_W(KEEP_W + 1)) u_mul (
-    .clk     (clk),
-    .a       ({1'b0, operand_a}),
-    .b       ({1'b0, operand_b}),
-    .product (product)
+  brora_corr_log #(.IN_W(ENERGY_W)) u_log (
+    .clk    (clk),
+    .value  (log_value),
+    .result (log_result)
   );
 
-  // candidate rank, held while the best lag's rank leaves the multiplier
-  logic [RANK_W-1:0] cand_rank;
+  logic [LOG_W-1:0]          log_corr;
+  logic signed [SCORE_W-1:0] score;
 
   always_ff @(posedge clk) begin
-    if (step[5]) begin
-      cand_rank <= product[RANK_W-1:0];
+    if (step[1]) begin
+      log_corr <= log_result;
+    end
+    if (step[2]) begin
+      score <= SCORE_W'({log_corr, 1'b0}) - SCORE_W'(log_result);
     end
   end
 
-  // rival: the best lag of another DAC phase than the best lag's
-  logic                rival_found;
-  logic [MAG_W-1:0]    rival_mag;
-  logic [LEN_W-1:0]    rival_length;
-  logic [ENERGY_W-1:0] rival_energy;
-  logic [LEN_W-1:0]    rival_energy_length;
+  // best lag of each DAC phase class (lag modulo 4), and the winner, the
+  // best of all lags. A lane replaces a best only when it scores strictly
+  // higher, so of equal scores the smallest lag stays
+  logic                      decide;
+  logic [1:0]                lane_class;
+  logic [CLASSES-1:0]        class_valid;
+  logic signed [SCORE_W-1:0] class_score [CLASSES];
+  logic [LAG_W-1:0]          class_lag [CLASSES];
+  logic                      winner_valid;
+  logic [1:0]                winner;
+  logic signed [SCORE_W-1:0] winner_score;
+  logic [LAG_W-1:0]          winner_lag;
+  logic [MAG_W-1:0]          winner_mag;
 
-  // the candidate against the rival, the same steps in a second multiplier
-  logic [SHIFT_W-1:0] rival_corr_shift;
-  logic [SHIFT_W-1:0] rival_energy_shift;
-  logic [KEEP_W-1:0]  rival_corr_kept;
-  logic [KEEP_W-1:0]  rival_cand_energy_kept;
-  logic [KEEP_W-1:0]  rival_energy_kept;
+  assign decide = step[3] & (mag != '0);
+  assign lane_class = mag_lag[1:0];
 
-  assign rival_corr_shift = excess(cand_length, rival_length);
-  assign rival_energy_shift = excess(cand_energy_length, rival_energy_length);
-
-  always_ff @(posedge clk) begin
-    if (step[0]) begin
-      rival_corr_kept <= KEEP_W'(rival_mag >> rival_corr_shift);
-      rival_cand_energy_kept <= KEEP_W'(cand_energy >> rival_energy_shift);
-      rival_energy_kept <= KEEP_W'(rival_energy >> rival_energy_shift);
-    end
-  end
-
-  logic [KEEP_W-1:0]                 rival_operand_b;
-  logic [KEEP_W-1:0]                 rival_operand_square;
-  logic [SQUARE_W-1:0]               rival_operand_a;
-  logic signed [SQUARE_W+KEEP_W+1:0] rival_product;
-
-  always_ff @(posedge clk) begin
-    if (clear) begin
-      rival_operand_b <= '0;
-      rival_operand_square <= '0;
-    end else begin
-      if (step[0]) begin
-        rival_operand_b <= KEEP_W'(cand_mag >> rival_corr_shift);
-        rival_operand_square <= KEEP_W'(cand_mag >> rival_corr_shift);
-      end else if (step[1]) begin
-        rival_operand_b <= rival_corr_kept;
-        rival_operand_square <= rival_corr_kept;
-      end else if (step[2]) begin
-        rival_operand_b <= rival_energy_kept;
-        rival_operand_square <= '0;
-      end else if (step[3]) begin
-        rival_operand_b <= rival_cand_energy_kept;
-        rival_operand_square <= '0;
-      end else begin
-        rival_operand_b <= '0;
-        rival_operand_square <= '0;
+  for (genvar c = 0; c < CLASSES; c++) begin : g_class
+    always_ff @(posedge clk) begin
+      if (clear) begin
+        class_valid[c] <= 1'b0;
+      end else if (decide && lane_class == 2'(c) && (!class_valid[c] || score > class_score[c])) begin
+        class_valid[c] <= 1'b1;
+        class_score[c] <= score;
+        class_lag[c] <= mag_lag;
       end
     end
   end
 
-  assign rival_operand_a = rival_product[SQUARE_W-1:0] | SQUARE_W'(rival_operand_square);
-
-  brora_ls_mul #(.A_W(SQUARE_W + 1), .B_W(KEEP_W + 1)) u_rival_mul (
-    .clk     (clk),
-    .a       ({1'b0, rival_operand_a}),
-    .b       ({1'b0, rival_operand_b}),
-    .product (rival_product)
-  );
-
-  // the candidate's rank against the rival, and fifteen times it for the
-  // margin test, so that step 6 holds a single compare
-  logic [RANK_W-1:0] rival_cand_rank;
-  logic [RANK_W+3:0] rival_cand_rank_15;
-
   always_ff @(posedge clk) begin
-    if (step[5]) begin
-      rival_cand_rank <= rival_product[RANK_W-1:0];
-      rival_cand_rank_15 <= {rival_product[RANK_W-1:0], 4'd0} - (RANK_W + 4)'(rival_product[RANK_W-1:0]);
+    if (clear) begin
+      winner_valid <= 1'b0;
+      winner <= '0;
+      winner_score <= '0;
+      winner_lag <= '0;
+      winner_mag <= '0;
+    end else if (decide && (!winner_valid || score > winner_score)) begin
+      winner_valid <= 1'b1;
+      winner <= lane_class;
+      winner_score <= score;
+      winner_lag <= mag_lag;
+      winner_mag <= mag;
     end
   end
 
-  // a later lag replaces the best only when it ranks strictly higher
-  logic beats;
-  logic beats_rival;
-  logic near;
-  logic other_phase;
-  logic decide;
-  logic replace;
-  logic take_rival;
+  // after the last lane: the rival is the best class best of another class
+  // than the winner's, of equal scores the smaller lag, while log2 of the
+  // orx energy leaves the log unit
+  logic                      rival_valid;
+  logic signed [SCORE_W-1:0] rival_score;
+  logic                      next_valid;
+  logic signed [SCORE_W-1:0] next_score;
+  logic [LAG_W-1:0]          next_lag;
 
-  assign beats = cand_rank > product[RANK_W-1:0];
-  assign beats_rival = rival_cand_rank > rival_product[RANK_W-1:0];
-  assign near = {rival_product[RANK_W-1:0], 4'd0} >= rival_cand_rank_15;
-  assign other_phase = cand_lag[1:0] != lag[1:0];
-  assign decide = step[6] & ~checking & (cand_mag != '0);
-  assign replace = decide & (~found | beats);
-  assign take_rival = decide & found & ~beats & other_phase & (~rival_found | beats_rival);
+  always_comb begin
+    next_valid = 1'b0;
+    next_score = '0;
+    next_lag = '0;
+    for (int c = 0; c < CLASSES; c++) begin
+      if (class_valid[c] && 2'(c) != winner) begin
+        if (!next_valid || class_score[c] > next_score || (class_score[c] == next_score && class_lag[c] < next_lag)) begin
+          next_valid = 1'b1;
+          next_score = class_score[c];
+          next_lag = class_lag[c];
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (clear) begin
-      found <= 1'b0;
-      lag <= '0;
-      best_mag <= '0;
-      best_length <= '0;
-      best_energy <= '0;
-      best_energy_length <= '0;
+      end_step <= '0;
+      rival_valid <= 1'b0;
+      rival_score <= '0;
+    end else begin
+      end_step <= {end_step[1:0], step[3] & last_lane};
+      if (end_step[1]) begin
+        rival_valid <= next_valid;
+        rival_score <= next_score;
+      end
+    end
+  end
+
+  // the lag is unresolved when the winner explains less than half of the
+  // orx energy, or when the rival scores within four times the winner's
+  // shortfall from a perfect fit, all in log2
+  logic signed [SCORE_W-1:0] shortfall;
+  logic signed [SCORE_W-1:0] counted_shortfall;
+  logic signed [SCORE_W-1:0] gap;
+  logic                      low_fit;
+  logic                      rival_close;
+
+  assign shortfall = SCORE_W'(log_result) - winner_score;
+  assign counted_shortfall = (shortfall > LEAST_SHORTFALL) ? shortfall : LEAST_SHORTFALL;
+  assign gap = winner_score - rival_score;
+  assign low_fit = shortfall > HALF;
+  assign rival_close = rival_valid & (gap <= (counted_shortfall <<< 2));
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      unresolved <= 1'b0;
       finish <= 1'b0;
     end else begin
-      if (replace) begin
-        found <= 1'b1;
-        lag <= cand_lag;
-        best_mag <= cand_mag;
-        best_length <= cand_length;
-        best_energy <= cand_energy;
-        best_energy_length <= cand_energy_length;
-      end
-      finish <= step[6] & checking;
-    end
-  end
-
-  // a replaced best of another phase becomes the rival
-  always_ff @(posedge clk) begin
-    if (clear) begin
-      rival_found <= 1'b0;
-      rival_mag <= '0;
-      rival_length <= '0;
-      rival_energy <= '0;
-      rival_energy_length <= '0;
-      ambiguous <= 1'b0;
-    end else begin
-      if (replace & found & other_phase) begin
-        rival_found <= 1'b1;
-        rival_mag <= best_mag;
-        rival_length <= best_length;
-        rival_energy <= best_energy;
-        rival_energy_length <= best_energy_length;
-      end else if (take_rival) begin
-        rival_found <= 1'b1;
-        rival_mag <= cand_mag;
-        rival_length <= cand_length;
-        rival_energy <= cand_energy;
-        rival_energy_length <= cand_energy_length;
-      end
-      if (step[6] & checking) begin
-        ambiguous <= rival_found & near;
+      finish <= end_step[2];
+      if (end_step[2]) begin
+        unresolved <= winner_valid & (low_fit | rival_close);
       end
     end
   end
 
-  assign magnitude = best_mag;
+  assign found = winner_valid;
+  assign lag = winner_lag;
+  assign magnitude = winner_mag;
 
 endmodule

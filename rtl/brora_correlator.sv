@@ -139,6 +139,30 @@ module brora_correlator
   assign acc_load = acc_valid & first_pipe[LANE_DEPTH-1];
   assign acc_add = acc_valid & ~first_pipe[LANE_DEPTH-1];
 
+  // orx energy of the window, summed again in every pass
+  logic signed [ORX_W-1:0]      y_q;
+  logic signed [2*ORX_W-1:0]    y_square;
+  logic [OBS_ENERGY_W-1:0]      obs_energy;
+
+  always_ff @(posedge clk) begin
+    y_q <= y;
+  end
+
+  brora_ls_mul #(.A_W(ORX_W), .B_W(ORX_W)) u_obs_square (
+    .clk     (clk),
+    .a       (y_q),
+    .b       (y_q),
+    .product (y_square)
+  );
+
+  always_ff @(posedge clk) begin
+    if (acc_load) begin
+      obs_energy <= OBS_ENERGY_W'(unsigned'(y_square));
+    end else if (acc_add) begin
+      obs_energy <= obs_energy + OBS_ENERGY_W'(unsigned'(y_square));
+    end
+  end
+
   // lag lanes
   localparam int ENERGY_W = 37;
 
@@ -208,7 +232,7 @@ module brora_correlator
   // rank by correlation squared over reference energy
   logic                finish;
   logic                best_found;
-  logic                best_ambiguous;
+  logic                best_unresolved;
   logic [LAG_W-1:0]    best_lag;
   logic [CORR_W-2:0]   best;
 
@@ -220,9 +244,10 @@ module brora_correlator
     .pick_sum    (lane_sum[compare_lane]),
     .pick_energy (lane_energy[compare_lane]),
     .pick_lag    (compare_base + LAG_W'(compare_lane)),
+    .obs_energy  (obs_energy),
     .finish      (finish),
     .found       (best_found),
-    .ambiguous   (best_ambiguous),
+    .unresolved  (best_unresolved),
     .lag         (best_lag),
     .magnitude   (best)
   );
@@ -237,7 +262,7 @@ module brora_correlator
     end else begin
       done <= finish;
       if (finish) begin
-        found <= best_found & ~best_ambiguous;
+        found <= best_found & ~best_unresolved;
         lag <= best_lag;
         peak <= 32'(best >> 2);
       end

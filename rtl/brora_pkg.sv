@@ -36,6 +36,7 @@ package brora_pkg;
   localparam int OBS_WORDS = 384;
   localparam int OBS_SAMPLES = 1536;
   localparam int ORX_W = 12;
+  localparam int OBS_ENERGY_W = 2 * ORX_W + 5;
 
   // calibration arithmetic
   localparam int SUM_W = 40;
