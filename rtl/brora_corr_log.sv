@@ -151,38 +151,58 @@ module brora_corr_log #(
     endcase
   endfunction
 
-  // leading one and the 16 bits below it, zeros where the value is shorter
+  // input, leading one, alignment, table, sum: one rank each
+  logic [IN_W-1:0]  value_q;
   logic [EXP_W-1:0] exponent;
-  logic [IN_W-1:0]  aligned;
+
+  always_ff @(posedge clk) begin
+    value_q <= value;
+  end
 
   always_comb begin
     exponent = '0;
     for (int i = 0; i < IN_W; i++) begin
-      if (value[i]) begin
+      if (value_q[i]) begin
         exponent = EXP_W'(i);
       end
     end
   end
 
-  assign aligned = value << (EXP_W'(IN_W - 1) - exponent);
-
+  logic [IN_W-1:0]  value_q2;
   logic [EXP_W-1:0] exponent_q;
-  logic [5:0]       index_q;
-  logic [9:0]       rest_q;
 
   always_ff @(posedge clk) begin
+    value_q2 <= value_q;
     exponent_q <= exponent;
+  end
+
+  // the 16 bits below the leading one, zeros where the value is shorter
+  logic [IN_W-1:0]  aligned;
+  logic [5:0]       index_q;
+  logic [9:0]       rest_q;
+  logic [EXP_W-1:0] exponent_q2;
+
+  assign aligned = value_q2 << (EXP_W'(IN_W - 1) - exponent_q);
+
+  always_ff @(posedge clk) begin
     index_q <= aligned[IN_W-2 -: 6];
     rest_q <= aligned[IN_W-8 -: 10];
+    exponent_q2 <= exponent_q;
   end
 
   // linear between the table points
-  logic [20:0] step;
-
-  assign step = table_slope(index_q) * rest_q;
+  logic [15:0]      base_q;
+  logic [20:0]      step_q;
+  logic [EXP_W-1:0] exponent_q3;
 
   always_ff @(posedge clk) begin
-    result <= {exponent_q, 16'd0} + LOG_W'(table_base(index_q)) + LOG_W'(step[20:10]);
+    base_q <= table_base(index_q);
+    step_q <= table_slope(index_q) * rest_q;
+    exponent_q3 <= exponent_q2;
+  end
+
+  always_ff @(posedge clk) begin
+    result <= {exponent_q3, 16'd0} + LOG_W'(base_q) + LOG_W'(step_q[20:10]);
   end
 
 endmodule

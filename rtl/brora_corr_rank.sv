@@ -56,33 +56,45 @@ module brora_corr_rank
     end
   end
 
-  // steps of a lane: log2 |C| and log2 E through one log unit, then the
-  // score 2 log2 |C| - log2 E, then the compare. Lanes come seven cycles
-  // apart, so the picked lane's registers hold until its compare
-  logic [3:0] step;
-  logic [2:0] end_step;
-  logic       last_lane;
+  // steps of a lane: log2 |C| and log2 E through one log unit of five
+  // ranks, then the score 2 log2 |C| - log2 E, then the compare. Lanes come
+  // seven cycles apart, and each keeps its own copy of what the compare needs
+  localparam int STEPS = 7;
+
+  logic [STEPS-1:0]    step;
+  logic [MAG_W-1:0]    cand_mag;
+  logic [LAG_W-1:0]    cand_lag;
+  logic                cand_final;
 
   always_ff @(posedge clk) begin
     if (clear) begin
       step <= '0;
-      last_lane <= 1'b0;
+      cand_final <= 1'b0;
     end else begin
-      step <= {step[2:0], mag_valid};
+      step <= {step[STEPS-2:0], mag_valid};
       if (mag_valid) begin
-        last_lane <= mag_final;
+        cand_final <= mag_final;
       end
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (mag_valid) begin
+      cand_mag <= mag;
+      cand_lag <= mag_lag;
+    end
+  end
+
+  // after the last lane the log unit takes the orx energy and holds it
+  logic                end_busy;
   logic [ENERGY_W-1:0] log_value;
   logic [LOG_W-1:0]    log_result;
 
   always_comb begin
-    if (step[0]) begin
-      log_value = mag_energy;
-    end else if (end_step[0]) begin
+    if (end_busy) begin
       log_value = ENERGY_W'(obs_energy);
+    end else if (step[0]) begin
+      log_value = mag_energy;
     end else begin
       log_value = ENERGY_W'(mag);
     end
@@ -98,10 +110,10 @@ module brora_corr_rank
   logic signed [SCORE_W-1:0] score;
 
   always_ff @(posedge clk) begin
-    if (step[1]) begin
+    if (step[4]) begin
       log_corr <= log_result;
     end
-    if (step[2]) begin
+    if (step[5]) begin
       score <= SCORE_W'({log_corr, 1'b0}) - SCORE_W'(log_result);
     end
   end
@@ -120,8 +132,8 @@ module brora_corr_rank
   logic [LAG_W-1:0]          winner_lag;
   logic [MAG_W-1:0]          winner_mag;
 
-  assign decide = step[3] & (mag != '0);
-  assign lane_class = mag_lag[1:0];
+  assign decide = step[6] & (cand_mag != '0);
+  assign lane_class = cand_lag[1:0];
 
   for (genvar c = 0; c < CLASSES; c++) begin : g_class
     always_ff @(posedge clk) begin
@@ -130,7 +142,7 @@ module brora_corr_rank
       end else if (decide && lane_class == 2'(c) && (!class_valid[c] || score > class_score[c])) begin
         class_valid[c] <= 1'b1;
         class_score[c] <= score;
-        class_lag[c] <= mag_lag;
+        class_lag[c] <= cand_lag;
       end
     end
   end
@@ -146,45 +158,41 @@ module brora_corr_rank
       winner_valid <= 1'b1;
       winner <= lane_class;
       winner_score <= score;
-      winner_lag <= mag_lag;
-      winner_mag <= mag;
+      winner_lag <= cand_lag;
+      winner_mag <= cand_mag;
     end
   end
 
   // after the last lane: the rival is the best class best of another class
-  // than the winner's, of equal scores the smaller lag, while log2 of the
-  // orx energy leaves the log unit
+  // than the winner's, of equal scores the smaller lag, one class a cycle,
+  // while log2 of the orx energy leaves the log unit
+  localparam int END_STEPS = 7;
+
+  logic [END_STEPS-1:0]      end_step;
+  logic [1:0]                scan_class;
   logic                      rival_valid;
   logic signed [SCORE_W-1:0] rival_score;
-  logic                      next_valid;
-  logic signed [SCORE_W-1:0] next_score;
-  logic [LAG_W-1:0]          next_lag;
+  logic [LAG_W-1:0]          rival_lag;
+  logic                      scan_takes;
 
-  always_comb begin
-    next_valid = 1'b0;
-    next_score = '0;
-    next_lag = '0;
-    for (int c = 0; c < CLASSES; c++) begin
-      if (class_valid[c] && 2'(c) != winner) begin
-        if (!next_valid || class_score[c] > next_score || (class_score[c] == next_score && class_lag[c] < next_lag)) begin
-          next_valid = 1'b1;
-          next_score = class_score[c];
-          next_lag = class_lag[c];
-        end
-      end
-    end
-  end
+  assign end_busy = end_step != '0;
+  assign scan_class = (end_step[1] ? 2'd1 : 2'd0) | (end_step[2] ? 2'd2 : 2'd0) | (end_step[3] ? 2'd3 : 2'd0);
+  assign scan_takes = class_valid[scan_class] && scan_class != winner
+                      && (!rival_valid || class_score[scan_class] > rival_score
+                          || (class_score[scan_class] == rival_score && class_lag[scan_class] < rival_lag));
 
   always_ff @(posedge clk) begin
     if (clear) begin
       end_step <= '0;
       rival_valid <= 1'b0;
       rival_score <= '0;
+      rival_lag <= '0;
     end else begin
-      end_step <= {end_step[1:0], step[3] & last_lane};
-      if (end_step[1]) begin
-        rival_valid <= next_valid;
-        rival_score <= next_score;
+      end_step <= {end_step[END_STEPS-2:0], step[6] & cand_final};
+      if (end_step[3:0] != '0 && scan_takes) begin
+        rival_valid <= 1'b1;
+        rival_score <= class_score[scan_class];
+        rival_lag <= class_lag[scan_class];
       end
     end
   end
@@ -198,9 +206,14 @@ module brora_corr_rank
   logic                      low_fit;
   logic                      rival_close;
 
-  assign shortfall = SCORE_W'(log_result) - winner_score;
+  always_ff @(posedge clk) begin
+    if (end_step[5]) begin
+      shortfall <= SCORE_W'(log_result) - winner_score;
+      gap <= winner_score - rival_score;
+    end
+  end
+
   assign counted_shortfall = (shortfall > LEAST_SHORTFALL) ? shortfall : LEAST_SHORTFALL;
-  assign gap = winner_score - rival_score;
   assign low_fit = shortfall > HALF;
   assign rival_close = rival_valid & (gap <= (counted_shortfall <<< 2));
 
@@ -209,8 +222,8 @@ module brora_corr_rank
       unresolved <= 1'b0;
       finish <= 1'b0;
     end else begin
-      finish <= end_step[2];
-      if (end_step[2]) begin
+      finish <= end_step[6];
+      if (end_step[6]) begin
         unresolved <= winner_valid & (low_fit | rival_close);
       end
     end
