@@ -91,7 +91,8 @@
       "+test=swap",
       "+test=abort",
       "+test=tone",
-      "+test=envelope"
+      "+test=envelope",
+      "+test=carrier"
     ]
   },
   "spec": "doc/plan.rst",

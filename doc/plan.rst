@@ -176,7 +176,7 @@ block's logarithm ``lg`` interpolates a table of 64 points:
    S(i) = B(i + 1) - B(i)
 
 where ``bitlen(v)`` is the number of bits of ``v`` without leading zeros.
-``lg v`` is within 4 units of ``65536 * log2 v``. The lags are taken in
+``lg v`` is within 6 units of ``65536 * log2 v``. The lags are taken in
 ascending order. The winner ``w`` is the lag of the highest score, and a lag
 replaces it only with a strictly higher score, so the smallest of equal lags
 wins. ``LAG`` is ``w`` and ``PEAK`` is ``|C(w)| >> 2``.
@@ -218,8 +218,8 @@ The correlator evaluates ``LAG_LANES`` consecutive lags in each pass of 64
 cycles, so ``1024 / LAG_LANES`` passes run back to back, and ranks each pass's
 lags during the next pass. The ranking takes one lane every seven cycles, so
 it keeps up at 4 and 8 lanes; at 16 lanes (112 cycles a pass) it would not,
-and that size needs a second ranking unit before it can be used. The tests of
-the winner take four cycles after the last lane.
+and that size needs a second ranking unit before it can be used. A search ends
+ten cycles after the compare of its last lane.
 
 Accumulation
 ~~~~~~~~~~~~
@@ -670,7 +670,8 @@ Verification
 The reference model (``model/brora_model.py``) implements the arithmetic of
 this document with exact integers, and its own tests cover rounding,
 saturation, the differentiator across word boundaries, the full-scale tone of
-review case R1, the lag tie rule and a closed-loop update. Each unit has a
+review case R1, the lag score, its tie rule and both lag tests, and a
+closed-loop update. Each unit has a
 unit bench under ``tests/unit``, compared with an exact reference of its part
 of the arithmetic. The top-level testbench (``tb/``) is self-checking and
 written from the interface document and this plan. It checks every output word
@@ -706,9 +707,20 @@ checks every calibration result against the arithmetic above. Its runs are:
        time, checked on every word
    * - ``test=abort``
      - ``obs_valid`` low in the first and in a middle capture cycle, and low
-       at the start
+       at the start; ``rst_orx_n`` held low at a start and pulsed 0 to 10
+       core cycles after it, a start with a swap, and ``CONFIG.clk_sel``
+       written just after a start, each followed by a check that the shadow
+       set equals the active set
    * - ``test=tone``
-     - a full-scale high-frequency tone, and a lag outside the range
+     - a high-frequency tone with broadband noise near full scale, and a lag
+       outside the range
+   * - ``test=envelope``
+     - a quarter-rate carrier whose envelope rises through the window
+       (review case S3), which must fail as ambiguous
+   * - ``test=carrier``
+     - quarter-rate carriers under a rising envelope in F1 and tenth-rate
+       carriers in F2 and F1 with auto-swap (review cases S3 and S6), which
+       must all fail, then a broadband update, which must be written
 
 The sign-off command runs the bench on the RTL and the netlists, measures
 coverage and draws mutants. The project's own scripts cover what it does not:

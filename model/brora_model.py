@@ -309,26 +309,85 @@ def observation_words(orx):
 
 # lag search
 
-LagSearch = namedtuple("LagSearch", "lag peak found corr")
+LagSearch = namedtuple("LagSearch",
+                       "lag peak found corr energy score rival orx_energy weak ambiguous")
+
+LOG_UNIT = 1 << 16
+LOG_TABLE = tuple(round(LOG_UNIT * math.log2(1 + i / 64)) for i in range(65))
+SHORTFALL_LIMIT = LOG_UNIT
+SHORTFALL_FLOOR = 64
+RIVAL_FACTOR = 4
 
 
-def lag_beats(c_a, e_a, c_b, e_b):
-    """Whether lag a ranks above lag b by C^2 / E, with 24 significant bits."""
-    c_a, c_b = abs(c_a), abs(c_b)
-    s = max(0, (c_a | c_b).bit_length() - 24)
-    t = max(0, (e_a | e_b).bit_length() - 24)
-    ca, cb = c_a >> s, c_b >> s
-    ea, eb = e_a >> t, e_b >> t
-    return ca * ca * eb > cb * cb * ea
+def table_log(value):
+    """lg v of the plan: log2(v) in units of 2^-16 from the 64-point table, v > 0."""
+    e = value.bit_length() - 1
+    x = ((value - (1 << e)) << 16) >> e
+    index = x >> 10
+    slope = LOG_TABLE[index + 1] - LOG_TABLE[index]
+    return LOG_UNIT * e + LOG_TABLE[index] + (slope * (x & 1023)) // 1024
+
+
+def lag_score(corr, energy):
+    """L(d) = 2 lg|C(d)| - lg E(d), for a non-zero C(d)."""
+    return 2 * table_log(abs(corr)) - table_log(energy)
+
+
+def rank_lags(corr, energy):
+    """Winner, rival and scores from the lists C(d) and E(d).
+
+    A lag with C(d) = 0 has no score (None) and takes no part. The winner is
+    the lag of the highest score and each remainder modulo 4 keeps its own
+    best lag, a lag replacing the best only with a strictly higher score. The
+    rival is the best of the other three remainders' best lags, of equal
+    scores the smaller lag. Winner and rival are None where there is none.
+    """
+    score = [None] * len(corr)
+    best = [None] * PHASES
+    winner = None
+    for d, value in enumerate(corr):
+        if value == 0:
+            continue
+        score[d] = lag_score(value, energy[d])
+        phase = d % PHASES
+        if best[phase] is None or score[d] > score[best[phase]]:
+            best[phase] = d
+        if winner is None or score[d] > score[winner]:
+            winner = d
+
+    rival = None
+    if winner is not None:
+        for phase in range(PHASES):
+            lag = best[phase]
+            if phase == winner % PHASES or lag is None:
+                continue
+            if (rival is None or score[lag] > score[rival]
+                    or (score[lag] == score[rival] and lag < rival)):
+                rival = lag
+    return winner, rival, score
+
+
+def lag_tests(winner_score, rival_score, orx_energy):
+    """(weak, ambiguous) of the plan's tests of the winner.
+
+    weak: the winner explains less than half of the ORX energy Y.
+    ambiguous: a rival scores within four times the winner's shortfall
+    lg Y - L(w), which counts as at least SHORTFALL_FLOOR.
+    """
+    shortfall = table_log(orx_energy) - winner_score
+    weak = shortfall > SHORTFALL_LIMIT
+    ambiguous = (rival_score is not None and winner_score - rival_score
+                 <= RIVAL_FACTOR * max(shortfall, SHORTFALL_FLOOR))
+    return weak, ambiguous
 
 
 def correlate(x, y, K):
-    """Lag search: C(d) and E(d) for d in 0..1023, the lag, PEAK and found.
+    """Lag search: C(d) and E(d) for d in 0..1023, the winner and its tests.
 
-    x is the capture (16,384 samples), y the ORX samples. Lags are ranked by
-    C(d)^2 / E(d) in ascending order, a lag replacing the best only when it
-    beats it, so the smallest of equal lags wins. found is False when every
-    C(d) is zero; the lag is then 0.
+    x is the capture (16,384 samples), y the ORX samples. found is False
+    when every C(d) is zero, and lag and peak are then 0. weak and ambiguous
+    are the plan's two tests of the winner; either fails the update while
+    LAG and PEAK still report the winner.
     """
     corr = []
     energy = []
@@ -341,18 +400,15 @@ def correlate(x, y, K):
             power += sample * sample
         corr.append(total)
         energy.append(power)
+    orx_energy = sum(value * value for value in y[:CORR_SAMPLES])
 
-    lag = None
-    for d in range(LAG_COUNT):
-        if corr[d] == 0:
-            continue
-        if lag is None or lag_beats(corr[d], energy[d], corr[lag], energy[lag]):
-            lag = d
-
-    found = lag is not None
+    lag, rival, score = rank_lags(corr, energy)
     if lag is None:
-        lag = 0
-    return LagSearch(lag, abs(corr[lag]) >> 2, found, corr)
+        return LagSearch(0, 0, False, corr, energy, score, None, orx_energy, False, False)
+    rival_score = None if rival is None else score[rival]
+    weak, ambiguous = lag_tests(score[lag], rival_score, orx_energy)
+    return LagSearch(lag, abs(corr[lag]) >> 2, True, corr, energy, score, rival,
+                     orx_energy, weak, ambiguous)
 
 
 # least-squares accumulation
@@ -495,7 +551,7 @@ def solve(sums, active_set, step):
 class UpdateResult:
     """Outcome of one calibration update, as the registers report it.
 
-    sums, fits and solution are None when the lag search found nothing.
+    sums, fits and solution are None when the lag search failed the update.
     """
     result: int
     lag: int
@@ -506,6 +562,8 @@ class UpdateResult:
     fits: list
     new_set: tuple
     solution: SolveResult
+    weak: bool = False
+    ambiguous: bool = False
 
 
 def update(x_capture, y_orx, K, active_set, step):
@@ -521,9 +579,10 @@ def update(x_capture, y_orx, K, active_set, step):
             raise ValueError(f"ORX sample {value} outside 12-bit signed range")
 
     search = correlate(x_capture, y_orx, K)
-    if not search.found:
-        return UpdateResult(RESULT_FAILED, search.lag, search.peak, False,
-                            search.corr, None, None, tuple(active_set), None)
+    if not search.found or search.weak or search.ambiguous:
+        return UpdateResult(RESULT_FAILED, search.lag, search.peak, search.found,
+                            search.corr, None, None, tuple(active_set), None,
+                            search.weak, search.ambiguous)
 
     sums = ls_sums(x_capture, y_orx, K, search.lag)
     solution = solve(sums, active_set, step)

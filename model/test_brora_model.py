@@ -1,3 +1,4 @@
+import math
 import random
 
 import pytest
@@ -6,7 +7,8 @@ from model.brora_model import (
     CORR_SAMPLES, DAC_RATE_F1, DAC_RATE_F2, GAIN_ONE, IDENTITY, K_F1, K_F2, LAG_COUNT,
     OBS_SAMPLES, PHASES, REF_SAMPLES, RESULT_FAILED, RESULT_WRITTEN, SDD,
     SUM_BITS, SX, SXX, SXY, SY, Coef, CoefBank, DacMismatch, bank_sample,
-    capture_banks, correct_sample, correct_stream, correlate, differentiator, lag_beats,
+    LOG_TABLE, capture_banks, correct_sample, correct_stream, correlate, differentiator,
+    lag_tests, rank_lags, table_log,
     differentiator_slope, effective_mismatch, feedback_receiver, fit_phase,
     fit_phase_detail, loop_update, ls_sums, multitone, observation_samples,
     observation_words, pack_obs, pack_word, r1_tone, random_bandlimited,
@@ -224,6 +226,25 @@ def test_full_scale_regressor_bound():
 
 # lag search
 
+def test_table_log():
+    assert LOG_TABLE[0] == 0 and LOG_TABLE[32] == 38336 and LOG_TABLE[64] == 65536
+    for i, value in enumerate(LOG_TABLE):
+        assert abs(value - 65536 * math.log2(1 + i / 64)) <= 0.5
+    assert table_log(1) == 0
+    assert table_log(1 << 36) == 36 * 65536
+    assert table_log(3) == 65536 + 38336
+    assert table_log(6) == table_log(3) + 65536
+
+    # between the points, and within 6 units of 65536 log2 v: the cut of x
+    # to 16 bits, the interpolation and its floor each lose a little
+    generator = random.Random(8)
+    values = list(range(1, 5000)) + [generator.randrange(1, 1 << 37) for _ in range(20000)]
+    values += [(1 << 36) - 1, (1 << 33) + 1, 2 ** 28 * 3 - 1]
+    for value in values:
+        assert abs(table_log(value) - 65536 * math.log2(value)) <= 6
+    assert all(table_log(v) <= table_log(v + 1) for v in range(1, 70000))
+
+
 @pytest.mark.parametrize("K, planted", [(K_F1, 13), (K_F1, 1023), (K_F2, 777), (K_F2, 0)])
 def test_correlate_finds_planted_lag(K, planted):
     x = random_bandlimited(REF_SAMPLES, 8000, seed=planted)
@@ -231,30 +252,35 @@ def test_correlate_finds_planted_lag(K, planted):
     search = correlate(x, y, K)
     assert search.found
     assert search.lag == planted
+    assert not search.weak and not search.ambiguous
     direct = sum(y[m] * x[K * m + planted] for m in range(CORR_SAMPLES))
     assert search.corr[planted] == direct
     assert search.peak == abs(direct) >> 2
+    assert search.orx_energy == sum(value * value for value in y[:CORR_SAMPLES])
     assert all(abs(value) < (1 << 33) for value in search.corr)
 
 
 def test_correlate_tie_takes_smallest_lag():
+    # C = x[d] with only y[0] set; lag 9 has the score of lag 5, and lag 14
+    # scores exactly as lag 9 does (C and E scaled by 1/2 and 1/4)
     y = [1] + [0] * (OBS_SAMPLES - 1)
     x = [0] * REF_SAMPLES
     x[5] = 100
     x[9] = -100
-    assert correlate(x, y, K_F1)[:3] == (5, 25, True)
-    x[5] = -100
-    x[9] = 100
-    assert correlate(x, y, K_F1)[:3] == (5, 25, True)
-    x[9] = 101
-    assert correlate(x, y, K_F1)[:3] == (5, 25, True)
+    search = correlate(x, y, K_F1)
+    assert search.score[5] == search.score[9]
+    assert (search.lag, search.peak, search.found, search.rival) == (5, 25, True, None)
     x[14] = 50
-    assert correlate(x, y, K_F1)[:3] == (9, 25, True)
+    search = correlate(x, y, K_F1)
+    assert search.score[9] == search.score[14] > search.score[5]
+    assert (search.lag, search.peak, search.rival) == (9, 25, 14)
+    assert search.ambiguous
 
 
-def test_lag_rank_is_normalised_by_energy():
-    # a quarter-rate carrier under a rising envelope: raw magnitude prefers
-    # the lag two samples on, the normalised rank keeps the true lag
+def test_lag_score_does_not_settle_a_quarter_rate_carrier():
+    # review case S3: under a rising envelope the raw magnitude prefers
+    # another lag. Lags an even number of samples apart score alike, so the
+    # winner is one of them by the tie rule and the update fails
     true_lag = 300
     x = [0] * REF_SAMPLES
     for n in range(REF_SAMPLES):
@@ -264,15 +290,167 @@ def test_lag_rank_is_normalised_by_energy():
     search = correlate(x, y, K_F1)
     raw = max(range(LAG_COUNT), key=lambda d: (abs(search.corr[d]), -d))
     assert raw != true_lag
+    assert (search.lag - true_lag) % 2 == 0
+    assert search.rival % 4 != search.lag % 4
+    assert search.ambiguous and not search.weak
+
+    outcome = update(x, y, K_F1, IDENTITY, 128)
+    assert outcome.result == RESULT_FAILED
+    assert outcome.ambiguous
+    assert (outcome.lag, outcome.peak) == (search.lag, abs(search.corr[search.lag]) >> 2)
+    assert outcome.new_set == IDENTITY
+
+
+# C(d) = 2^a and E(d) = 2^b give L(d) = 65536 * (2a - b) exactly
+def scored_lists(entries):
+    corr = [0] * LAG_COUNT
+    energy = [0] * LAG_COUNT
+    for lag, (c_bits, e_bits) in entries.items():
+        corr[lag] = 1 << c_bits
+        energy[lag] = 1 << e_bits
+    return corr, energy
+
+
+def test_winner_and_class_best():
+    corr, energy = scored_lists({600: (10, 20), 604: (10, 20), 601: (10, 21)})
+    winner, rival, score = rank_lags(corr, energy)
+    assert (winner, rival) == (600, 601)
+    assert (score[600], score[601]) == (0, -65536)
+
+    # a strictly higher score replaces the winner, and the old one becomes
+    # the best of its own class
+    corr, energy = scored_lists({600: (10, 21), 601: (10, 20)})
+    assert rank_lags(corr, energy)[:2] == (601, 600)
+
+    # a lag of the winner's class is never the rival, however close
+    corr, energy = scored_lists({600: (10, 20), 604: (10, 20), 608: (12, 24), 603: (10, 23)})
+    assert rank_lags(corr, energy)[:2] == (600, 603)
+
+    # every lag in one class: no rival
+    corr, energy = scored_lists({600: (10, 20), 604: (10, 20), 1020: (11, 22)})
+    assert rank_lags(corr, energy)[:2] == (600, None)
+
+
+def test_rival_is_the_best_of_the_other_classes():
+    # class 1 keeps 601 against the equal 605, class 2 keeps 606, and the
+    # rival is the higher of the two class bests
+    corr, energy = scored_lists({600: (10, 20), 601: (10, 22), 605: (10, 22), 602: (10, 23),
+                                 606: (10, 21), 603: (10, 24)})
+    assert rank_lags(corr, energy)[:2] == (600, 606)
+
+    # of equal class bests the smaller lag, whatever the class
+    corr, energy = scored_lists({600: (10, 20), 603: (10, 21), 605: (10, 21)})
+    assert rank_lags(corr, energy)[:2] == (600, 603)
+    corr, energy = scored_lists({608: (10, 20), 611: (10, 21), 605: (10, 21)})
+    assert rank_lags(corr, energy)[:2] == (608, 605)
+
+
+def test_lags_without_correlation_take_no_part():
+    corr, energy = scored_lists({5: (6, 12)})
+    energy[6] = 50
+    winner, rival, score = rank_lags(corr, energy)
+    assert (winner, rival, score[6]) == (5, None, None)
+
+
+def test_lag_tests_boundaries():
+    unit = 65536
+    orx_energy = 1 << 20
+
+    # the winner explains half of Y at a shortfall of exactly one unit
+    assert lag_tests(20 * unit - unit, None, orx_energy) == (False, False)
+    assert lag_tests(20 * unit - unit - 1, None, orx_energy) == (True, False)
+
+    # the rival within four times the shortfall, the boundary included
+    assert lag_tests(20 * unit - 1000, 20 * unit - 5000, orx_energy) == (False, True)
+    assert lag_tests(20 * unit - 1000, 20 * unit - 5001, orx_energy) == (False, False)
+
+    # the shortfall counts as at least 64 units, also when the rounding of
+    # lg puts the winner above Y
+    assert lag_tests(20 * unit - 10, 20 * unit - 266, orx_energy) == (False, True)
+    assert lag_tests(20 * unit - 10, 20 * unit - 267, orx_energy) == (False, False)
+    assert lag_tests(20 * unit + 3, 20 * unit + 3 - 256, orx_energy) == (False, True)
+    assert lag_tests(20 * unit + 3, 20 * unit + 3 - 257, orx_energy) == (False, False)
+
+
+def test_uncorrelated_feedback_fails_the_update():
+    # the feedback receiver sees no transmit signal: the winner explains
+    # far less than half of the ORX energy
+    x = random_bandlimited(REF_SAMPLES, 8000, seed=12)
+    generator = random.Random(13)
+    y = [generator.randint(-300, 300) for _ in range(OBS_SAMPLES)]
+    search = correlate(x, y, K_F1)
+    assert search.found and search.weak
+    assert update(x, y, K_F1, IDENTITY, 128).result == RESULT_FAILED
+
+
+def tenth_rate_carrier(count, amplitude, phase, seed):
+    generator = random.Random(seed)
+    return [round(amplitude * math.cos(2 * math.pi * n / 10 + phase)) + generator.randint(-1, 1)
+            for n in range(count)]
+
+
+def test_tenth_rate_carrier_fails_the_update():
+    # review case S6: lags 10 apart meet DAC phases two apart and score alike
+    words = words_from_samples(tenth_rate_carrier(2100 * 8, 7000, 0.7, seed=31))
+    mismatch = DacMismatch(gain=(1.03, 0.97, 1.01, 0.99),
+                           offset=(30.0, -20.0, 10.0, -40.0),
+                           skew=(0.015, -0.01, 0.0, 0.02))
+    for K, loop_delay in ((K_F1, 344), (K_F2, 331)):
+        outcome, capture, orx = loop_update(words, IDENTITY, K, first_word=4, obs_start=600,
+                                            loop_delay=loop_delay, mismatch=mismatch,
+                                            noise_rms=0.5, seed=K)
+        search = correlate(capture, orx, K)
+        assert search.ambiguous and not search.weak
+        assert (search.lag - (600 - loop_delay - 32)) % 5 == 0
+        assert search.rival % 4 != search.lag % 4
+        assert outcome.result == RESULT_FAILED
+        assert outcome.new_set == IDENTITY
+        assert outcome.lag == search.lag
+
+
+def filtered_noise(count, seed):
+    """The testbench's broadband source: uniform samples through taps
+    1, 2, 3, 3, 2, 1 over 15, so neighbours correlate by 25/28."""
+    generator = random.Random(seed)
+    taps = [0] * 6
+    samples = []
+    for _ in range(count):
+        taps = [generator.randint(-32767, 32767)] + taps[:5]
+        total = taps[0] + 2 * taps[1] + 3 * taps[2] + 3 * taps[3] + 2 * taps[4] + taps[5]
+        samples.append(max(-30000, min(30000, int(total / 15))))
+    return samples
+
+
+@pytest.mark.parametrize("seed", [40, 41, 42])
+def test_broadband_rival_passes(seed):
+    # the neighbouring lag explains about (25/28)^2 of the ORX energy, far
+    # from the winner's shortfall
+    words = words_from_samples(filtered_noise(2100 * 8, seed))
+    mismatch = DacMismatch(gain=(1.012, 0.994, 1.005, 0.990),
+                           offset=(45.0, -30.0, 12.0, -25.0),
+                           skew=(0.03, -0.015, 0.005, -0.02))
+    outcome, capture, orx = loop_update(words, IDENTITY, K_F1, first_word=4, obs_start=900,
+                                        loop_delay=300 + seed, mismatch=mismatch)
+    search = correlate(capture, orx, K_F1)
+    true_lag = 900 - 300 - seed - 32
     assert search.lag == true_lag
+    assert abs(search.rival - true_lag) == 1
+    shortfall = table_log(search.orx_energy) - search.score[search.lag]
+    assert 0 < shortfall < 1000
+    assert 10000 < search.score[search.lag] - search.score[search.rival] < 30000
+    assert not search.weak and not search.ambiguous
+    assert outcome.result == RESULT_WRITTEN
 
 
-def test_lag_beats_keeps_24_bits():
-    assert lag_beats(3, 8, 2, 4)
-    assert not lag_beats(2, 4, 2, 4)
-    big = 1 << 33
-    assert lag_beats(big, 1 << 36, big - (1 << 10), 1 << 36)
-    assert not lag_beats(big + 1, 1 << 36, big, 1 << 36)
+def test_narrowband_reference_passes():
+    # tones between 0.10 and 0.14 of the DAC rate: neighbouring lags
+    # correlate strongly, but explain clearly less than the winner
+    x = random_bandlimited(REF_SAMPLES, 8000, band=(0.10, 0.14), seed=14)
+    y = ideal_orx(x, K_F2, 640)
+    search = correlate(x, y, K_F2)
+    assert search.lag == 640
+    assert search.score[search.lag] - search.score[search.rival] < 65536
+    assert not search.weak and not search.ambiguous
 
 
 def test_all_zero_correlation_fails():

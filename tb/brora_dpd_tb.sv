@@ -25,8 +25,8 @@ module brora_dpd_tb;
   localparam logic [11:0] A_SHADOW = 12'h200;
   localparam logic [11:0] A_FIT = 12'h300;
 
-  // base 1, metal 0
-  localparam logic [31:0] REVISION = 32'h0000_0100;
+  // base 2, metal 0
+  localparam logic [31:0] REVISION = 32'h0000_0200;
 
   localparam logic [1:0] OKAY = 2'd0;
   localparam logic [1:0] SLVERR = 2'd2;
@@ -34,7 +34,11 @@ module brora_dpd_tb;
   localparam int MAX_STEPS = 200000;
   localparam int MAX_ORX = 50000;
   localparam int NEVER = 1 << 30;
-  localparam int UPDATE_LIMIT = 6000 + 96000 / LAG_LANES + 4000;
+  localparam int UPDATE_BOUND = 6000 + 96000 / LAG_LANES;
+  localparam int UPDATE_LIMIT = UPDATE_BOUND + 4000;
+
+  // a quarter of the 40-bit range of the least-squares sums
+  localparam longint SUMS_LARGE = longint'(1) <<< 37;
 
   // ports
   logic clk_f1 = 1'b0;
@@ -235,9 +239,16 @@ module brora_dpd_tb;
   longint gen_n = 0;
   real tone_freq = 0.2913;
   real tone_phase = 0.4;
-  real tone_amp = 29000.0;
-  int tone_noise = 2500;
+  real tone_amp = 26000.0;
+  int tone_noise = 24000;
   int white_amp = 400;
+
+  // carriers at a quarter and a tenth of the DAC rate; the quarter-rate
+  // envelope grows from carrier_origin and saturates at 16 bits
+  longint carrier_origin = 0;
+  real carrier_amp = 3000.0;
+  real carrier_slope = 0.001;
+  real carrier_phase = 0.0;
 
   // quarter-rate carrier burst: the envelope rises from burst_low at burst_start
   // to burst_high at burst_peak and is back at burst_low burst_fall samples later.
@@ -257,9 +268,19 @@ module brora_dpd_tb;
     return burst_high - (burst_high - burst_low) * real'(p - burst_peak) / real'(burst_fall);
   endfunction
 
+  // rounded, with a random -1, 0 or +1
+  function automatic int carrier_sample(input real v);
+    int acc;
+    acc = int'($floor(v + 0.5)) + int'(rnd_signal() % 3) - 1;
+    if (acc > 32767) acc = 32767;
+    if (acc < -32768) acc = -32768;
+    return acc;
+  endfunction
+
   function automatic int gen_sample();
     int acc;
     real v;
+    real n;
     gen_n++;
     if (gen_mode == 2) begin
       v = 0.7071067811865476 * burst_envelope(gen_p);
@@ -267,6 +288,12 @@ module brora_dpd_tb;
       return int'($floor(v + 0.5)) + int'(rnd_signal() % (2 * burst_dither + 1)) - burst_dither;
     end
     if (gen_mode == 3) return int'(rnd_signal() % (2 * white_amp + 1)) - white_amp;
+    if (gen_mode == 4) begin
+      n = real'(gen_p - carrier_origin);
+      v = carrier_amp * (1.0 + carrier_slope * (n > 0.0 ? n : 0.0));
+      return carrier_sample(v * (0.8 * $cos(1.5707963267948966 * n) + 0.6 * $sin(1.5707963267948966 * n)));
+    end
+    if (gen_mode == 5) return carrier_sample(carrier_amp * $cos(0.6283185307179586 * gen_p + carrier_phase));
     if (gen_mode == 0) begin
       for (int i = 5; i > 0; i--) fir_w[i] = fir_w[i-1];
       fir_w[0] = int'(rnd_signal() % 65535) - 32767;
@@ -501,7 +528,16 @@ module brora_dpd_tb;
   real dac_gain [4] = '{1.012, 0.994, 1.005, 0.990};
   real dac_skew [4] = '{0.030, -0.015, 0.005, -0.020};
   real dac_offset [4] = '{45.0, -30.0, 12.0, -25.0};
+  int orx_noise = 0;
+  int unsigned rng_orx = 32'h6A09E667;
   longint orx_last_orx_ps = 0;
+
+  function automatic int orx_dither();
+    rng_orx ^= rng_orx << 13;
+    rng_orx ^= rng_orx >> 17;
+    rng_orx ^= rng_orx << 5;
+    return int'(rng_orx % (2 * orx_noise + 1)) - orx_noise;
+  endfunction
 
   function automatic int dac_sample(input longint u);
     longint s;
@@ -523,6 +559,7 @@ module brora_dpd_tb;
     p = int'(u % 4);
     v = dac_gain[p] * dac_sample(u) + dac_skew[p] * 0.5 * (dac_sample(u + 1) - dac_sample(u - 1)) + dac_offset[p];
     y = int'($floor(v * orx_scale + 0.5));
+    if (orx_noise > 0) y += orx_dither();
     if (y > 2047) y = 2047;
     if (y < -2048) y = -2048;
     return y;
@@ -651,6 +688,7 @@ module brora_dpd_tb;
   bit rd_accepted = 0;
   int wr_accept_step = 0;
   int rd_accept_step = 0;
+  event wr_accept_ev;
   int core_rst_cycles = 0;
   int axi_rst_cycles = 0;
   int since_drop = 100;
@@ -739,6 +777,7 @@ module brora_dpd_tb;
         if (aw_done && w_done && !wr_accepted) begin
           wr_accepted = 1;
           wr_accept_step = step;
+          ->wr_accept_ev;
         end
         if (b_hs) begin
           ws_resp = b_resp;
@@ -925,6 +964,7 @@ module brora_dpd_tb;
   int done_events = 0;
   int updates_started = 0;
   bit expect_true_lag = 1;
+  bit expect_loop_phase = 0;
   int last_d_true = 0;
   int last_dq = 0;
   int last_uc = 0;
@@ -1005,7 +1045,7 @@ module brora_dpd_tb;
   endtask
 
   // clock switch, with its window of unchecked data
-  task automatic switch_clock(input bit sel);
+  task automatic switch_clock(input bit sel, input bit now = 0);
     int lo;
     int n;
     int ok_run;
@@ -1018,7 +1058,7 @@ module brora_dpd_tb;
     sw_lo[sw_count] = lo;
     sw_hi[sw_count] = NEVER;
     sw_count++;
-    wr(A_CONFIG, {30'd0, m_auto, sel});
+    wr(A_CONFIG, {30'd0, m_auto, sel}, now);
     m_sel = sel;
     mode_f2 = sel;
     period = sel ? 2 * f2_half_ps : 2 * f1_half_ps;
@@ -1192,6 +1232,7 @@ module brora_dpd_tb;
     bit swapped;
     int d_true;
     int events_step;
+    string rival_text;
     forever begin
       wait (fin_req);
       upd_running = 0;
@@ -1203,6 +1244,7 @@ module brora_dpd_tb;
       last_uc = value;
       if (value > upd_measured || value + 40 < upd_measured)
         fail($sformatf("UPDATE_CYCLES reads %0d, the ports saw %0d core cycles from start to irq", value, upd_measured));
+      if (value > UPDATE_BOUND) fail($sformatf("UPDATE_CYCLES reads %0d, above the bound of %0d", value, UPDATE_BOUND));
       if (status[0] !== 1'b0 || status[6:4] !== 3'd0) fail($sformatf("STATUS %08h after the update ended", status));
       swapped = 0;
       if (fin_kind == END_ABORT) begin
@@ -1236,13 +1278,19 @@ module brora_dpd_tb;
         d_true = 4 * upd_k * q0 + int'(upd_base) - 80 - 8 * j0;
         last_d_true = d_true;
         last_dq = q0 - upd_issue_q;
-        note($sformatf("update: K %0d, capture at step %0d and orx cycle %0d, loop lag %0d, model lag %0d peak %0d, largest sum %0d, %0d core cycles",
-                       upd_k, j0, q0, d_true, mo_lag, mo_peak, mo_max_sum, upd_measured));
+        rival_text = $sformatf("rival %0d", mo_rival);
+        if (mo_ambiguous) rival_text = {rival_text, " (ambiguous)"};
+        if (mo_weak) rival_text = {rival_text, ", winner explains less than half"};
+        note($sformatf("update: K %0d, capture at step %0d and orx cycle %0d, loop lag %0d, model lag %0d peak %0d %s, largest sum %0d, %0d core cycles",
+                       upd_k, j0, q0, d_true, mo_lag, mo_peak, rival_text, mo_max_sum, upd_measured));
         if (expect_true_lag && d_true >= 0 && d_true <= 1023 && (mo_lag > d_true + 2 || mo_lag < d_true - 2))
           fail($sformatf("the lag search of the plan finds %0d, but the loop delay gives %0d", mo_lag, d_true));
-        exp_result = mo_singular ? RESULT_FAILED : RESULT_WRITTEN;
+        exp_result = mo_failed ? RESULT_FAILED : RESULT_WRITTEN;
         rd_check(A_ABORT_CAUSE, 0, "ABORT_CAUSE");
-        rd_check(A_LAG, mo_lag, "LAG");
+        rd(A_LAG, value);
+        if (value !== mo_lag) fail($sformatf("LAG (%03h) reads %08h, expected %08h", A_LAG, value, mo_lag));
+        if (expect_loop_phase && status[10:8] === 3'(RESULT_WRITTEN) && value[1:0] !== 2'(d_true))
+          fail($sformatf("update written at lag %0d, which meets other DAC phases than the loop lag %0d", value, d_true));
         rd_check(A_PEAK, mo_peak[31:0], "PEAK");
         m_lag = mo_lag;
         m_peak = mo_peak;
@@ -1319,6 +1367,7 @@ module brora_dpd_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("max_errors=%d", max_errors));
     core_probe_required = $test$plusargs("core_clk_probe");
+    fill_log_table();
     model_reset();
     cur_set = identity_set();
     for (int i = 0; i < 6; i++) fir_w[i] = 0;
@@ -1356,6 +1405,7 @@ module brora_dpd_tb;
       "abort": test_abort();
       "tone": test_tone();
       "envelope": test_envelope();
+      "carrier": test_carrier();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -56,11 +56,17 @@
   int orx_y [1536];
 
   int mo_lag;
+  int mo_rival;
+  bit mo_weak;
+  bit mo_ambiguous;
+  longint mo_score [1024];
+  longint mo_orx_energy;
   longint mo_peak;
   longint mo_corr [1024];
   longint mo_energy [1024];
   bit mo_found;
   bit mo_singular;
+  bit mo_failed;
   bit mo_overflow;
   longint mo_sum [4][8];
   longint mo_alpha [4];
@@ -80,28 +86,23 @@
     return 0;
   endfunction
 
-  // lag a against lag b by C^2 / E, both pairs cut to 24 significant bits
-  function automatic bit lag_beats(input logic signed [33:0] c_a, input logic [36:0] e_a,
-                                   input logic signed [33:0] c_b, input logic [36:0] e_b);
-    logic [33:0] mag_a;
-    logic [33:0] mag_b;
-    int s;
-    int t;
-    logic [71:0] ca;
-    logic [71:0] cb;
-    logic [71:0] ea;
-    logic [71:0] eb;
-    mag_a = c_a[33] ? 34'(-c_a) : 34'(c_a);
-    mag_b = c_b[33] ? 34'(-c_b) : 34'(c_b);
-    s = bit_length({3'd0, mag_a | mag_b}) - 24;
-    if (s < 0) s = 0;
-    t = bit_length(e_a | e_b) - 24;
-    if (t < 0) t = 0;
-    ca = {38'd0, mag_a >> s};
-    cb = {38'd0, mag_b >> s};
-    ea = {35'd0, e_a >> t};
-    eb = {35'd0, e_b >> t};
-    return ca * ca * eb > cb * cb * ea;
+  // lg v: log2 v in units of 2^-16, from 64 table points with linear
+  // interpolation between them
+  longint log_table [65];
+
+  function automatic void fill_log_table();
+    for (int i = 0; i <= 64; i++)
+      log_table[i] = longint'($floor(65536.0 * $ln(1.0 + real'(i) / 64.0) / $ln(2.0) + 0.5));
+  endfunction
+
+  function automatic longint table_log(input longint v);
+    int e;
+    longint x;
+    int index;
+    e = bit_length(37'(v)) - 1;
+    x = ((v - (longint'(1) <<< e)) <<< 16) >>> e;
+    index = int'(x >>> 10);
+    return 65536 * longint'(e) + log_table[index] + ((log_table[index + 1] - log_table[index]) * (x & 1023)) / 1024;
   endfunction
 
   function automatic wide_t wclamp(input wide_t v, input wide_t lo, input wide_t hi);
@@ -122,6 +123,8 @@
     longint c;
     longint e;
     longint mag;
+    longint shortfall;
+    int class_best [4];
     int n;
     int p;
     int x;
@@ -160,15 +163,41 @@
       mo_energy[lag] = e;
     end
 
-    // ascending lags, and a lag with no correlation is never taken
+    // scores of the lags with a correlation, the winner and each class's
+    // best lag, a lag replacing another only with a higher score
     mo_found = 0;
     mo_lag = 0;
+    for (int q = 0; q < 4; q++) class_best[q] = -1;
     for (int lag = 0; lag < 1024; lag++) begin
       if (mo_corr[lag] == 0) continue;
-      if (!mo_found || lag_beats(34'(mo_corr[lag]), 37'(mo_energy[lag]), 34'(mo_corr[mo_lag]), 37'(mo_energy[mo_lag]))) begin
-        mo_found = 1;
-        mo_lag = lag;
+      mag = (mo_corr[lag] < 0) ? -mo_corr[lag] : mo_corr[lag];
+      mo_score[lag] = 2 * table_log(mag) - table_log(mo_energy[lag]);
+      p = lag % 4;
+      if (class_best[p] < 0 || mo_score[lag] > mo_score[class_best[p]]) class_best[p] = lag;
+      if (!mo_found || mo_score[lag] > mo_score[mo_lag]) mo_lag = lag;
+      mo_found = 1;
+    end
+
+    // rival among the other classes, of equal scores the smaller lag
+    mo_rival = -1;
+    if (mo_found)
+      for (int q = 0; q < 4; q++) begin
+        if (q == mo_lag % 4 || class_best[q] < 0) continue;
+        if (mo_rival < 0 || mo_score[class_best[q]] > mo_score[mo_rival] ||
+            (mo_score[class_best[q]] == mo_score[mo_rival] && class_best[q] < mo_rival))
+          mo_rival = class_best[q];
       end
+
+    // the winner's tests against the ORX energy of the window
+    mo_orx_energy = 0;
+    for (int m = 0; m < 64; m++) mo_orx_energy += longint'(orx_y[m]) * longint'(orx_y[m]);
+    mo_weak = 0;
+    mo_ambiguous = 0;
+    if (mo_found) begin
+      shortfall = table_log(mo_orx_energy) - mo_score[mo_lag];
+      mo_weak = shortfall > 65536;
+      if (shortfall < 64) shortfall = 64;
+      if (mo_rival >= 0) mo_ambiguous = mo_score[mo_lag] - mo_score[mo_rival] <= 4 * shortfall;
     end
     mag = (mo_corr[mo_lag] < 0) ? -mo_corr[mo_lag] : mo_corr[mo_lag];
     mo_peak = mag >>> 2;
@@ -210,7 +239,7 @@
     lo24 = -(one <<< 24);
     hi24 = (one <<< 24) - one;
     count = wide_t'(384);
-    mo_singular = !mo_found;
+    mo_singular = 0;
     for (int ph = 0; ph < 4; ph++) begin
       sxx = wide_t'(mo_sum[ph][SUM_XX]);
       sxd = wide_t'(mo_sum[ph][SUM_XD]);
@@ -255,8 +284,9 @@
     bbar = (beta[0] + beta[1] + beta[2] + beta[3]) >>> 2;
     gbar = (gamma[0] + gamma[1] + gamma[2] + gamma[3]) >>> 2;
     if (abar < wide_t'(4096)) mo_singular = 1;
+    mo_failed = !mo_found || mo_weak || mo_ambiguous || mo_singular;
     mo_new = active;
-    if (!mo_singular) begin
+    if (!mo_failed) begin
       r = (one <<< 36) / abar;
       stepw = wide_t'(step_size);
       for (int ph = 0; ph < 4; ph++) begin

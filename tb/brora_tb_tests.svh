@@ -593,13 +593,80 @@
     wait_steps(200);
   endtask
 
+  // first irq after a start, polled from its handshake on
+  task automatic watch_irq(output int irq_step);
+    int n;
+    @(wr_accept_ev);
+    n = 0;
+    while (irq !== 1'b1 && n < UPDATE_LIMIT) begin
+      @(step_ev);
+      n++;
+    end
+    irq_step = step;
+  endtask
+
+  task automatic close_early_abort(input int irq_step, input int cause, input string what, input bit before_capture = 0);
+    upd_irq_step = irq_step;
+    upd_measured = upd_irq_step - upd_start_step;
+    if (irq !== 1'b1) fail($sformatf("%s: no irq within %0d core cycles of the start", what, UPDATE_LIMIT));
+    note($sformatf("%s: done seen %0d core cycles after the start", what, upd_measured));
+    finish_update(END_ABORT, cause, 1);
+    if (before_capture && last_uc > 10)
+      fail($sformatf("%s: UPDATE_CYCLES %0d after an abort before the reference capture, expected at most 10", what, last_uc));
+  endtask
+
+  // rst_orx_n held low at the start, or asserted for its minimum length a
+  // number of core cycles after the handshake of the start
+  task automatic abort_by_orx_reset(input int delay, input bit held, input logic [31:0] command);
+    int irq_step;
+    write_shadow(random_set(6000, 3000, 800));
+    if (held) rst_orx_n = 1'b0;
+    fork
+      start_update(1100, command);
+      watch_irq(irq_step);
+      if (!held) begin
+        @(wr_accept_ev);
+        while (step < wr_accept_step + delay) @(step_ev);
+        pulse_resets(0, 1, 0);
+      end
+    join
+    close_early_abort(irq_step, 1, held ? "rst_orx_n low at the start" :
+                      $sformatf("rst_orx_n %0d core cycles after the start (command %0d)", delay, command), held);
+    rst_orx_n = 1'b1;
+    wait_steps(20);
+  endtask
+
+  // a clock switch written at the earliest that the bus allows after the
+  // start (the next write's handshake comes 8 core cycles after the start's),
+  // or a number of axi_aclk cycles later
+  task automatic abort_by_clock_select(input int extra);
+    int irq_step;
+    int start_step;
+    write_shadow(random_set(6000, 3000, 800));
+    fork
+      start_update(1100);
+      watch_irq(irq_step);
+      begin
+        @(wr_accept_ev);
+        start_step = wr_accept_step;
+
+        // the bus process takes one write at a time, so the start's
+        // exchange with its caller must end first
+        wait (!wr_busy && !ws_req && !ws_ack);
+        repeat (extra) @(posedge axi_aclk);
+        switch_clock(!m_sel, 1);
+      end
+    join
+    close_early_abort(irq_step, 2, $sformatf("clk_sel written %0d core cycles after the start", wr_accept_step - start_step));
+  endtask
+
   // aborted captures
   task automatic test_abort();
     logic [31:0] status;
     int dq;
     int tries;
     bit seen;
-    set_watchdog(5, 3000);
+    set_watchdog(5, 60000);
     setup(200, 128, 1);
     invalid_permille = 10;
     marker_every = 256;
@@ -654,13 +721,24 @@
     obs_low_lo = -1;
     obs_low_hi = -2;
 
+    // aborts in the first cycles of an update, each leaving the shadow set
+    // as copied from the active set; a start with a swap copies the new set
+    abort_by_orx_reset(0, 1, 32'h1);
+    for (int delay = 0; delay <= 10; delay++) abort_by_orx_reset(delay, 0, 32'h1);
+    for (int delay = 0; delay <= 2; delay += 2) abort_by_orx_reset(delay, 0, 32'h3);
+    for (int extra = 0; extra <= 2; extra++) abort_by_clock_select(extra);
+    if (m_sel) switch_clock(0);
+
     // a full update after the aborts
     wait_steps(100);
     run_update(1100);
     wait_steps(200);
   endtask
 
-  // full-scale high-frequency tone, then a loop delay outside the lag range
+  // near full-scale high-frequency tone, then a loop delay outside the lag
+  // range. A tone alone makes lags of other DAC phases score alike, so the
+  // broadband noise on it is strong enough to keep the lag unambiguous, while
+  // the clipped sum still drives the least-squares sums toward 2^39
   task automatic test_tone();
     coef_set_t coefs;
     int d1;
@@ -683,6 +761,10 @@
     expect_true_lag = 0;
     run_update(1100);
     d1 = last_d_true;
+    if (m_result != RESULT_WRITTEN)
+      fail($sformatf("bench error: the tone's update at lag %0d is not written, so its sums are not checked", mo_lag));
+    if (sums_max < SUMS_LARGE)
+      fail($sformatf("bench error: the largest least-squares sum %0d is below %0d", sums_max, SUMS_LARGE));
     $display("FIGURE largest_sum %0d", sums_max);
     run_update(1100 + d1 - 1060);
     if (last_d_true <= 1023) fail($sformatf("bench error: loop lag %0d is not outside the lag range", last_d_true));
@@ -711,8 +793,9 @@
   endfunction
 
   // review case S3: a quarter-rate carrier whose envelope rises through the
-  // correlation window, so that |C(d0+2)| exceeds |C(d0)| at the loop lag d0
-  // and only the rank by C^2 / E finds d0
+  // correlation window, so that |C(d0+2)| exceeds |C(d0)| at the loop lag d0.
+  // Lags an even number of samples from d0 score alike, so the winner is one
+  // of them and a lag of another DAC phase fails the update
   task automatic test_envelope();
     int dq;
     longint window_start;
@@ -751,11 +834,128 @@
                      corr_magnitude(last_d_true + 4)));
       if (corr_magnitude(last_d_true + 2) <= corr_magnitude(last_d_true))
         fail("bench error: |C(d0 + 2)| does not exceed |C(d0)|, so the burst does not show case S3");
-      if (mo_lag != last_d_true)
-        fail($sformatf("bench error: the lag search of the plan finds %0d, but the loop lag is %0d", mo_lag, last_d_true));
+      if ((mo_lag - last_d_true) % 2 != 0)
+        fail($sformatf("bench error: the lag search of the plan finds %0d, an odd number of samples from the loop lag %0d",
+                       mo_lag, last_d_true));
+      if (!mo_ambiguous)
+        fail($sformatf("bench error: the rival lag %0d does not make the burst ambiguous", mo_rival));
     end
-    rd(A_LAG, value);
-    if (value != last_d_true)
-      fail($sformatf("LAG reads %0d, but the loop lag is %0d", value, last_d_true));
+    rd(A_STATUS, value);
+    if (value[10:8] !== 3'(RESULT_FAILED)) fail($sformatf("STATUS %08h after the burst, expected a failed update", value));
     wait_steps(200);
+  endtask
+
+  // loop delay that puts the loop lag at a target for a start delay of 60,
+  // with the feedback model anchored at the phase of orx_clk that
+  // align_to_orx gives. The offsets are the capture latencies seen on this
+  // bench; other start delays land within one orx_clk cycle of samples
+  function automatic int loop_for_lag(input int lag);
+    return 8 * m_start_delay - lag + (mode_f2 ? -36 : -12);
+  endfunction
+
+  // an update whose stimulus changes to gen_mode from the word after the
+  // start is accepted, with the quarter-rate envelope counted from there
+  task automatic start_with_signal(input int loop_delay, input int mode);
+    fork
+      start_update(loop_delay);
+      begin
+        @(wr_accept_ev);
+        gen_mode = mode;
+        carrier_origin = 8 * longint'(step + 1);
+      end
+    join
+  endtask
+
+  task automatic ideal_feedback();
+    for (int p = 0; p < 4; p++) begin
+      dac_gain[p] = 1.0;
+      dac_skew[p] = 0.0;
+      dac_offset[p] = 0.0;
+    end
+    orx_scale = 1.0 / 16.0;
+    orx_noise = 0;
+  endtask
+
+  // review cases S3 and S6: carriers under which lags of other DAC phases
+  // score alike fail the update, and a broadband update still writes
+  task automatic test_carrier();
+    real saved_gain [4];
+    real saved_skew [4];
+    real saved_offset [4];
+    int target;
+    set_watchdog(5, 9000);
+    for (int p = 0; p < 4; p++) begin
+      saved_gain[p] = dac_gain[p];
+      saved_skew[p] = dac_skew[p];
+      saved_offset[p] = dac_offset[p];
+    end
+    expect_true_lag = 0;
+    expect_loop_phase = 1;
+    sustain = 1;
+
+    // quarter-rate carrier with a rising envelope, every word valid, and a
+    // feedback path with no error but the scale
+    setup(140, 128, 1);
+    ideal_feedback();
+    wait_steps(300);
+    for (int i = 0; i < 2; i++) begin
+      target = rnd_range(200, 900);
+      carrier_amp = real'(rnd_range(2500, 4500));
+      carrier_slope = real'(rnd_range(800, 2000)) * 1.0e-6;
+      note($sformatf("quarter-rate carrier: amplitude %0.0f, envelope slope %0.6f a sample, loop lag aimed at %0d",
+                     carrier_amp, carrier_slope, target));
+      align_to_orx();
+      start_with_signal(loop_for_lag(target), 4);
+      wait_done(UPDATE_LIMIT);
+      finish_update(END_MODEL, 0);
+      if (!mo_ambiguous) fail($sformatf("bench error: the quarter-rate carrier leaves lag %0d unambiguous", mo_lag));
+      gen_mode = 0;
+      wait_steps(200);
+    end
+
+    // steady carrier at a tenth of the DAC rate, in F2 and then F1, with
+    // auto-swap from the identity set and DAC phase errors in the loop
+    setup(60, 128, 1);
+    for (int p = 0; p < 4; p++) begin
+      dac_gain[p] = 1.0 + real'(rnd_range(-400, 400)) * 1.0e-4;
+      dac_skew[p] = real'(rnd_range(-200, 200)) * 1.0e-4;
+      dac_offset[p] = real'(rnd_range(-40, 40));
+    end
+    orx_noise = 1;
+    m_auto = 1;
+    switch_clock(1);
+    for (int i = 0; i < 2; i++) begin
+      if (i == 1) switch_clock(0);
+      carrier_amp = real'(rnd_range(5000, 9000));
+      carrier_phase = real'(rnd_range(0, 6283)) * 1.0e-3;
+      gen_mode = 5;
+      wait_steps(100);
+      target = rnd_range(244, 256);
+      note($sformatf("tenth-rate carrier in %s: amplitude %0.0f, loop lag aimed at %0d", mode_f2 ? "F2" : "F1",
+                     carrier_amp, target));
+      align_to_orx();
+      run_update(loop_for_lag(target));
+      if (last_d_true < 240 || last_d_true > 272) fail($sformatf("bench error: loop lag %0d outside 240 to 272", last_d_true));
+      if (!mo_ambiguous) fail($sformatf("bench error: the tenth-rate carrier leaves lag %0d unambiguous", mo_lag));
+    end
+
+    // broadband update in the same run, written within the bound
+    gen_mode = 0;
+    sustain = 0;
+    invalid_permille = 10;
+    marker_every = 256;
+    for (int p = 0; p < 4; p++) begin
+      dac_gain[p] = saved_gain[p];
+      dac_skew[p] = saved_skew[p];
+      dac_offset[p] = saved_offset[p];
+    end
+    orx_noise = 0;
+    expect_true_lag = 1;
+    wait_steps(300);
+    align_to_orx();
+    run_update(loop_for_lag(300));
+    if (m_result != RESULT_WRITTEN) fail("bench error: the broadband update after the carriers is not written");
+    if (upd_measured > UPDATE_BOUND) fail($sformatf("the broadband update took %0d core cycles, above %0d", upd_measured, UPDATE_BOUND));
+    expect_loop_phase = 0;
+    wait_steps(1500);
   endtask

@@ -409,7 +409,8 @@ module tb_calib_ctrl;
   endtask
 
   task automatic expect_end(input string name, input logic [2:0] want_result, input logic [2:0] want_cause,
-                            input int want_we, input int want_swaps, input int want_copies = 1);
+                            input int want_we, input int want_swaps, input int want_copies = 1,
+                            input int want_starts = 1);
     if (result !== want_result) begin
       fail($sformatf("%s: result %0d, expected %0d", name, result, want_result));
     end
@@ -428,7 +429,7 @@ module tb_calib_ctrl;
     if (n_swap != want_swaps) begin
       fail($sformatf("%s: %0d swaps, expected %0d", name, n_swap, want_swaps));
     end
-    if (n_copy != want_copies || n_ref_start != want_copies) begin
+    if (n_copy != want_copies || n_ref_start != want_starts) begin
       fail($sformatf("%s: %0d copies, %0d capture starts", name, n_copy, n_ref_start));
     end
     if (update_cycles != 16'(end_cycles)) begin
@@ -600,14 +601,15 @@ module tb_calib_ctrl;
     wait_done(20000);
     expect_end("orx reset in solve", RESULT_ABORTED, 3'b001, 0, 0);
 
-    // start while the feedback receiver is still in reset: aborted before the capture
+    // start while the feedback receiver is still in reset: aborted before the
+    // capture, with the copy of the active set made all the same
     clear_counts();
     if (orx_in_reset !== 1'b1) begin
       fail("orx reset over too early for the case");
     end
     command(1'b1, 1'b0);
     wait_done(100);
-    expect_end("start during orx reset", RESULT_ABORTED, 3'b001, 0, 0, 0);
+    expect_end("start during orx reset", RESULT_ABORTED, 3'b001, 0, 0, 1, 0);
     while (orx_in_reset !== 1'b0) begin
       step();
     end

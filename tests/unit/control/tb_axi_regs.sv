@@ -26,7 +26,7 @@ module tb_axi_regs;
   localparam logic [11:0] A_REVISION = 12'h050;
 
   // base 1, metal 0
-  localparam logic [31:0] REVISION = 32'h0000_0100;
+  localparam logic [31:0] REVISION = 32'h0000_0200;
 
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;

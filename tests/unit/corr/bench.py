@@ -1,4 +1,5 @@
 import hashlib
+import math
 import os
 import re
 import subprocess
@@ -18,8 +19,8 @@ LAGS = 1024
 SUM_W = 40
 
 UNITS = {
-    "correlator": ["brora_ls_csa.sv", "brora_ls_mul.sv", "brora_corr_square.sv", "brora_corr_lane.sv", "brora_corr_rank.sv",
-                   "brora_correlator.sv"],
+    "correlator": ["brora_ls_csa.sv", "brora_ls_mul.sv", "brora_corr_square.sv", "brora_corr_lane.sv", "brora_corr_log.sv",
+                   "brora_corr_rank.sv", "brora_correlator.sv"],
     "ls_accum": ["brora_ls_csa.sv", "brora_ls_mul.sv", "brora_ls_sum.sv", "brora_ls_accum.sv"],
 }
 
@@ -80,38 +81,62 @@ def to_signed(value, width):
 
 # reference arithmetic
 
-KEEP_BITS = 24
+LOG_UNIT = 1 << 16
+LOG_TABLE = [round(LOG_UNIT * math.log2(1 + i / 64)) for i in range(65)]
 
 
-def beats(c_a, e_a, c_b, e_b):
-    """Whether lag a ranks above lag b by C^2 / E, both pairs cut to 24
-    significant bits."""
-    c_a, c_b = abs(c_a), abs(c_b)
-    s = max(0, (c_a | c_b).bit_length() - KEEP_BITS)
-    t = max(0, (e_a | e_b).bit_length() - KEEP_BITS)
-    ca, cb = c_a >> s, c_b >> s
-    ea, eb = e_a >> t, e_b >> t
-    return ca * ca * eb > cb * cb * ea
+def table_log(value):
+    """log2 of a positive integer in units of 2^-16, from 64 table points
+    with linear interpolation on the 16 bits below the leading one."""
+    e = value.bit_length() - 1
+    x = ((value - (1 << e)) << 16) >> e
+    index = x >> 10
+    slope = LOG_TABLE[index + 1] - LOG_TABLE[index]
+    return LOG_UNIT * e + LOG_TABLE[index] + (slope * (x & 1023)) // 1024
 
 
-def correlate(x, y, k, rank=None):
+def log_score(c, e):
+    """2 lg|C| - lg E, the score of a lag with a non-zero C."""
+    return 2 * table_log(abs(c)) - table_log(e)
+
+
+def correlate(x, y, k, score=None):
     """Returns (found, lag, peak), the 1,024 correlation values and the
-    1,024 reference energies. Lags are taken in ascending order and replace
-    the best lag only when they beat it."""
-    rank = rank or beats
+    1,024 reference energies. The winner is the lag of the highest score,
+    a lag replacing it only with a higher one, and each remainder modulo 4
+    keeps its own best lag alike. found is 0 when every C is zero (lag and
+    peak 0 too), when the winner's shortfall lg Y - L(w) from the ORX energy
+    Y of the window is above one unit, or when the best lag of another
+    remainder scores within four times that shortfall (at least 64)."""
+    score = score or log_score
     x = np.asarray(x, dtype=np.int64)
     y = np.asarray(y[:WINDOW], dtype=np.int64)
     index = k * np.arange(WINDOW)[:, None] + np.arange(LAGS)[None, :]
     taps = x[index]
     c = [int(v) for v in y @ taps]
     e = [int(v) for v in (taps * taps).sum(axis=0)]
+    orx_energy = sum(int(v) * int(v) for v in y)
+    scores = {}
     best = None
+    class_best = [None] * 4
     for d in range(LAGS):
-        if c[d] != 0 and (best is None or rank(c[d], e[d], c[best], e[best])):
+        if c[d] == 0:
+            continue
+        scores[d] = score(c[d], e[d])
+        if best is None or scores[d] > scores[best]:
             best = d
+        if class_best[d % 4] is None or scores[d] > scores[class_best[d % 4]]:
+            class_best[d % 4] = d
     if best is None:
         return (0, 0, 0), c, e
-    return (1, best, abs(c[best]) >> 2), c, e
+    peak = abs(c[best]) >> 2
+    if score is not log_score:
+        return (1, best, peak), c, e
+    rivals = [lag for lag in class_best if lag is not None and lag % 4 != best % 4]
+    shortfall = table_log(orx_energy) - scores[best]
+    weak = shortfall > LOG_UNIT
+    close = any(scores[best] - scores[lag] <= 4 * max(shortfall, 64) for lag in rivals)
+    return (0 if weak or close else 1, best, peak), c, e
 
 
 def ls_sums(x, y, k, lag, wrap=True):

@@ -1,3 +1,6 @@
+import math
+from fractions import Fraction
+
 import numpy as np
 import pytest
 
@@ -5,8 +8,10 @@ import bench
 
 FULL = 32767
 
-# cycles of one lag's rank; the last pass's lags are ranked after it ends
+# cycles of one lag's rank; the last pass's lags are ranked after it ends,
+# and the search ends END_STEPS cycles after the compare of the last lane
 RANK_STEPS = 7
+END_STEPS = 10
 
 
 def planted(seed, k, lag, noise=24, invert=False):
@@ -64,7 +69,8 @@ def stale_pass():
 
 def envelope(k, lag):
     """A carrier at a quarter of the DAC rate under a rising envelope. The
-    ORX samples follow the true lag, but |C| is larger two lags on."""
+    ORX samples follow the true lag, but |C| is larger two lags on, and lags
+    an even number of samples apart score alike."""
     n = np.arange(bench.REF_SAMPLES)
     x = np.minimum(32767, 1000 + 20 * n) * np.array([1, 0, -1, 0])[n % 4]
     index = k * np.arange(bench.OBS_SAMPLES) + lag
@@ -74,9 +80,8 @@ def envelope(k, lag):
 
 def near_tie(seed, amplitude, first=400, second=600, k=9):
     """Lag second has C and E each one above lag first, which has
-    C = E = S. The exact rank prefers the second lag. When S has more than
-    24 bits and is even, the cut to 24 bits makes the two equal, and the
-    first lag keeps its place."""
+    C = E = S. The exact rank prefers the second lag, but lg gives both the
+    same score, so the first lag keeps its place."""
     rng = np.random.default_rng(seed)
     v = rng.integers(-amplitude, amplitude + 1, bench.WINDOW)
     v[0] = 0
@@ -100,6 +105,79 @@ def near_tie_sized(bits, even, seed=30):
         if total.bit_length() == bits and (total % 2 == 0) == even:
             return x, y
     raise AssertionError("no near tie of that size")
+
+
+def four_squares(total):
+    """Up to four integers whose squares add up to total."""
+    for a in range(math.isqrt(total), -1, -1):
+        rest_a = total - a * a
+        for b in range(min(a, math.isqrt(rest_a)), -1, -1):
+            rest_b = rest_a - b * b
+            for c in range(min(b, math.isqrt(rest_b)), -1, -1):
+                d = math.isqrt(rest_b - c * c)
+                if d <= c and c * c + d * d == rest_b:
+                    return [value for value in (a, b, c, d) if value]
+    raise AssertionError(f"no four squares for {total}")
+
+
+def full_scale_squares(total):
+    """Samples of at most full scale whose squares add up to total."""
+    values = []
+    while total > FULL * FULL:
+        values.append(FULL)
+        total -= FULL * FULL
+    return values + four_squares(total)
+
+
+def sparse(entries, k=9, scale=1):
+    """Lags with chosen C and E. Only ORX sample 0 is nonzero (scale), so
+    C(d) = scale * x[d] and Y = scale^2. Each entry lag: (v, e) puts v at
+    x[lag] and brings E(lag) to e with samples at the end of its window,
+    beyond lag 1023, where they meet no other lag with a nonzero C."""
+    x = np.zeros(bench.REF_SAMPLES, dtype=np.int64)
+    for lag, (value, energy) in entries.items():
+        x[lag] = value
+        for slot, extra in enumerate(full_scale_squares(energy - value * value)):
+            place = lag + k * (bench.WINDOW - 1 - slot)
+            assert place >= bench.LAGS and x[place] == 0
+            x[place] = extra
+    y = np.zeros(bench.OBS_SAMPLES, dtype=np.int64)
+    y[0] = scale
+    _, c, e = bench.correlate(x, y, k)
+    for lag, (value, energy) in entries.items():
+        assert (c[lag], e[lag]) == (scale * value, energy), f"lag {lag} does not have the planned C and E"
+    assert sum(1 for value in c if value) == len(entries), "a window sample gave another lag a correlation"
+    assert -FULL - 1 <= x.min() and x.max() <= FULL
+    return x, y
+
+
+def energy_at(target):
+    """The smallest E whose lg is exactly target units."""
+    low, high = 1, 1 << 37
+    while low < high:
+        middle = (low + high) // 2
+        if bench.table_log(middle) < target:
+            low = middle + 1
+        else:
+            high = middle
+    assert bench.table_log(low) == target, f"no E with lg {target}"
+    return low
+
+
+def rival_at(winner, other, value, energy, offset, scale=1):
+    """The winner (value, energy) and a rival of the same C whose score is
+    offset units above the limit of four times the winner's shortfall:
+    offset 0 fails the update, offset -1 passes it."""
+    score = 2 * bench.table_log(scale * value) - bench.table_log(energy)
+    shortfall = bench.table_log(scale * scale) - score
+    limit = score - 4 * max(shortfall, 64)
+    rival_energy = energy_at(2 * bench.table_log(scale * value) - limit - offset)
+    return sparse({winner: (value, energy), other: (value, rival_energy)}, scale=scale)
+
+
+def weak_at(lag, value, offset):
+    """A single lag whose shortfall is one unit plus offset."""
+    return sparse({lag: (value, energy_at(2 * bench.table_log(value) + bench.LOG_UNIT + offset))})
 
 
 def constant(x_value, y_value):
@@ -128,11 +206,11 @@ CASES = {
     "tie_first_and_last": (directed(13, {0: -32768, 1023: -32768}, (0, 1023)), 9, 0, []),
     "tie_scaled": (directed(22, {300: 1000, 701: 2000}, (300, 701), scale=2), 9, 300, []),
     "tie_f2": (directed(23, {500: -1500, 502: 1500}, (500, 502), k=7), 7, 500, ["+f2"]),
-    "envelope_f1": (envelope(9, 300), 9, 300, []),
-    "envelope_f2": (envelope(7, 301), 7, 301, ["+f2"]),
-    "truncation_exact": (near_tie_sized(24, even=True), 9, 600, []),
-    "truncation_cut": (near_tie_sized(25, even=True), 9, 400, []),
-    "truncation_cut_odd": (near_tie_sized(25, even=False), 9, 600, []),
+    "envelope_f1": (envelope(9, 300), 9, None, []),
+    "envelope_f2": (envelope(7, 301), 7, None, ["+f2"]),
+    "near_tie_24": (near_tie_sized(24, even=True), 9, 400, []),
+    "near_tie_25": (near_tie_sized(25, even=True), 9, 400, []),
+    "near_tie_25_odd": (near_tie_sized(25, even=False), 9, 400, []),
     "compare_halves": (directed(14, {100: 1024, 200: 1025, 500: -1025, 600: 1026, 900: -1026}),
                        9, 600, []),
     "larger_later": (directed(15, {300: 1000, 301: -1001}), 7, 301, ["+f2"]),
@@ -146,10 +224,56 @@ CASES = {
     "cut_and_restart": (planted(19, 9, 777), 9, 777, ["+cut=3000"]),
     "cut_at_pass_end": (stale_pass(), 9, None, ["+cut=640"]),
     "free_clock": (planted(20, 7, 64), 7, 64, ["+f2", "+free_clock"]),
+    "rival_boundary": (rival_at(700, 701, 1000, 1100000, 0), 9, 700, []),
+    "rival_boundary_clear": (rival_at(700, 701, 1000, 1100000, -1), 9, 700, []),
+    "rival_floor": (rival_at(700, 702, 1000, 1000000, 0), 9, 700, []),
+    "rival_floor_clear": (rival_at(700, 702, 1000, 1000000, -1), 9, 700, []),
+    "rival_large": (rival_at(650, 651, 30000, 1500000000, 0, scale=2047), 9, 650, []),
+    "rival_large_clear": (rival_at(650, 651, 30000, 1500000000, -1, scale=2047), 9, 650, []),
+    "rival_f2": (rival_at(801, 803, 1000, 1100000, 0), 7, 801, ["+f2"]),
+    "weak_boundary": (weak_at(700, 1000, 0), 9, 700, []),
+    "weak_over": (weak_at(700, 1000, 1), 9, 700, []),
+    "same_class_close": (sparse({600: (1000, 1000000), 604: (1000, 1000001), 1020: (1000, 1000002),
+                                 601: (1000, 4000000), 602: (1000, 4000000), 603: (1000, 4000000)}),
+                         9, 600, []),
+    "class_best_later": (sparse({600: (1000, 1000000), 601: (1000, 4000000), 605: (1000, 1000100)}),
+                         9, 600, []),
+    "class_best_earlier": (sparse({600: (1000, 1000000), 601: (1000, 1000100), 605: (1000, 4000000)}),
+                           9, 600, []),
+    "rival_third_class": (sparse({600: (1000, 1000000), 601: (1000, 4000000), 602: (1000, 4000000),
+                                  603: (1000, 1000100)}), 9, 600, []),
+    "winner_last_lane": (sparse({600: (1000, 1000100), 1021: (1000, 1000000)}), 9, 1021, []),
+    "rival_last_lane": (sparse({602: (1000, 1000000), 1023: (1000, 1000100)}), 9, 602, []),
+    "uncorrelated": (random_full(24), 9, None, []),
+}
+
+# found as the reference gives it, for the cases of the winner's tests
+FOUND = {
+    "rival_boundary": 0,
+    "rival_boundary_clear": 1,
+    "rival_floor": 0,
+    "rival_floor_clear": 1,
+    "rival_large": 0,
+    "rival_large_clear": 1,
+    "rival_f2": 0,
+    "weak_boundary": 1,
+    "weak_over": 0,
+    "same_class_close": 1,
+    "class_best_later": 0,
+    "class_best_earlier": 0,
+    "rival_third_class": 0,
+    "winner_last_lane": 0,
+    "rival_last_lane": 0,
+    "uncorrelated": 0,
+    "envelope_f1": 0,
+    "envelope_f2": 0,
+    "planted_f1": 1,
+    "planted_f2": 1,
 }
 
 SUBSET = ["planted_f1", "planted_f2", "lag_1023", "tie_same_pass", "tie_pass_boundary", "last_carry",
-          "compare_halves", "zero_orx", "cut_and_restart", "envelope_f1", "truncation_cut"]
+          "compare_halves", "zero_orx", "cut_and_restart", "envelope_f1", "near_tie_25", "rival_boundary",
+          "rival_large", "weak_over", "class_best_later", "winner_last_lane", "rival_last_lane"]
 
 
 @pytest.fixture(scope="module")
@@ -164,12 +288,14 @@ def run_case(binaries, name, lanes):
     expected, _, _ = bench.correlate(x, y, k)
     if planted_lag is not None:
         assert expected[1] == planted_lag, "case generator did not plant the lag"
+    if name in FOUND:
+        assert expected[0] == FOUND[name], "case generator did not give the planned outcome"
     folder = bench.BUILD / "cases" / f"correlator_{lanes}_{name}"
     bench.write_capture(folder, x, y)
     output = bench.simulate(binaries[lanes], folder, plusargs)
     runs = bench.parse_correlator(output)
     assert sorted(runs) == [1, 2], f"missing results:\n{output[-2000:]}"
-    budget = 64 * (bench.LAGS // lanes) + RANK_STEPS * lanes + 16
+    budget = 64 * (bench.LAGS // lanes) + RANK_STEPS * lanes + END_STEPS + 12
     for run, (result, cycles) in runs.items():
         assert result == expected, f"run {run}: rtl {result}, reference {expected}"
         assert cycles <= budget, f"run {run}: {cycles} cycles, budget {budget}"
@@ -188,31 +314,40 @@ def test_other_lanes(binaries, name, lanes):
 
 
 def test_full_scale_range():
-    # |C| of 2^32 needs all 34 bits
+    # |C| of 2^32 needs all 34 bits. Every lag scores alike, so the best
+    # lags of the other classes fail the update
     (x, y), k, _, _ = CASES["full_scale_positive"]
     expected, c, e = bench.correlate(x, y, k)
     assert max(c) == 1 << 32
     assert max(e) == 64 << 30
-    assert expected == (1, 0, 1 << 30)
+    assert expected == (0, 0, 1 << 30)
 
 
-def raw_magnitude(c_a, e_a, c_b, e_b):
-    return abs(c_a) > abs(c_b)
+def raw_magnitude(c, e):
+    return abs(c)
 
 
-def exact_rank(c_a, e_a, c_b, e_b):
-    return c_a * c_a * e_b > c_b * c_b * e_a
+def exact_score(c, e):
+    return Fraction(c * c, e)
 
 
-@pytest.mark.parametrize("name, rank", [("envelope_f1", raw_magnitude), ("envelope_f2", raw_magnitude),
-                                        ("tie_scaled", raw_magnitude), ("truncation_cut", exact_rank)])
-def test_case_separates_ranks(name, rank):
-    # each of these cases picks another lag under the simpler rank
+@pytest.mark.parametrize("name, score", [("tie_scaled", raw_magnitude), ("near_tie_24", exact_score),
+                                         ("near_tie_25", exact_score)])
+def test_case_separates_scores(name, score):
+    # each of these cases picks another lag under the other score
     (x, y), k, planted_lag, _ = CASES[name]
     expected, _, _ = bench.correlate(x, y, k)
-    other, _, _ = bench.correlate(x, y, k, rank=rank)
+    other, _, _ = bench.correlate(x, y, k, score=score)
     assert expected[1] == planted_lag
     assert other[1] != planted_lag
+
+
+@pytest.mark.parametrize("k, lag", [(9, 300), (7, 301)])
+def test_envelope_raw_magnitude_moves_two_lags(k, lag):
+    # review case S3: |C| peaks away from the true lag
+    (x, y) = envelope(k, lag)
+    _, c, _ = bench.correlate(x, y, k)
+    assert abs(c[lag + 2]) > abs(c[lag])
 
 
 def test_model_agrees():
@@ -220,8 +355,8 @@ def test_model_agrees():
     if model is None:
         pytest.fail("model/brora_model.py does not exist")
     for name in ["planted_f1", "planted_f2", "tie_across_passes", "compare_halves", "zero_orx",
-                 "full_scale_negative", "random_full_scale", "tie_scaled", "envelope_f1",
-                 "truncation_exact", "truncation_cut", "truncation_cut_odd"]:
+                 "full_scale_negative", "random_full_scale", "tie_scaled", "near_tie_24", "near_tie_25",
+                 "near_tie_25_odd", "lag_1023", "last_carry"] + list(FOUND):
         (x, y), k, _, _ = CASES[name]
         expected, _, _ = bench.correlate(x, y, k)
         result = model.correlate([int(v) for v in x], [int(v) for v in y], k)
@@ -229,10 +364,7 @@ def test_model_agrees():
 
 
 def normalize_correlation(result):
-    """(found, lag, peak) from the model's answer."""
-    if isinstance(result, dict):
-        return (int(bool(result["found"])), int(result["lag"]), int(result["peak"]))
-    if hasattr(result, "lag"):
-        return (int(bool(result.found)), int(result.lag), int(result.peak))
-    found, lag, peak = result
-    return (int(bool(found)), int(lag), int(peak))
+    """(found, lag, peak) from the model's answer, found cleared by either
+    test of the winner as the correlator reports it."""
+    return (int(result.found and not result.weak and not result.ambiguous), int(result.lag),
+            int(result.peak))
