@@ -6,8 +6,9 @@ and read only the requirements and the plan. Each finding below gives the
 failing case they worked through, its severity, the fix now in the plan, and
 the test or run that covers it. A second reading of the plan and the
 requirements added cases S1 to S4, the review of the first release added
-case S5, and a reading of release 1.2 added case S6. Bench runs are named by
-their plusargs (Verilator testbench ``brora_dpd_tb``).
+case S5, and a reading of release 1.2 added case S6 and, on its repair,
+cases S7 to S9. Bench runs are named by their plusargs (Verilator testbench
+``brora_dpd_tb``).
 
 .. list-table::
    :header-rows: 1
@@ -180,3 +181,28 @@ their plusargs (Verilator testbench ``brora_dpd_tb``).
      - serious
      - the rival test of S3 fails the update instead of writing it
      - bench run ``test=carrier``; model test of the rival
+   * - S7
+     - the 24-bit pairwise compare let a lag with almost no reference energy
+       win: with a burst ending in the window (lag 841 with E = 36 against
+       the loop lag 260 with E = 6.4e9) E(841) was cut to 0 and the update
+       was written at another DAC phase
+     - serious
+     - each lag's score is its own logarithm, independent of the lag it is
+       compared with
+     - model test of a burst end
+   * - S8
+     - with no detection floor, noise chose the lag: with the feedback
+       receiver seeing only noise, 220 of 300 modelled searches gave a lag,
+       156 of them of another DAC phase
+     - serious
+     - the update fails when the winner explains less than half of the ORX
+       energy of the window
+     - model test of uncorrelated feedback
+   * - S9
+     - a fixed relative margin failed clean narrowband references: low-pass
+       noise to 0.05 of the DAC rate failed every capture although the
+       winner led by 300 times the noise
+     - minor
+     - the rival is measured against the winner's shortfall from a perfect
+       fit, not against a fixed fraction of its score
+     - model tests of a narrowband and a broadband reference

@@ -453,6 +453,19 @@ def test_narrowband_reference_passes():
     assert not search.weak and not search.ambiguous
 
 
+def test_burst_end_keeps_the_loop_lag():
+    # the reference ends inside the window, so the last lags see almost no
+    # energy; each score stands alone, so none of them outranks the loop lag
+    generator = random.Random(21)
+    end = 9 * 63 + 260 + 1
+    x = [generator.randint(-10000, 10000) if n < end else 0 for n in range(REF_SAMPLES)]
+    x[end] = 6
+    y = ideal_orx(x, K_F1, 260)
+    search = correlate(x, y, K_F1)
+    assert search.lag == 260
+    assert not search.weak and not search.ambiguous
+
+
 def test_all_zero_correlation_fails():
     x = [0] * REF_SAMPLES
     y = [random.Random(5).randint(-2048, 2047) for _ in range(OBS_SAMPLES)]
