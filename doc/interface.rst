@@ -377,7 +377,9 @@ The update fails (``result`` 3, shadow set left as copied in stage 1) when
 every ``C(d)`` is zero, when the winner explains less than half of ``Y``, when
 the rival scores within four times the winner's shortfall from a perfect fit
 (the plan gives both tests), or when the fit is singular as the plan defines
-it. ``LAG`` and ``PEAK`` hold the winner after a failed lag test too.
+it. ``LAG`` and ``PEAK`` hold the winner after a failed lag test too. An update
+that fails in the lag search ends with it, so the accumulation, the solver and
+the shadow write do not run and ``FIT_*`` keep their values.
 
 An update ends as aborted (``result`` 2, ``EVENTS.aborted``, cause in
 ``ABORT_CAUSE``, shadow set left as copied in stage 1) when, between its
