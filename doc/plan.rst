@@ -712,8 +712,10 @@ checks every calibration result against the arithmetic above. Its runs are:
        written just after a start, each followed by a check that the shadow
        set equals the active set
    * - ``test=tone``
-     - a high-frequency tone with broadband noise near full scale, and a lag
-       outside the range
+     - a high-frequency tone with broadband noise near full scale, a lag
+       outside the range, a small white signal with its lag in the last lag
+       lane, and a white signal of a few LSB whose ``E``, ``|C|`` and ORX
+       energy have their leading ones at bits 14, 11 and 8
    * - ``test=envelope``
      - a quarter-rate carrier whose envelope rises through the window
        (review case S3), which must fail as ambiguous

@@ -1164,20 +1164,23 @@ module brora_dpd_tb;
     upd_measured = upd_irq_step - upd_start_step;
   endtask
 
-  // find where both captures sit in the bench records
+  // find where both captures sit in the bench records. The reference words
+  // cover every bank, each at another bank address than the word before it,
+  // so that a bank that misses its readback shows a stale word
   task automatic align_captures(output int j0, output int q0, output bit found);
-    int ref_words [6] = '{0, 1, 8, 777, 1024, 2047};
+    int ref_words [11] = '{0, 1, 8, 777, 1024, 2047, 1541, 1030, 1186, 403, 612};
     int obs_words [6] = '{0, 1, 127, 128, 256, 383};
-    logic [127:0] ref_seen [6];
+    logic [127:0] ref_seen [11];
     logic [47:0] obs_seen [6];
     logic [31:0] data;
     bit match;
-    for (int i = 0; i < 6; i++) begin
+    for (int i = 0; i < 11; i++) begin
       wr(A_REF_ADDR, ref_words[i]);
       for (int k = 0; k < 4; k++) begin
         rd(A_REF_DATA + 12'(4 * k), data);
         ref_seen[i][32*k +: 32] = data;
       end
+      if (i >= 6) continue;
       wr(A_OBS_ADDR, obs_words[i]);
       rd(A_OBS_DATA, data);
       obs_seen[i][31:0] = data;
@@ -1189,7 +1192,7 @@ module brora_dpd_tb;
     j0 = -1;
     for (int j = upd_issue_step - 4; j <= upd_issue_step + 60 && j0 < 0; j++) begin
       match = 1;
-      for (int i = 0; i < 6; i++) if (ref_seen[i] !== stream_x(j + ref_words[i])) match = 0;
+      for (int i = 0; i < 11; i++) if (ref_seen[i] !== stream_x(j + ref_words[i])) match = 0;
       if (match) j0 = j;
     end
     if (j0 < 0) begin

@@ -742,7 +742,7 @@
   task automatic test_tone();
     coef_set_t coefs;
     int d1;
-    set_watchdog(3, 2500);
+    set_watchdog(4, 2800);
     gen_mode = 1;
     orx_scale = 1.0 / 18.0;
     invalid_permille = 0;
@@ -785,6 +785,22 @@
       fail($sformatf("bench error: loop lag %0d and lag %0d, expected one lag in the last lane", last_d_true, m_lag));
     if (4 * m_peak + 3 >= longint'(1) <<< 19)
       fail($sformatf("bench error: PEAK %0d is not below 2^17", m_peak));
+
+    // white signal of a few LSB through a feedback path of gain 1/8 and no
+    // other error, which must be written. The winner's E, its |C| and the
+    // ORX energy Y then have their leading ones at bits 14, 11 and 8, at the
+    // low end of the log's input range
+    white_amp = 33;
+    ideal_feedback();
+    orx_scale = 1.0 / 8.0;
+    wait_steps(300);
+    run_update(1100);
+    if (m_result != RESULT_WRITTEN)
+      fail($sformatf("bench error: the update of the small white signal at lag %0d is not written", mo_lag));
+    if (bit_length(37'(mo_energy[mo_lag])) != 15 || bit_length(37'(corr_magnitude(mo_lag))) != 12 ||
+        bit_length(37'(mo_orx_energy)) != 9)
+      fail($sformatf("bench error: E %0d, |C| %0d and Y %0d of the small white signal miss bits 14, 11 and 8",
+                     mo_energy[mo_lag], corr_magnitude(mo_lag), mo_orx_energy));
     wait_steps(200);
   endtask
 
