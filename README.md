@@ -12,212 +12,163 @@ coefficients. The block is one flat ASAP7 level, `brora_dpd`, with eight
 
 ![floorplan](runs/floorplan.png)
 
-The floorplan of run r26's final layout (release 1.2), drawn by `make floorplan-image`:
+The floorplan of run r27's final layout (release 1.4), drawn by `make floorplan-image`:
 the banks stand along the north edge in facing pairs and the register files
 in the south-west corner above the observation pins. The stream corrector
 fills the south band above the sample pins, the correlator the north centre,
 and the least-squares accumulator and solver the middle band. Black lines are
-the clock trunk, and magenta boxes the spare clusters (enlarged). The routed layout is `runs/layout.png`.
+the clock trunk, and magenta boxes the spare clusters (enlarged). The routed
+layout is `runs/layout.png`.
 
-**Status: release 1.2 is signed off; release 1.3 is prepared and not yet
-made.** Release 1.2 (commit 84767ca) was signed off by run r26
-(`runs/r26_release.rst`): `make signoff` on a fresh clone with an empty
-build folder and home, run unchanged to its end, gave `SIGNOFF PASS` for
-brora_dpd in func_f1, func_f2 and scan_shift at SS, TT and FF on one routed
-database with 29 checks, and every project step passed, the read-back of
-the hand-off views included. `signoff run signoff/brora_dpd.toml --release`
-on the same build gave `SIGNOFF PASS` with 30 checks. r26 rebuilt the
-databases of run r24 byte for byte. Releases 1.0 (commit fbc4b8c, run r18)
-and 1.1 (commit cc993fc, run r19) stay buildable from their commits.
+**Status: release 1.4 is laid out and signed off in the development
+checkout; its clean-checkout run has not ended.** Run r27 laid out the
+stage inputs of commit c813c8d, which carries release 1.4's hand-off views,
+and its sign-off gave `SIGNOFF PASS` for brora_dpd in func_f1, func_f2 and
+scan_shift at SS, TT and FF with 29 checks; the project's clock, scan
+shift, four-state, SLVT, spare and clock-switch checks, the integration
+figures and the read-back of the views passed
+(`runs/r27_lag_search_repair.rst`). Later commits add bench checks and
+documents only. Run r28, `make signoff` on a fresh clone of c813c8d with an
+empty build folder and home, was running when this was written and had
+rebuilt r27's databases byte for byte through global route.
 
-Release 1.2 is release 1.1's design made ready for metal-only changes:
+Release 1.4 repairs three faults of release 1.2 and is laid out anew:
 
-- a read-only `REVISION` register at 0x050 (interface, section Register
-  map) with a base field and a metal field; each metal bit comes from a kit
-  tie cell, with a tie of the other value placed beside it, so that metal
-  alone can change the bit (review case S5). Release 1.2 reads metal
-  revision 0;
-- 83 spare clusters placed by the floorplan stage, each with two inverters,
-  two NAND2, two NOR2, an AOI21, an OAI21, an AO22 (the kit has no 2:1
-  multiplexer), a buffer, two scan flops, a set-reset flop and a tie of
-  each value, within 22.8 um of every register and at 1.20% of the
-  standard-cell area on the final layout (plan, section Spare cells),
-  checked by `make check-spares`;
-- timing models corrected over eight input drivers and twelve output loads,
-  with the reset pins' arcs, and a read-back at a second set of top
-  conditions (`runs/handoff_readback.rst`);
-- an ECO hold step on the ECO route's own wires, after which only the new
-  nets are routed (`runs/r24_release_candidate.rst`).
+- the lag search (plan, section Lag search) scores every lag by a table
+  logarithm of `C(d)^2 / E(d)`, keeps the best lag of each DAC phase class
+  and fails the update (result 3) when the best lag of another class
+  explains the ORX within four times the winner's shortfall from a perfect
+  fit, or when the winner explains less than half of the ORX energy, so no
+  update is written at the lag of another DAC phase (review cases S3, S6 to
+  S9; bench runs `test=envelope` and `test=carrier`);
+- an update aborted before its reference capture starts copies the active
+  set into the shadow set first, as every aborted update does (bench run
+  `test=abort`);
+- the macros with typical views only take the 10% derate on their setup
+  and hold checks (`set_timing_derate -cell_check`) as well as on their
+  delays, in every mode and in the written hand-off constraints.
 
-Release 1.3 is to be the metal-only change of the revision's metal field
-to 1 on release 1.2's layout (`eco/metal_revision.patch`). The metal ECO
-stage (`make metal-eco-final`, `flow/metal_eco.mk`) applies the patch to
-copies of the RTL and the bench, synthesizes them, maps each changed cone
-onto spare and tie cells with only connections changed, routes the changed
-nets alone, and writes the final views; `signoff/brora_dpd_metal.toml` signs
-the change off with `[frozen]` against release 1.2's final database.
-`make signoff`, which now signs off this release (`SIGNOFF_RELEASE = metal`
-in `flow/config.mk`; `SIGNOFF_RELEASE=base` gives release 1.2's), rebuilds
-release 1.2's layout, checks
-it against the digests of r26's databases, netlists and GDS
-(`eco/brora_dpd_base.sha256`), applies the change and runs its hand-off,
-sign-off and project checks. On r24's layout, which r26 repeats byte for
-byte, the change's sign-off gave `SIGNOFF PASS` with 30 checks and every
-project step passed (run r25, `runs/r25_metal_eco_on_r24.rst`). The clean
-run that makes release 1.3 has not been run.
+`REVISION` reads 0x00000200 (base revision 2). The lag search no longer
+needs its multiplier, so the synthesized block is 427.7 um2 smaller than
+release 1.2's RTL synthesized with the same tools (12,605.6 um2), and the
+outline at 53% starting utilization is 306.78 x 153.39 um.
 
-## RTL freeze
+Releases 1.0 (commit fbc4b8c, run r18), 1.1 (commit cc993fc, run r19) and
+1.2 (commit 84767ca, run r26) stay buildable from their commits. Release
+1.3, the metal-only change of the revision's metal field on release 1.2's
+layout, was not made: its stage and sign-off (`flow/metal_eco.mk`,
+`flow/metal_signoff.mk`, `flow/metal_eco*.tcl`, `flow/metal_eco_*.py`,
+`flow/base_digest.py`, `eco/metal_revision.patch`,
+`eco/brora_dpd_base.sha256`, `signoff/brora_dpd_metal.toml`) stay in the
+tree outside the build and CI and run at commit dcb9723, where
+`make signoff` builds release 1.2's layout and applies the change
+(`runs/r25_metal_eco_on_r24.rst`).
 
-The RTL is frozen at commit 449e228 (the clock mux handshake change that the
-four-state simulation called for). Its synthesized netlist has 95,895 cells
-and 12,599.5 um2 of cell area; with the eleven macros' 12,078.5 um2 the 53%
-starting utilization gives a core of 305.134 x 152.580 um at (2.160, 1.080)
-and a die of 309.480 x 154.740 um (53.01% at the floorplan, runs/r07 and
-r08). Later RTL changes need a reason from a report, a review case or a
-failing test.
+## RTL
+
+The RTL was frozen at commit 449e228 for releases 1.0 to 1.2 (95,895 cells,
+12,599.5 um2 synthesized). For release 1.4 the lag search, the update
+sequencer's abort and the revision's base field changed (commits 6e90cbb to
+8d3eab9, for review cases S3 and S6 to S9 and the bench's abort test). The
+synthesized netlist has 92,136 cells and 12,177.9 um2 of cell area; with the
+eleven macros' 12,078.5 um2 the 53% starting utilization gives a core of
+302.434 x 151.230 um at (2.160, 1.080) and a die of 306.780 x 153.390 um
+(53.03% at the floorplan, run r27). Later RTL changes need a reason from a
+report, a review case or a failing test.
 
 ## Targets
 
-Figures of release 1.1 come from its release run r19 (`make signoff` on a
-clean clone at commit cc993fc), unless a row names another run; r17 and r18
-gave the same figures. Figures of release 1.2 come from its release run r26
-(`make signoff` on a clean clone at commit 84767ca); r24 gave the same
-figures from the same databases.
+Figures of release 1.4 come from run r27 (`runs/r27_lag_search_repair.rst`),
+the layout of commits 8d3eab9 and later in the development checkout, whose
+databases the clean-checkout run r28 rebuilt byte for byte through global route. Figures of release 1.2 come from its release run r26
+(`make signoff` on a clean clone at commit 84767ca). Figures at a macro pin
+rest on the typical-only views of the SRAM macros and are estimates, as are
+the power and drop figures, which take the macros' power from the
+specification.
 
-| target | limit | release 1.1, r19 | source | release 1.2, r26 |
+| target | limit | release 1.4, r27 | source | release 1.2, r26 |
 |---|---|---|---|---|
-| throughput | 8 samples per cycle | 8.000 | bench `test=workload` | 8 (sign-off bench) |
+| throughput | 8 samples per cycle | 8 | sign-off bench | 8 |
 | latency, input pin to output pin | at most 10 core cycles | 10 | every bench run | 10 |
-| update length | 6,000 + 96,000 / lanes (30,000 at 4 lanes) | 22,846 in `test=workload` | bench | 22,846 |
-| lag lanes | 4 to 16 | 4 | r01 | 4 |
-| cells | about 50,000 (estimate) | 95,895 synthesized, 106,533 placed on the final layout | r19 | 95,953 synthesized (the revision register adds 58), 107,997 on the final layout with 1,411 spare cells |
-| setup at SS, all modes | met | +2.3 ps func_f1, +252.9 ps func_f2, +4,286.8 ps scan_shift | sign-off | +10.6 ps func_f1, +261.2 ps func_f2, +4,313.3 ps scan_shift |
-| hold at FF (and TT, SS), all modes | met | +9.2 ps at FF, +18.6 ps at TT, +31.0 ps at SS in every mode | sign-off | +4.9 ps at FF, +20.5 ps at TT, +33.8 ps at SS |
-| slew, capacitance | within the Liberty limits | none over in any mode or corner | sign-off | none over (worst 0.275 ns at SS against 0.32) |
-| SLVT share | at most 35% of cells | 8.17% (8,699 of 106,533 cells) on the final layout | `make check-slvt` | 7.48% (8,079 of 107,997 cells) |
-| starting utilization | 53% | 53.01% at the floorplan | r07 | 53.02% at the floorplan |
-| outline | twice as wide as tall, long side south; die area at most 47,889 um2 | 309.48 x 154.74 um die, 47,888.9 um2 | sign-off goals | the same die |
-| signal routing | M1 to M7 | M2 to M7, pins on M1; 0 global-route overflow, 0 detailed-route violations, 0 markers in the sign-off's router check | r19 | 0 overflow, 0 violations, sign-off routing check passes |
-| core_clk insertion from either pin | at most 350 ps | 327.1 ps at SS (F2), banks and register files included | `make check-clocks-final` | 324.2 ps at SS (F2) |
-| insertion from clk_f1 and clk_f2 | within 20 ps | 3.3 ps at SS, 2.5 ps at FF | `make check-clocks-final` | 4.4 ps at SS, 3.3 ps at FF |
-| skew per domain | at most 80 ps | core_clk 74.7 ps, aclk 33.2 ps, orx_clk 30.4 ps at SS, the same in scan_shift | `make check-clocks-final` | core_clk 57.1 ps, aclk 11.6 ps, orx_clk 19.6 ps at SS |
-| aclk insertion | at most 420 ps | 408.4 ps at SS in F2 | `make check-clocks-final` | 370.9 ps at SS in F2 |
-| clock-pin slew at TT | at most 60 ps | 39.7 ps | sign-off | 40.9 ps |
-| static IR drop | at most 3% per rail | 2.42% on VDD, 1.63% on VSS | sign-off | 2.43% on VDD, 1.64% on VSS |
-| power at TT, workload | | 120.9 mW, of which the macros about 83 mW (estimate: typical-only macro views) | sign-off | 121.6 mW |
-| clock switch, shortest core_clk phase | at least 452 ps | 452 ps high and low, both directions of the switch | `make check-switch-clock` (CI) | 452 ps (CI) |
-| scan chains | every flop but the reset synchronizers' first stages | 8 chains of 1,517 or 1,518 flops, 7 lockup latches | scan stage | 8 chains, 12,140 flops, spares kept off |
-| scan shift through every chain | passes | SCAN SHIFT PASS on the final netlist, 1,758 shift cycles | `make check-scan-final` | SCAN SHIFT PASS, 1,758 shift cycles |
+| update length | 6,000 + 96,000 / lanes (30,000 at 4 lanes) | 22,884 at most over the bench's updates (22,852 in `test=workload`) | sign-off bench | 22,846 in `test=workload` |
+| lag lanes | 4 to 16 | 4 | sign-off bench | 4 |
+| cells | about 50,000 (estimate) | 92,125 synthesized, 104,145 on the final layout besides fill and taps, 1,343 spare cells among them | sign-off | 95,953 synthesized, 107,997 on the final layout |
+| setup at SS, all modes | met | +4.8 ps func_f1, +255.4 ps func_f2, +4,346.0 ps scan_shift | sign-off | +10.6 ps, +261.2 ps, +4,313.3 ps |
+| hold at FF (and TT, SS), all modes | met | +10.3 ps at FF (estimate: the path ends on a bank's data pin), +21.6 ps at TT, +26.2 ps at SS | sign-off | +4.9 ps at FF (the macros' checks then took no derate), +20.5 ps, +33.8 ps |
+| slew, capacitance | within the Liberty limits | none over (worst 0.294 ns at SS against 0.32) | sign-off | none over |
+| SLVT share | at most 35% of cells | 7.55% (7,866 of 104,145 cells) | `make check-slvt` | 7.48% |
+| starting utilization | 53% | 53.03% at the floorplan | floorplan stage | 53.02% |
+| outline | twice as wide as tall, long side south; die area at most 47,889 um2 | 306.78 x 153.39 um die, 47,057.0 um2 | sign-off goals | 309.48 x 154.74 um, 47,888.9 um2 |
+| signal routing | M1 to M7 | M2 to M7, pins on M1; 0 global-route overflow, 0 detailed-route violations, the sign-off's routing check passes | r27 | the same |
+| core_clk insertion from either pin | at most 350 ps | 326.9 ps at SS (F2), banks and register files included | `make check-clocks-final` | 324.2 ps |
+| insertion from clk_f1 and clk_f2 | within 20 ps | 3.1 ps at SS, 3.3 ps at FF | `make check-clocks-final` | 4.4 ps, 3.3 ps |
+| skew per domain | at most 80 ps | core_clk 57.6 ps, aclk 6.9 ps, orx_clk 19.2 ps at SS | `make check-clocks-final` | 57.1 ps, 11.6 ps, 19.6 ps |
+| aclk insertion | at most 420 ps | 378.1 ps at SS in F2 | `make check-clocks-final` | 370.9 ps |
+| clock-pin slew at TT | at most 60 ps | 38.7 ps | sign-off | 40.9 ps |
+| static IR drop | at most 3% per rail | 2.44% on VDD, 1.92% on VSS (estimate) | sign-off | 2.43%, 1.64% |
+| power at TT, workload | | 121.0 mW, of which the macros 82.9 mW (estimate) | sign-off | 121.6 mW |
+| clock switch, shortest core_clk phase | at least 452 ps | 452 ps high and low, both directions of the switch | `make check-switch-clock` | 452 ps |
+| scan chains | every flop but the reset synchronizers' first stages | 8 chains, 12,143 flops (1,517 or 1,518 a chain), 7 lockup latches | scan stage | 8 chains, 12,140 flops |
+| scan shift through every chain | passes | SCAN SHIFT PASS on the final netlist | `make check-scan-final` | passes |
 | four-state control outputs after reset | none unknown | none, divider starting at 0 and at 1 | `make check-four-state` | none |
-| bench coverage | 90% of lines and branches | 97.7% | CI | passes (sign-off coverage) |
-| mutants caught | 85% of all, 70% of control | 96.7% and 95% | CI | passes (sign-off mutants) |
-| sign-off in func_f1, func_f2, scan_shift at SS and FF | SIGNOFF PASS | `SIGNOFF PASS`, 29 checks; 30 under `--release` | r19 | `SIGNOFF PASS`, 29 checks; 30 under `--release` |
-| timing models against the flat design | | every timed port and edge within 0.01 ps, every mode at SS and FF | `make readback` in r19 | every timed port within the bounds at both sets of top conditions (`make readback` in r26) |
+| bench coverage | 90% of lines and branches | 98.3% of lines, 98.0% of branches | sign-off | passes |
+| mutants caught | 85% of all, 70% of control | 93.3% and 95% | sign-off | passes |
+| sign-off in func_f1, func_f2, scan_shift at SS, TT and FF | SIGNOFF PASS | `SIGNOFF PASS`, 29 checks | r27 | `SIGNOFF PASS`, 29 checks; 30 under `--release` |
+| timing models against the flat design | | every timed port within the bounds at both sets of top conditions | `make readback` in r27 | every timed port within the bounds at both sets of top conditions |
 
 ## What is closed and what is open
 
 Closed:
 - specification, interface, review table and integration notes (`doc/`);
-- the bit-exact reference model, the whole RTL at full size (frozen), unit
-  tests and the self-checking testbench, with coverage and mutants in CI;
-- the clock switch check on core_clk itself, through a probe bound onto the
-  net in a project run of the switch test (`make check-switch-clock`);
-- the flow from synthesis to GDS on one database, the ECO stage (clock pins,
-  setup, hold one corner a session, a whole route, an SLVT swap on the
-  routed database), fill, GDS, netlists and SPEF; on r19's final layout,
-  built from a clean checkout: every sign-off check in every mode and
-  corner (setup, hold, signal and clock-pin slew, routing rules, static IR
-  drop on both rails, DRC, LVS, crossings, function, equivalence, the
-  rebuilt views), the project's clock check, scan shift, four-state and
-  SLVT;
-- a clock branch of its own for each channel of facing bank pins, lockup
-  latches clocked from their launching flop's leaf and never fed by a
-  synchronizer's first stage, and a clock check that measures scan_shift
-  too;
-- a flow that repeats: r18 rebuilt r17's databases byte for byte, stage by
-  stage, and with them the committed views (`runs/r18_release.rst`), and r19
-  rebuilt r18's and the views of release 1.1 (`runs/r19_release.rst`);
+- the bit-exact reference model, the RTL at full size, unit tests and the
+  self-checking testbench, with coverage and mutants in CI;
+- the lag search that fails an update when the capture cannot tell the loop
+  delay from a lag of another DAC phase or sees no transmit signal, the copy
+  of the active set at every aborted update, and the 10% derate on the
+  typical-only macros' timing checks (release 1.4);
+- the flow from synthesis to GDS on one database, with the ECO stage (clock
+  pins, setup, hold one corner a session, a whole route, hold again on the
+  route's wires with only the new nets routed, an SLVT swap), fill, GDS,
+  netlists and SPEF, every stage written under another name and moved into
+  place when whole (`runs/r21_stopped_stage.rst`);
+- sign-off of release 1.4's layout in every mode and corner (run r27), with
+  the project's clock, scan shift, four-state, SLVT, spare and clock-switch
+  checks passing;
 - hand-off views written by `make handoff` and kept in `views/` (abstract,
-  timing models for three modes at SS and FF, written constraints, pin table
-  with its order check), read back as a top would by `make readback`
-  (`runs/handoff_readback.rst`);
-- timing models that carry the block's on-chip variation: the hand-off moves
-  every arc of a timed port onto the flat design's slack at that port and
-  edge and adds the earliest clock-to-output arcs, and `axi_aclk` has arcs
-  from its source pin in every mode, so a top generates it at the block's
-  pin with its latency (`views/README.rst`). On r18's and r19's layout every timed port
-  and edge reads within 0.01 ps of the flat design in every mode at SS and
-  FF, and `make readback`, which compares port by port and fails outside
-  1 ps better or 10 ps worse, fails on release 1.0's models at 7,252 port
-  edges;
-- stages, the hand-off and the supply bump file write under another name
-  and take their place when whole, so a stage stopped at any point runs
-  again at the next make (`runs/r21_stopped_stage.rst`);
-- release 1.0 (commit fbc4b8c), signed off by r18, release 1.1 (commit
-  cc993fc), signed off by r19, and release 1.2 (commit 84767ca), signed off
-  by r26;
-- the `REVISION` register in the RTL, the interface and the bench (read
-  after reset, under traffic and after each reset alone), and the spare
-  clusters and metal revision ties in the floorplan and placement stages,
-  with `make check-spares`, which CI runs on the placed design and which
-  fails on `tests/cases/spares_broken.tcl`'s layout;
-- the read-back at a second set of top conditions (BUFx2 drivers, 15 and
-  20 fF loads, port delays 20 ps later) and the reset pins' arcs: on release
-  1.1's layout the corrected models stay within 0.53 ps of the flat design
-  at every port there, and release 1.1's own models fail it at 3,207 port
-  edges (`runs/handoff_readback.rst`).
+  timing models for three modes at SS and FF corrected onto the flat
+  design's slack at every timed port and edge, written constraints, pin
+  table with its order check), read back as a top reads them by
+  `make readback` (`views/README.rst`, `runs/handoff_readback.rst`);
+- the `REVISION` register and 83 spare clusters with the metal revision's
+  ties, checked by `make check-spares` in CI and on the final layout;
+- releases 1.0 (commit fbc4b8c, run r18), 1.1 (commit cc993fc, run r19) and
+  1.2 (commit 84767ca, run r26).
 
 Open:
-- in release 1.2, the ECO's second route of the new hold buffers' four nets
-  runs the detailed router over the whole die (45 minutes, 20.7 GB) and
-  writes the clock trees' 130 nondefault-rule nets back without the TAPER
-  flag on their pin vias, with the same shapes; setup (+10.6 ps) and hold
-  at FF (+4.9 ps) pass with little margin;
-- release 1.3, the metal-only change of the revision's metal field, is not
-  made. The ECO stage routes only the changed nets, in a session of its own
-  in which every other net is held as a special net, and fails on any
-  routing violation, unreached pin or other net whose wiring changed; it
-  picks spares whose pins the base wiring leaves reachable, in up to three
-  rounds. On r24's layout (run r25, `runs/r25_metal_eco_on_r24.rst`), the
-  revision change (one net, 457 s) and the logic test in
-  `tests/cases/eco_logic.patch` (three spares, nine nets, 1,013 s) ended
-  with no routing violation and no other net changed, and passed the
-  sign-off's frozen and equivalence checks; the revision change's views
-  equal r24's byte for byte. The change's sign-off on r24's layout gave
-  `SIGNOFF PASS` (30 checks) and every project step passed, in development
-  folders and one step at a time; `make signoff SIGNOFF_RELEASE=metal`
-  (`flow/metal_signoff.mk`), which runs them all after rebuilding release
-  1.2's layout from a clean checkout, has been tried only on short step
-  lists, and the clean run that makes release 1.3 (about seven hours) is
-  the next step. Weaknesses: the pin-access judgement is the stage's own geometry (M1
-  pins, M2 taken as horizontal, ASAP7's via sizes), not the router's access
-  points, and on r23's layout it took the logic test's two NOR2 cells 52
-  and 68 um from their cones instead of 16 um (26 and 19 um on r24's); the retry rounds have not yet been needed,
-  so only their parts were tried; held clock trunks lose their nondefault
-  spacing in the routing session, so a new wire may pass them at default
-  spacing; a changed net is routed again whole. The cone search decides by
-  random simulation which nets are unchanged, and it cannot add a register
-  or change an output port that had no driver to replace;
-- in release 1.1, setup (+2.3 ps), hold at FF (+9.2 ps), core_clk skew
-  (74.7 ps against 80) and aclk insertion (408.4 ps against 420) pass with
-  little margin;
-- two mutants of the sign-off's sample survive, the same two changes that
-  runs r03 and r05 recorded: the observation acknowledge one synchronizer
-  stage short, and a unit clock that keeps running after its tail. At the
-  clocks that the interface allows neither changes any port in any cycle:
-  the reference capture always ends after the observation capture, and an
-  idle unit's results hold while its clock runs, so only power changes
-  (`runs/r20_mutant_survivors.rst`). No test was written;
+- the clean-checkout release run r28 of commit c813c8d had not ended;
+- setup in func_f1 at SS passes by 4.8 ps and hold at FF by 10.3 ps (at a
+  macro pin, an estimate);
+- the lag search's rival is chosen among equal scores by the smaller lag,
+  and the class bests keep their lags for it, but only the rival's score
+  enters the tests: those 40 flops change no port;
+- three mutants of the sign-off's draw survive: the two that
+  `runs/r20_mutant_survivors.rst` explains, and the accumulation's finish
+  tag moved three cycles early, which moves only the update's end, a length
+  that the interface does not fix (`runs/r27_lag_search_repair.rst`). No
+  test was written for them;
+- the ECO's whole route runs the detailed router over the whole die twice
+  (2,460 s and 1,383 s in r27, 20 GB);
 - the models' corrections are measured at eight input drivers and twelve
   output loads; between them a port can read up to 0.53 ps better than the
-  flat design, the load on `axi_aclk` and the clock pins' drivers were not
-  varied, and the reset pins' arcs follow each pin's worst arc only;
-- DRC has been run on 321 of the die's 496 windows: the sign-off draws 100
-  a run, and ten more seeds on release 1.0's GDS found nothing to judge,
-  with only two new windows in the tenth. Of the 175 never drawn, 139 lie half or
-  more over the SRAM macros, which are empty cells in the GDS, and 36 hold no
-  macro (`runs/r22_drc_seeds.rst`);
-- the cell count is 1.9 times the estimate; the lag ranking keeps up with 4
+  flat design (release 1.1's layout), and the reset pins' arcs follow each
+  pin's worst arc only;
+- DRC has been run on 100 of the die's 496 windows in each sign-off run;
+  release 1.0's GDS was drawn over 321 windows in eleven runs
+  (`runs/r22_drc_seeds.rst`);
+- the metal-only change (release 1.3) was made for release 1.2's layout
+  and runs at commit dcb9723 only; its weaknesses are in
+  `runs/r25_metal_eco_on_r24.rst`;
+- the cell count is 1.8 times the estimate; the lag ranking keeps up with 4
   and 8 lag lanes only.
 
 ## Use
@@ -241,15 +192,9 @@ make floorplan-image  # runs/floorplan.png from the final layout
 make integration-figures  # the integration notes' tables from a finished run
 make readback       # the hand-off views read as the top reads them, port by port
 make check-spares   # spare reach and share, metal revision ties, on the final layout
-make metal-eco-final  # the metal-only change of eco/ on the final layout (build/metal_eco)
-make signoff        # the release that SIGNOFF_RELEASE in flow/config.mk names, from a
-                    # clean checkout (hours; outside CI). metal, the default: the base
-                    # layout checked against eco/brora_dpd_base.sha256, the metal-only
-                    # change on it, its hand-off, its sign-off run
-                    # (signoff/brora_dpd_metal.toml) and the project's checks on its
-                    # layout (flow/metal_signoff.mk)
-make signoff SIGNOFF_RELEASE=base  # release 1.2: all of the above to the final layout,
-                    # the sign-off run, the project's own checks and the read-back
+make signoff        # from a clean checkout (hours; outside CI): all of the above to
+                    # the final layout and the hand-off, the sign-off run, the
+                    # project's own checks and the read-back
 make ci             # what CI runs (the test command)
 ```
 
@@ -264,13 +209,11 @@ when the stage has finished, and reruns when the content of its inputs
 changes.
 `build/` may be a link to a folder elsewhere. The SDC sets no clock-path
 transition limit, so there is no clock-path slew script; the sign-off checks
-clock-pin slew at the typical corner. `runs/signoff.csv` holds the figures of
-runs r24 and r26 (equal), written by `signoff run --record` (r18's and r19's before it), and the metal-only change's (`brora_dpd_metal`, run r25). CI (7 steps) took 19.0 minutes (1,141 s) on a clean clone of commit c283065, which runs the placed design's three checks side by side, with an empty home folder, beside run r26's flow and a sign-off run; with the spare check joined, it took 17.4 minutes (1,041 s) on a clean clone of commit b4f7433 with an empty home folder, beside the project checks of run r24 and a sign-off run, 14.0 minutes (842 s) on a clean clone of commit 9876d27 with an empty home folder, beside the ECO stage of a clean-checkout flow run, 15.5 minutes (930 s) on a clean clone of commit c8b6aab with an empty home folder, beside a 6-thread detailed route, and 13.5 minutes (811 s) on a clean clone of commit 7b7dc22 beside a flow run. Before that, with 6 steps, it took 13.3 minutes (800 s) on a clean clone of commit a7bfb00 (the code of release 1.1) with an empty home folder and the machine otherwise idle, 12.6 minutes (758 s) on a clean clone of commit cc993fc with an empty home folder, at low priority beside r19's detailed route and three DRC runs, 12.1 minutes (723 s) on a clean clone of commit fc82be4 with an empty home folder and the machine otherwise idle, 12.3 minutes (736 s) on a clean clone of commit fbc4b8c with an empty home folder, at low priority beside r18's ECO and a sign-off run, 14.1 minutes (846 s) on a clean clone of commit 32dd7c6 with an
-empty home folder beside a flow run, 12.4 minutes (744 s) on a clean
-checkout of commit 8018ea3, 14 minutes on a clean
-clone of commit 76d9b85 at low priority beside two flow runs, one of them in
-its 12-thread detailed route (6 of 6 steps passed), and 18 minutes on b4956df
-with the machine to itself.
+clock-pin slew at the typical corner. `runs/signoff.csv` holds the figures
+of run r27, written by `signoff run --record`, and the metal-only
+change's of run r25 (`brora_dpd_metal`). CI (7 steps) took 11.7 minutes (703 s) on a clean
+clone of commit e9d97ee with an empty home folder, beside run r28's detailed
+route and the integration figures of run r27, and passed 7 of 7.
 
 ## Tools
 
@@ -293,8 +236,8 @@ pytest, jq, the ORFS ASAP7 platform (`$FLOW_HOME/platforms/asap7`) and the
 | `flow/` | Yosys, OpenROAD and KLayout scripts, one per stage, and their settings |
 | `scripts/` | the project's own checks |
 | `views/` | hand-off views written by `make handoff` (generated) |
-| `signoff/` | sign-off configurations (the block, the metal release), locked limits, drop-analysis feed points (generated by `make bumps`) and open items |
-| `eco/` | the metal-only change, as a patch to the RTL and the bench |
+| `signoff/` | sign-off configurations (the block; the metal release of release 1.2's layout, run at commit dcb9723), locked limits, drop-analysis feed points (generated by `make bumps`) and open items |
+| `eco/` | the metal-only change of release 1.2's layout, as a patch to the RTL and the bench, and release 1.2's base digests (run at commit dcb9723) |
 | `tests/cases/` | test inputs: a broken spare layout, a logic change for the ECO stage |
 | `doc/` | plan, interface, review table, integration notes |
 | `runs/` | run table and records |
