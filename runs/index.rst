@@ -292,3 +292,12 @@ Runs
      - 0 (global route)
      - 0 (sign-off DRC, 100 windows)
      - 14,916.6 um2 cells; SIGNOFF PASS (29 checks), 30 under --release; every project step passed; databases, netlists and GDS byte-equal to r24's (runs/r26_release.rst)
+   * - r27 release 1.4's layout in the development checkout
+     - 8d3eab9 to c813c8d (stage inputs), e9d97ee (bench)
+     - GDS, hand-off, sign-off run, project checks, integration figures, read-back
+     - +4.8 (sign-off, SS)
+     - 0
+     - +10.3 at FF (sign-off, at a bank pin, estimate)
+     - 0 (global route)
+     - 0 (sign-off DRC, 100 windows)
+     - 14,477.7 um2 cells; SIGNOFF PASS (29 checks); every project step passed (runs/r27_lag_search_repair.rst)
