@@ -54,7 +54,7 @@ release 1.2's RTL synthesized with the same tools (12,605.6 um2), and the
 outline at 53% starting utilization is 306.78 x 153.39 um.
 
 Releases 1.0 (commit fbc4b8c, run r18), 1.1 (commit cc993fc, run r19) and
-1.2 (commit 84767ca, run r26) stay buildable from their commits. Release
+1.2 (commit 84767ca, run r26) are built from their commits. Release
 1.3, the metal-only change of the revision's metal field on release 1.2's
 layout, was not made: its stage and sign-off (`flow/metal_eco.mk`,
 `flow/metal_signoff.mk`, `flow/metal_eco*.tcl`, `flow/metal_eco_*.py`,
@@ -167,7 +167,10 @@ Open:
   (`runs/r22_drc_seeds.rst`);
 - the metal-only change (release 1.3) was made for release 1.2's layout
   and runs at commit dcb9723 only; its weaknesses are in
-  `runs/r25_metal_eco_on_r24.rst`;
+  `runs/r25_metal_eco_on_r24.rst`. With this machine's tools, release 1.2's
+  RTL synthesized to 95,964 cells, where r26 had 95,953, so release 1.2's
+  databases, and with them the base digests that the metal change checks,
+  may no longer be rebuilt byte for byte; this was not followed further;
 - the cell count is 1.8 times the estimate; the lag ranking keeps up with 4
   and 8 lag lanes only.
 
