@@ -53,7 +53,7 @@ Stages
      - result
    * - synthesis
      - 125 s
-     - 92,136 cells, 12,177.9 um2
+     - 92,125 cells besides the macros, 12,177.9 um2
    * - floorplan
      - 44 s
      - die 306.780 x 153.390 um, core 302.434 x 151.230 um, 53.03%

@@ -70,7 +70,7 @@ The RTL was frozen at commit 449e228 for releases 1.0 to 1.2 (95,895 cells,
 12,599.5 um2 synthesized). For release 1.4 the lag search, the update
 sequencer's abort and the revision's base field changed (commits 6e90cbb to
 8d3eab9, for review cases S3 and S6 to S9 and the bench's abort test). The
-synthesized netlist has 92,136 cells and 12,177.9 um2 of cell area; with the
+synthesized netlist has 92,125 cells and 12,177.9 um2 of cell area; with the
 eleven macros' 12,078.5 um2 the 53% starting utilization gives a core of
 302.434 x 151.230 um at (2.160, 1.080) and a die of 306.780 x 153.390 um
 (53.03% at the floorplan, run r27). Later RTL changes need a reason from a
@@ -167,10 +167,7 @@ Open:
   (`runs/r22_drc_seeds.rst`);
 - the metal-only change (release 1.3) was made for release 1.2's layout
   and runs at commit dcb9723 only; its weaknesses are in
-  `runs/r25_metal_eco_on_r24.rst`. With this machine's tools, release 1.2's
-  RTL synthesized to 95,964 cells, where r26 had 95,953, so release 1.2's
-  databases, and with them the base digests that the metal change checks,
-  may no longer be rebuilt byte for byte; this was not followed further;
+  `runs/r25_metal_eco_on_r24.rst`;
 - the cell count is 1.8 times the estimate; the lag ranking keeps up with 4
   and 8 lag lanes only.
 
