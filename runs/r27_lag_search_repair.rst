@@ -25,7 +25,7 @@ The three faults
 
 The first repair of the lag search kept a rival lag by the 24-bit pairwise
 compare in a second multiplier and failed an update within a fixed 1/16 of
-the best. It synthesized to 105,757 cells and 13,782 um2 (1,177 um2 more),
+the best. It synthesized to 105,746 cells and 13,782 um2 (1,177 um2 more),
 which at the 53% starting utilization would have broken the die-area goal
 (47,889 um2). A reading of the rule against concrete cases found three more
 faults (review cases S7 to S9): a lag with almost no reference energy won the
