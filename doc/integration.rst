@@ -6,16 +6,19 @@ radio-unit transceiver, each copy ahead of one four-way time-interleaved DAC.
 Its south edge abuts the converter wrapper, which is already laid out, so the
 south pin order below is fixed by the wrapper and must not change.
 
-The figures in these notes are measured on the routed database of run |run|,
-which is release 1.2 (release 1.1's design with the revision register and
-the spare cells, placed and routed anew). Its sign-off gave SIGNOFF PASS in
-every mode and corner. Run r24 built the same databases byte for byte and
-gave the same tables. Each table names its run. ``make integration-figures`` collected them from the run's build and
+The figures in these notes are measured on the routed database of run |run|.
+Release 1.4 repairs the lag search and the copy of the active set when an
+update is aborted before its capture, applies the macros' derate to their
+setup and hold checks as well (section Written constraints), and is placed
+and routed anew with a smaller outline (section Edges and pins). Its
+``REVISION`` register reads 0x00000200. The sign-off of run r27 gave SIGNOFF
+PASS with 29 checks in every mode and corner. Each table names its run.
+``make integration-figures`` collected the figures from the run's build and
 sign-off folders into text tables in ``build/brora_dpd/integration/``.
 ``BUILD_DIR`` and ``SIGNOFF_DIR`` on its command line name the folders of
 another run.
 
-.. |run| replace:: r26 (make signoff on a clean clone, release 1.2 at commit 84767ca)
+.. |run| replace:: r27 (the layout of release 1.4, commit c813c8d's stage inputs, in the development checkout)
 
 Edges and pins
 --------------
@@ -45,9 +48,15 @@ Edges and pins
 Phase group ``p`` holds lanes ``p`` and ``p+4``. For each lane the sixteen
 bits alternate ``in_data`` and ``out_data``, bit 0 first (``in_data[16*l]``,
 ``out_data[16*l]``, ``in_data[16*l+1]``, and so on). The south edge carries 310
-pins. The floorplan check (``make check-floorplan``) holds the placed
-database to this order. Release 1.2 keeps release 1.1's pins, layers and
-positions.
+pins at a pitch of 0.864 um. The floorplan check (``make check-floorplan``)
+holds the placed database to this order.
+
+The die of release 1.4 is 306.780 by 153.390 um, smaller than release 1.2's
+309.480 by 154.740 um. Every pin keeps its edge, layer, order and pitch. The
+south and north pins lie 1.344 um further west and the east pins 1.056 um
+further south than in release 1.2, and ``rst_orx_n`` keeps its place on the
+west edge. The pin table of the hand-off views gives every position as
+built, from the die's lower left corner.
 
 Clocks
 ------
@@ -90,12 +99,12 @@ Insertion delay
 One tree below the mux clocks every ``core_clk`` register, the banks and the
 register files' read ports, so the launch time at the DAC retimers is the same
 in both rate modes. The mean insertion delay from the selected pin differs
-between F1 and F2 by 4.4 ps at SS and 3.3 ps at FF (run |run|), so one
+between F1 and F2 by 3.1 ps at SS and 3.3 ps at FF (run |run|), so one
 balancing of the transceiver's tree serves both modes. The figures below come
 from ``make check-clocks-final``, which reads the final layout with its
 extracted parasitics, one corner a session, and measures the clock arrival
 from the pin at every register and macro clock pin. The ``core_clk`` sinks
-include the clock pins of the 249 spare flip-flops, which the tree reaches
+include the clock pins of the 237 spare flip-flops, which the tree reaches
 and balances with the rest.
 
 .. list-table:: Insertion delay from the clock pins in ps, run |run|
@@ -112,113 +121,113 @@ and balances with the rest.
    * - func_f1, SS
      - ``clk_f1``
      - ``core_clk``
-     - 12,205
-     - 262.7
-     - 283.0
-     - 319.8
-     - 57.1
+     - 12,196
+     - 266.2
+     - 282.0
+     - 319.9
+     - 53.7
    * - func_f1, SS
      - ``clk_f1``
      - ``aclk``
      - 120
-     - 354.9
-     - 358.3
-     - 366.5
-     - 11.6
+     - 368.0
+     - 369.6
+     - 375.0
+     - 6.9
    * - func_f1, SS
      - ``orx_clk``
      - ``orx_clk``
      - 74
-     - 92.7
-     - 97.9
-     - 112.2
-     - 19.6
+     - 95.6
+     - 100.4
+     - 114.8
+     - 19.2
    * - func_f1, FF
      - ``clk_f1``
      - ``core_clk``
-     - 12,205
-     - 167.4
-     - 185.5
-     - 220.4
-     - 53.1
+     - 12,196
+     - 173.9
+     - 188.0
+     - 221.7
+     - 47.8
    * - func_f1, FF
      - ``clk_f1``
      - ``aclk``
      - 120
-     - 213.7
-     - 216.8
-     - 224.3
-     - 10.6
+     - 225.6
+     - 227.2
+     - 229.2
+     - 3.6
    * - func_f1, FF
      - ``orx_clk``
      - ``orx_clk``
      - 74
-     - 60.4
-     - 64.7
-     - 75.1
-     - 14.7
+     - 63.4
+     - 67.6
+     - 78.3
+     - 14.9
    * - func_f2, SS
      - ``clk_f2``
      - ``core_clk``
-     - 12,205
-     - 267.1
-     - 287.4
-     - 324.2
-     - 57.1
+     - 12,196
+     - 269.3
+     - 285.2
+     - 326.9
+     - 57.6
    * - func_f2, SS
      - ``clk_f2``
      - ``aclk``
      - 120
-     - 359.4
-     - 362.7
-     - 370.9
-     - 11.6
+     - 371.2
+     - 372.8
+     - 378.1
+     - 6.9
    * - func_f2, SS
      - ``orx_clk``
      - ``orx_clk``
      - 74
-     - 92.7
-     - 97.9
-     - 112.2
-     - 19.6
+     - 95.6
+     - 100.4
+     - 114.8
+     - 19.2
    * - func_f2, FF
      - ``clk_f2``
      - ``core_clk``
-     - 12,205
-     - 170.7
-     - 188.8
-     - 223.8
-     - 53.1
+     - 12,196
+     - 177.2
+     - 191.3
+     - 227.8
+     - 50.6
    * - func_f2, FF
      - ``clk_f2``
      - ``aclk``
      - 120
-     - 217.0
-     - 220.1
-     - 227.6
-     - 10.6
+     - 228.9
+     - 230.4
+     - 232.4
+     - 3.6
    * - func_f2, FF
      - ``orx_clk``
      - ``orx_clk``
      - 74
-     - 60.4
-     - 64.7
-     - 75.1
-     - 14.7
+     - 63.4
+     - 67.6
+     - 78.3
+     - 14.9
 
 Each channel of facing bank pins has a clock branch of its own, so the banks'
-clock pins arrive within the spread of the registers. In every mode and
-corner the earliest ``core_clk`` sink is the register
-``u_solver/fit[299]_reg`` and the latest is the spare flip-flop
-``spare_33_sdfhx1_0``, and ``core_clk`` meets the specification's 350 ps
-insertion and 80 ps skew in every mode and corner.
+clock pins arrive within the spread of the registers. The earliest
+``core_clk`` sink is the clock pin of the bank ``u_xbar/u_bank_7`` at SS and
+the register ``u_solver/cov[5][7]_reg`` at FF, and the latest is the lockup
+latch ``scan_lockup_6`` in every mode and corner. ``core_clk`` meets the
+specification's 350 ps insertion and 80 ps skew in every mode and corner.
 
-The ``aclk`` maximum at SS is 366.5 ps in F1 and 370.9 ps in F2, within the
+The ``aclk`` maximum at SS is 375.0 ps in F1 and 378.1 ps in F2, within the
 specification's 420 ps. The latest ``aclk`` sink in both functional modes is
-the reset synchronizer stage ``u_rst_core_aclk/release_q[0]_reg``, and the
-latest ``orx_clk`` sink is the write clock pin of the register file
-``u_obs/u_obs_ram_0``. The port registers lie within 13.6 ps of their own
-mean in every mode and corner (the sign-off's port skew check).
+the lockup latch ``scan_lockup_1``, and the latest ``orx_clk`` sink is the
+write clock pin of the register file ``u_obs/u_obs_ram_0``. The port
+registers lie within 23.6 ps of their own mean in every mode and corner (the
+sign-off's port skew check).
 
 .. list-table:: Macro clock pins in ps, run |run|
    :header-rows: 1
@@ -228,26 +237,26 @@ mean in every mode and corner (the sign-off's port skew check).
      - register files, ``rclk`` (``core_clk``)
      - register files, ``wclk`` (``orx_clk``)
    * - func_f1, SS
-     - 268.5 to 284.6
-     - 303.2 to 304.9
-     - 109.6 to 112.2
+     - 266.2 to 283.9
+     - 290.3 to 297.3
+     - 112.5 to 114.8
    * - func_f1, FF
-     - 181.8 to 190.4
-     - 203.0 to 204.8
-     - 72.4 to 75.1
+     - 182.6 to 193.8
+     - 194.8 to 202.6
+     - 75.9 to 78.3
    * - func_f2, SS
-     - 272.9 to 289.0
-     - 307.6 to 309.3
-     - 109.6 to 112.2
+     - 269.3 to 287.1
+     - 293.4 to 300.5
+     - 112.5 to 114.8
    * - func_f2, FF
-     - 185.1 to 193.7
-     - 206.3 to 208.1
-     - 72.4 to 75.1
+     - 185.9 to 197.1
+     - 198.1 to 205.9
+     - 75.9 to 78.3
 
 In scan_shift every root takes ``clk_f2`` through its test mux, and the clock
 check times the clock gates open, with their test input held low and the
-enable free. The shift skew is 57.1 ps on ``core_clk``, 25.1 ps on ``aclk``
-and 29.4 ps on ``orx_clk`` at SS, and 53.1, 10.6 and 14.7 ps at FF, within the
+enable free. The shift skew is 57.6 ps on ``core_clk``, 23.3 ps on ``aclk``
+and 29.7 ps on ``orx_clk`` at SS, and 50.6, 6.7 and 14.9 ps at FF, within the
 specification's 80 ps. At SS the latest ``aclk`` and ``orx_clk`` sinks in
 shift are lockup latches (``scan_lockup_1``, ``scan_lockup_2``). The
 reference arrivals below cover scan_shift as well.
@@ -276,50 +285,50 @@ parasitics.
      - ``axi_aclk`` at its pin
      - ``orx_clk`` reference
    * - func_f1, SS
-     - 283.0
-     - 358.3
-     - 405.2
-     - 97.3
+     - 282.0
+     - 369.6
+     - 413.3
+     - 99.9
    * - func_f1, TT
-     - 218.4
-     - 265.7
-     - 298.4
-     - 75.5
+     - 219.5
+     - 276.5
+     - 306.2
+     - 78.0
    * - func_f1, FF
-     - 185.5
-     - 216.8
-     - 241.4
-     - 64.3
+     - 188.0
+     - 227.2
+     - 249.1
+     - 66.9
    * - func_f2, SS
-     - 287.4
-     - 362.7
-     - 409.6
-     - 97.3
+     - 285.2
+     - 372.8
+     - 416.4
+     - 99.9
    * - func_f2, TT
-     - 221.9
-     - 269.3
-     - 301.9
-     - 75.5
+     - 222.6
+     - 279.6
+     - 309.3
+     - 78.0
    * - func_f2, FF
-     - 188.8
-     - 220.1
-     - 244.7
-     - 64.3
+     - 191.3
+     - 230.4
+     - 252.4
+     - 66.9
    * - scan_shift, SS
-     - 287.4
-     - 325.8
-     - 372.5
-     - 273.1
+     - 285.2
+     - 306.4
+     - 349.9
+     - 294.8
    * - scan_shift, TT
-     - 221.9
-     - 253.4
-     - 286.0
-     - 213.0
+     - 222.6
+     - 237.6
+     - 267.3
+     - 231.3
    * - scan_shift, FF
-     - 188.8
-     - 217.5
-     - 242.0
-     - 183.0
+     - 191.3
+     - 202.7
+     - 224.7
+     - 199.9
 
 In scan_shift every root takes ``clk_f2``, so the ``orx_clk`` column there is
 counted from ``clk_f2`` as well.
@@ -332,7 +341,7 @@ block. The transceiver must meet the outside share in the table, counted from
 the reference edge of the interface. An input may change from 0 ps after that
 edge, and an output may change from 0 ps after it, so the transceiver provides
 its own hold margin at the capturing register. In F1 at SS, for example,
-``in_data`` must reach the block's pin within 283.0 + 361.7 = 644.7 ps after
+``in_data`` must reach the block's pin within 282.0 + 361.7 = 643.7 ps after
 the ``clk_f1`` edge at the pin.
 
 .. list-table:: Budgets outside the block in functional operation
@@ -399,10 +408,12 @@ kit's Liberty and the flow's own extraction, not from the sign-off's reports.
 The functional hold column is the worse of func_f1 and func_f2.
 
 Inside the block, setup and hold pass in every mode and corner of run |run|,
-with setup +10.6 ps in func_f1 at SS and hold +4.9 ps at FF. The sign-off's
-crossings, electrical, slack and clocks checks pass. Every synchronizer first
-stage feeds only its second stage, and no pin exceeds a slew or capacitance
-limit in any mode or corner.
+with setup +4.8 ps in func_f1 at SS and hold +10.3 ps at FF. The worst hold
+path ends at a data pin of the bank ``u_xbar/u_bank_4``, so that figure rests
+on the macros' typical views and is an estimate. The sign-off's crossings,
+electrical, slack and clocks checks pass. Every synchronizer first stage
+feeds only its second stage, and no pin exceeds a slew or capacitance limit
+in any mode or corner.
 
 .. list-table:: Block margins at the ports in ps, run |run|
    :header-rows: 1
@@ -414,53 +425,53 @@ limit in any mode or corner.
      - setup, scan_shift at SS
      - hold, scan_shift at FF
    * - sample input
-     - 139.8
-     - 288.6
-     - 12.8
-     - 5,325.9
-     - 12.8
+     - 128.3
+     - 275.6
+     - 14.9
+     - 5,312.9
+     - 14.9
    * - DAC output
-     - 338.1
-     - 483.7
-     - 33.1
-     - 5,521.1
-     - 33.1
+     - 338.0
+     - 485.3
+     - 32.3
+     - 5,522.6
+     - 32.3
    * - observation
-     - 1,957.7
-     - 1,957.7
-     - 13.4
-     - 5,545.3
-     - 16.1
+     - 1,958.1
+     - 1,958.1
+     - 13.3
+     - 5,546.0
+     - 16.7
    * - register bus inputs
-     - 493.1
-     - 735.9
-     - 42.7
-     - 5,386.3
-     - 16.1
+     - 507.8
+     - 750.7
+     - 41.3
+     - 5,396.0
+     - 16.2
    * - register bus outputs
-     - 452.2
-     - 695.1
-     - 20.0
-     - 5,495.4
-     - 49.5
+     - 564.7
+     - 807.5
+     - 21.1
+     - 5,503.6
+     - 46.1
    * - reset pins, recovery at the first synchronizer stage
-     - 73.6
-     - 224.9
+     - 29.1
+     - 180.2
      -
-     - 5,527.4
+     - 5,482.6
      -
    * - ``scan_in``
-     - 283.0
-     - 431.8
-     - 18.6
-     - 5,469.2
-     - 18.6
+     - 285.4
+     - 432.7
+     - 19.8
+     - 5,470.0
+     - 19.8
    * - ``scan_out``
      -
      -
      -
-     - 5,366.7
-     - 59.7
+     - 5,272.9
+     - 60.5
 
 The budgets assume the drivers and loads below. A weaker driver or a larger
 load at the transceiver's side takes time from the outside share.
@@ -557,9 +568,9 @@ with ``scan_in``. In test mode every register runs from ``clk_f2`` at up to
      - no
      - ``core_clk``
    * - 2
-     - 1,517
+     - 1,518
      - 0
-     - yes
+     - no
      - ``core_clk``
    * - 3
      - 1,518
@@ -568,9 +579,9 @@ with ``scan_in``. In test mode every register runs from ``clk_f2`` at up to
      - ``core_clk``, ``aclk``, ``orx_clk``, the ``clk_f1``-side leaf,
        ``clk_f2``, correlator clock gate
    * - 4
-     - 1,517
+     - 1,518
      - 0
-     - yes
+     - no
      - correlator clock gate
    * - 5
      - 1,518
@@ -578,9 +589,9 @@ with ``scan_in``. In test mode every register runs from ``clk_f2`` at up to
      - no
      - correlator and least-squares clock gates
    * - 6
-     - 1,517
+     - 1,518
      - 1
-     - yes
+     - no
      - least-squares and solver clock gates
    * - 7
      - 1,518
@@ -588,8 +599,8 @@ with ``scan_in``. In test mode every register runs from ``clk_f2`` at up to
      - no
      - solver clock gate
 
-The chains hold 12,140 scan flip-flops, every flip-flop of the block except
-the reset synchronizers' two asynchronous stages and the 249 spare
+The chains hold 12,143 scan flip-flops, every flip-flop of the block except
+the reset synchronizers' two asynchronous stages and the 237 spare
 flip-flops. The spare flip-flops stay off the chains with their data inputs
 tied low, so they add no shift cycle. The kit's scan flip-flop has only an
 inverted output, so a chain of odd length inverts its data between
@@ -624,7 +635,7 @@ and the array centred on the block.
 The power below is the sign-off's figure at TT (0.70 V, 25 C) in func_f1, with
 the switching activity of the testbench's workload run (``test=workload``),
 which carries sustained F1 traffic at eight samples per cycle through one full
-calibration update and a swap in 23,919 ns. Every one of the 364,430 pins is
+calibration update and a swap in 24,168 ns. Every one of the 353,302 pins is
 annotated. The activity comes from a simulation without cell delays, so glitch
 power is not included.
 
@@ -636,13 +647,13 @@ power is not included.
    * - clock network
      - 10.5
    * - registers
-     - 13.9
+     - 13.8
    * - combinational logic
-     - 14.3
+     - 13.8
    * - macros (estimate)
      - 82.9
    * - total
-     - 121.6
+     - 121.0
    * - leakage, included above
      - 1.6, of which 1.4 in the macros
 
@@ -650,15 +661,15 @@ The macro figure adds the macros' Liberty power (36.9 mW) to the power stated
 for them in the drop analysis (5 mW for each 256x128 bank and 2 mW for each
 128x64 register file, 46 mW in all). Both macros have typical views only, so
 the macro figure and everything that rests on it are estimates. The energy of
-the workload run is 2,908 nJ.
+the workload run is 2,925 nJ.
 
 Static drop
 ~~~~~~~~~~~
 
 The static drop inside the block is held to 3% of the supply on each rail, with
 the transceiver's bump sites as sources. Each bump is a 16 um pad that lands on
-the two or three M9 straps of its net beneath it, and each of those straps is
-fed at points 4 um apart under the pad. ``make bumps`` derives the sites from
+the three M9 straps of its net beneath it, and each of those straps is fed at
+points 4 um apart under the pad. ``make bumps`` derives the sites from
 the power grid (``flow/bumps.tcl``) and writes them to
 ``signoff/brora_dpd.bumps.toml``. Coordinates are in the block's frame, from
 the die's lower left corner.
@@ -673,14 +684,14 @@ the die's lower left corner.
      - feed points
    * - VDD
      - 18
-     - 42.24 to 292.24, every 50
-     - 14.87, 64.87, 114.87
+     - 40.89 to 290.89, every 50
+     - 14.195, 64.195, 114.195
      - 216
    * - VSS
      - 18
-     - 17.24 to 267.24, every 50
-     - 39.87, 89.87, 139.87
-     - 204
+     - 15.89 to 265.89, every 50
+     - 39.195, 89.195, 139.195
+     - 216
 
 .. list-table:: Static drop at TT, workload power, run |run|
    :header-rows: 1
@@ -689,24 +700,25 @@ the die's lower left corner.
      - drop
      - worst at
    * - VDD
-     - 2.43% (17.0 mV)
+     - 2.44% (17.1 mV)
      - ``u_obs/u_obs_ram_0/u_macro`` at (6.34, 23.42) um
    * - VSS
-     - 1.64% (11.4 mV)
-     - ``u_obs/u_obs_ram_2/u_macro`` at (36.36, 23.04) um
+     - 1.92% (13.5 mV)
+     - ``delaybuf_0_clk_f2`` at (49.19, 65.88) um
 
-The worst drop lies at the register files in the south-west corner. The limit
-of 3% is the block's own share, and the drop from the bumps upward belongs to
-the transceiver's budget, since the two add. Other bump sites need a new drop
-analysis of the block.
+The worst VDD drop lies at a register file in the south-west corner, and the
+worst VSS drop at a clock tree buffer of ``core_clk`` in the west of the
+block. The limit of 3% is the block's own share, and the drop from the bumps
+upward belongs to the transceiver's budget, since the two add. Other bump
+sites need a new drop analysis of the block.
 
 Hand-off views
 --------------
 
 ``make handoff`` writes the views from the final database of the run. The
-views kept in ``views/`` are those that run r24 wrote, and run |run| wrote
-them again byte for byte. Macros have typical
-timing views only, so every view that times a path through a bank or
+views kept in ``views/`` are those that run |run| wrote, and the sign-off's
+rebuilt check found every one of them equal to the run's own. Macros have
+typical timing views only, so every view that times a path through a bank or
 register file gives an estimate there.
 
 .. list-table:: Hand-off views
@@ -756,7 +768,11 @@ clock when they are read. The written constraints (``brora_dpd_func_f1.sdc``,
 ``write_sdc`` output after each mode was read on the final layout with its
 extracted parasitics at SS. They name that register as the reference pin and
 give every period, budget, uncertainty and derate as a number, so plain
-OpenSTA reads them with the final netlist and SPEF. When r09's views were
+OpenSTA reads them with the final netlist and SPEF. The derates are 5% on
+cells and nets and 10% on the delays of the macros, whose views are typical
+only. The macros' setup and hold checks take the same 10%
+(``set_timing_derate -cell_check``, 1.10 early and late), since
+``-cell_delay`` does not apply to timing checks. When r09's views were
 read back, a fresh choice of reference register at FF moved port slacks by at
 most 2.3 ps.
 
@@ -769,14 +785,14 @@ its own port constraints. The scan_shift models are written with the clock
 gates' test input held low and the enable free, so the shift clock reaches the
 registers behind every gate, and every arc of these models is related to
 ``clk_f2``. Each model carries the block's on-chip variation (5% on cells
-and nets, 10% on the macros): OpenSTA's ``write_timing_model`` measures the
-arcs with the derates set aside, and the hand-off corrects every arc of a
-timed port from the flat design, timed at eight input drivers and twelve
-output loads. Each setup and hold constraint is a table over the data pin's
-slew and each clock-to-output delay a table over the load, with a second,
-earlier clock-to-output arc for hold. The reset pins' recovery arcs are
-corrected in the same way (Hand-off views, section Timing models, gives the
-method and where it stops holding).
+and nets, 10% on the macros' delays and checks): OpenSTA's
+``write_timing_model`` measures the arcs with the derates set aside, and the
+hand-off corrects every arc of a timed port from the flat design, timed at
+eight input drivers and twelve output loads. Each setup and hold constraint
+is a table over the data pin's slew and each clock-to-output delay a table
+over the load, with a second, earlier clock-to-output arc for hold. The reset
+pins' recovery arcs are corrected in the same way (Hand-off views, section
+Timing models, gives the method and where it stops holding).
 
 A top that times the block through the models does three things, and the
 read-back does the same:
@@ -801,16 +817,17 @@ them.
 
 Read back that way on the views that run |run| wrote, with the written
 constraints, every timed port and edge in every mode at SS and FF, the reset
-pins included, gives the flat design's slack within 0.01 ps, and both edges of the forwarded clock arrive at the pin within
-0.01 ps of the flat design. The written constraints' drivers and loads are
-the specification's (BUFx4 drivers, 5 fF at the DAC and scan outputs, 10 fF
-at the register bus). The models are corrected over input slew and output
-load, so under a second set of top conditions (BUFx2 drivers at the data
-inputs, 15 fF at the DAC and scan outputs, 20 fF at the register bus outputs
-and every port delay 20 ps later) they read every port and edge at most
-0.42 ps better and 0.45 ps worse than the flat design, the reset pins
-included. The margin that a top adds at the block's pins is the most that
-the models read better under either set:
+pins included, gives the flat design's slack within 0.01 ps, and both edges
+of the forwarded clock arrive at the pin within 0.01 ps of the flat design.
+The written constraints' drivers and loads are the specification's (BUFx4
+drivers, 5 fF at the DAC and scan outputs, 10 fF at the register bus). The
+models are corrected over input slew and output load, so under a second set
+of top conditions (BUFx2 drivers at the data inputs, 15 fF at the DAC and
+scan outputs, 20 fF at the register bus outputs and every port delay 20 ps
+later) they read every port and edge at most 0.41 ps better and 0.44 ps
+worse than the flat design, the reset pins included. The margin that a top
+adds at the block's pins is the most that the models read better under
+either set:
 
 .. list-table:: Margin a top adds when it times the models, in ps, from the read-back of the corrected models on run |run|'s layout
    :header-rows: 1
@@ -819,13 +836,13 @@ the models read better under either set:
      - setup
      - hold
    * - sample input, observation input, register bus inputs, scan inputs
-     - 0.2
+     - 0.3
      - 0.4
    * - DAC outputs, register bus outputs, scan outputs
      - 0.0
      - 0.0
    * - reset pins, recovery
-     - 0.4
+     - 0.3
      -
 
 Release 1.1's models (run r19) were corrected by one amount per arc, with
@@ -842,4 +859,5 @@ The models have no arcs at 22 register bus inputs (``s_axi_wstrb[3:0]``,
 ``s_axi_wdata[31:18]``, ``s_axi_araddr[1:0]``, ``s_axi_awaddr[1:0]``) or at
 the outputs ``s_axi_bresp[0]`` and ``s_axi_rresp[0]``. In the final netlist
 of run |run| those inputs connect to no cell, and both outputs are driven
-from a tie-low cell, so there is nothing to time at them.
+from a tie-low cell through a buffer each, so there is nothing to time at
+them.
