@@ -158,6 +158,10 @@ Open:
   test was written for them;
 - the ECO's whole route runs the detailed router over the whole die twice
   (2,460 s and 1,383 s in r27, 20 GB);
+- the timing models carry the macros' 10% check derate inside their setup
+  and hold arcs; whether a top's own `-cell_check` derate would reach those
+  arcs a second time was not checked, and the integration notes stop only
+  the top's `-cell_delay` derates at the block;
 - the models' corrections are measured at eight input drivers and twelve
   output loads; between them a port can read up to 0.53 ps better than the
   flat design (release 1.1's layout), and the reset pins' arcs follow each
