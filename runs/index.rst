@@ -301,3 +301,12 @@ Runs
      - 0 (global route)
      - 0 (sign-off DRC, 100 windows)
      - 14,477.7 um2 cells; SIGNOFF PASS (29 checks); every project step passed (runs/r27_lag_search_repair.rst)
+   * - r28 make signoff on a clean clone, release 1.4
+     - c813c8d
+     - GDS, hand-off, sign-off run, project checks, integration figures, read-back
+     - +4.8 (sign-off, SS)
+     - 0
+     - +10.3 at FF (sign-off, at a bank pin, estimate)
+     - 0 (global route)
+     - 0 (sign-off DRC, 100 windows)
+     - 14,477.7 um2 cells; SIGNOFF PASS (28 checks, lock not applicable in the clone); every project step passed; databases, netlists, GDS and views byte-equal to r27's (runs/r28_release.rst)

@@ -134,4 +134,6 @@ Open after r27
 - The rival's tie rule (of equal scores the smaller lag) and the class bests'
   lags behind it change no outcome, since the tests use only the rival's
   score: 40 flops serve no port.
-- The clean-checkout run of this commit's ``make signoff`` is run r28.
+- The clean-checkout run of c813c8d's ``make signoff`` is run r28
+  (``runs/r28_release.rst``), which rebuilt this run's databases byte for
+  byte and passed every step.

@@ -20,17 +20,17 @@ and the least-squares accumulator and solver the middle band. Black lines are
 the clock trunk, and magenta boxes the spare clusters (enlarged). The routed
 layout is `runs/layout.png`.
 
-**Status: release 1.4 is laid out and signed off in the development
-checkout; its clean-checkout run has not ended.** Run r27 laid out the
-stage inputs of commit c813c8d, which carries release 1.4's hand-off views,
-and its sign-off gave `SIGNOFF PASS` for brora_dpd in func_f1, func_f2 and
-scan_shift at SS, TT and FF with 29 checks; the project's clock, scan
-shift, four-state, SLVT, spare and clock-switch checks, the integration
-figures and the read-back of the views passed
-(`runs/r27_lag_search_repair.rst`). Later commits add bench checks and
-documents only. Run r28, `make signoff` on a fresh clone of c813c8d with an
-empty build folder and home, was running when this was written and had
-rebuilt r27's databases byte for byte through global route.
+**Status: release 1.4 is signed off.** Release 1.4 (commit c813c8d) was
+signed off by run r28 (`runs/r28_release.rst`): `make signoff` on a fresh
+clone with an empty build folder and home, run unchanged to its end, gave
+`SIGNOFF PASS` for brora_dpd in func_f1, func_f2 and scan_shift at SS, TT
+and FF on one routed database, and every project step passed: the clock,
+scan shift, four-state, SLVT, spare and clock-switch checks, the
+integration figures and the read-back of the hand-off views. r28 rebuilt
+the databases, netlists, GDS and views of run r27, which laid out the same
+stage inputs in the development checkout (`runs/r27_lag_search_repair.rst`),
+byte for byte. Later commits add bench checks and documents only; CI passed
+on them.
 
 Release 1.4 repairs three faults of release 1.2 and is laid out anew:
 
@@ -80,7 +80,9 @@ report, a review case or a failing test.
 
 Figures of release 1.4 come from run r27 (`runs/r27_lag_search_repair.rst`),
 the layout of commits 8d3eab9 and later in the development checkout, whose
-databases the clean-checkout run r28 rebuilt byte for byte through global route. Figures of release 1.2 come from its release run r26
+databases the release run r28 rebuilt byte for byte; r28 gave the same
+figures but for power (121.2 mW) and the mutant share (90.0% and 90%),
+which follow the bench of its commit. Figures of release 1.2 come from its release run r26
 (`make signoff` on a clean clone at commit 84767ca). Figures at a macro pin
 rest on the typical-only views of the SRAM macros and are estimates, as are
 the power and drop figures, which take the macros' power from the
@@ -113,7 +115,7 @@ specification.
 | four-state control outputs after reset | none unknown | none, divider starting at 0 and at 1 | `make check-four-state` | none |
 | bench coverage | 90% of lines and branches | 98.3% of lines, 98.0% of branches | sign-off | passes |
 | mutants caught | 85% of all, 70% of control | 93.3% and 95% | sign-off | passes |
-| sign-off in func_f1, func_f2, scan_shift at SS, TT and FF | SIGNOFF PASS | `SIGNOFF PASS`, 29 checks | r27 | `SIGNOFF PASS`, 29 checks; 30 under `--release` |
+| sign-off in func_f1, func_f2, scan_shift at SS, TT and FF | SIGNOFF PASS | `SIGNOFF PASS`, 29 checks in r27; 28 in r28, whose clone had no lock to compare | r27, r28 | `SIGNOFF PASS`, 29 checks; 30 under `--release` |
 | timing models against the flat design | | every timed port within the bounds at both sets of top conditions | `make readback` in r27 | every timed port within the bounds at both sets of top conditions |
 
 ## What is closed and what is open
@@ -131,9 +133,9 @@ Closed:
   route's wires with only the new nets routed, an SLVT swap), fill, GDS,
   netlists and SPEF, every stage written under another name and moved into
   place when whole (`runs/r21_stopped_stage.rst`);
-- sign-off of release 1.4's layout in every mode and corner (run r27), with
-  the project's clock, scan shift, four-state, SLVT, spare and clock-switch
-  checks passing;
+- release 1.4 (commit c813c8d), signed off by its release run r28
+  (`runs/r28_release.rst`) and before it in the development checkout by
+  run r27;
 - hand-off views written by `make handoff` and kept in `views/` (abstract,
   timing models for three modes at SS and FF corrected onto the flat
   design's slack at every timed port and edge, written constraints, pin
@@ -145,7 +147,6 @@ Closed:
   1.2 (commit 84767ca, run r26).
 
 Open:
-- the clean-checkout release run r28 of commit c813c8d had not ended;
 - setup in func_f1 at SS passes by 4.8 ps and hold at FF by 10.3 ps (at a
   macro pin, an estimate);
 - the lag search's rival is chosen among equal scores by the smaller lag,
