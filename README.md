@@ -30,7 +30,7 @@ integration figures and the read-back of the hand-off views. r28 rebuilt
 the databases, netlists, GDS and views of run r27, which laid out the same
 stage inputs in the development checkout (`runs/r27_lag_search_repair.rst`),
 byte for byte. Later commits add bench checks and documents only; CI passed
-on them.
+on e9d97ee, the last commit that changes the bench.
 
 Release 1.4 repairs three faults of release 1.2 and is laid out anew:
 
