@@ -45,7 +45,6 @@ beside the six project checks of the final layout:
 .. code-block:: text
 
    signoff run signoff/brora_dpd.toml --record --out build/signoff/brora_dpd
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  rebuilt      11 of 11 items passed, 2 s
    PASS  equiv        6 of 6 items passed, 358 s
    PASS  lvs          7 of 7 items passed, 499 s
@@ -58,8 +57,8 @@ beside the six project checks of the final layout:
    PASS  rtl          7 of 7 items passed, 1534 s
    SIGNOFF PASS brora_dpd: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
 
-The clone lies outside the folder that holds the locked limits, so the lock
-comparison had nothing to compare; run r27 in the development checkout
+The lock check was not applicable in the clone, which lies outside the
+folder that holds the locked limits; run r27 in the development checkout
 compared the lock and passed it. Every timing, drop, slew, routing and DRC
 figure equals r27's (setup +4.8 ps in func_f1 at SS, hold +10.3 ps at FF,
 drop 2.44% on VDD). Power is 121.2 mW, against r27's 121.0 mW, and the
