@@ -163,9 +163,9 @@ to it, or to a read-only register, is ignored with OKAY. Fields marked
 "signed" read sign-extended to 32 bits.
 
 The slave carries out one transfer at a time. A write takes effect when the
-slave passes it to the register file, which is once the slave holds its
-address and data and every earlier response has been taken, and before the
-write's own response. The register file acts on it in the next core cycle, and
+slave passes it to the register file, before the write's own response. A write
+takes effect one ``axi_aclk`` cycle after the later of the handshake that
+completes its address and data and the taking of the last earlier response. The register file acts on it in the next core cycle, and
 "while busy" in this document refers to ``STATUS.busy`` in that cycle.
 
 .. list-table::
@@ -368,7 +368,10 @@ the write also sets ``swap``. The update runs these stages in order, and
    lag.
 5. The solver fits gain, delay term and offset of every phase and computes
    the new shadow set, shadow = active + step x correction. ``FIT_*`` read 0
-   from the second core cycle of this stage until the solver writes them.
+   from the second core cycle of this stage until the solver writes them. The
+   solver takes the phases in order 0 to 3 and stops at a singular one, whose
+   ``FIT_*`` and those of later phases read 0. A mean gain below the plan's
+   bound fails after all four fits, and ``FIT_*`` then hold them.
 6. ``STATUS.stage`` shows 5 for two core cycles. The shadow set is written in
    the first, ``result`` becomes 1 (written) at the end of the second, and
    with ``CONFIG.auto_swap`` set a swap follows at once.
