@@ -798,8 +798,12 @@ A top that times the block through the models does three things, and the
 read-back does the same:
 
 - it stops its own derates at the block, since the model's arcs already hold
-  the block's: ``set_timing_derate -cell_delay -early 1.0`` and
-  ``-late 1.0`` on the block's instance;
+  the block's, the macros' check derate included: ``set_timing_derate
+  -cell_delay`` and ``set_timing_derate -cell_check``, each ``-early 1.0``
+  and ``-late 1.0``, on the block's instance. In run r29 a top-wide
+  ``-cell_check`` derate of 1.10 that was not stopped there took up to
+  23.0 ps from the models' input slacks and made the reset pins' recovery
+  slack in func_f1 at SS negative;
 - it defines ``axi_aclk`` as a clock generated at the block's ``axi_aclk``
   pin from the mode's source pin, divided by two from ``clk_f1`` (func_f1)
   or ``clk_f2`` (func_f2) and combinational from ``clk_f2`` in scan_shift,
@@ -823,8 +827,9 @@ The written constraints' drivers and loads are the specification's (BUFx4
 drivers, 5 fF at the DAC and scan outputs, 10 fF at the register bus). The
 models are corrected over input slew and output load, so under a second set
 of top conditions (BUFx2 drivers at the data inputs, 15 fF at the DAC and
-scan outputs, 20 fF at the register bus outputs and every port delay 20 ps
-later) they read every port and edge at most 0.41 ps better and 0.44 ps
+scan outputs, 20 fF at the register bus outputs, every port delay 20 ps
+later and a top-wide ``-cell_check`` derate of 1.10, stopped at the block)
+they read every port and edge at most 0.41 ps better and 0.44 ps
 worse than the flat design, the reset pins included. The margin that a top
 adds at the block's pins is the most that the models read better under
 either set:

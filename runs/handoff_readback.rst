@@ -200,7 +200,9 @@ which ``make integration-figures`` writes beside its usual figures
 (``MODE.CORNER.other.txt``): ``BUFx2`` drivers at every data input, 15 fF
 at the DAC and scan outputs, 20 fF at the register bus outputs, and every
 input and output delay 20 ps later than written. Both sets now include the
-reset pins, under the written bound. The hand-off corrects the models over
+reset pins, under the written bound. Since run r29 the second set also
+carries a top-wide ``-cell_check`` derate of 1.10, which the block's
+instance stops (``runs/r29_top_check_derate.rst``). The hand-off corrects the models over
 eight input drivers and twelve output loads (Hand-off views, section Timing
 models), none of which is in the second set.
 

@@ -310,3 +310,12 @@ Runs
      - 0 (global route)
      - 0 (sign-off DRC, 100 windows)
      - 14,477.7 um2 cells; SIGNOFF PASS (28 checks, lock not applicable in the clone); every project step passed; databases, netlists, GDS and views byte-equal to r27's (runs/r28_release.rst)
+   * - r29 read-back of r27's views with a top's own check derate
+     - after 3631949 (scripts)
+     - read-back
+     - 
+     - 
+     - 
+     - 
+     - 
+     - a top-wide -cell_check 1.10 took up to 23.0 ps from the models' input slacks; stopped at the block's instance, every port as in r27 (runs/r29_top_check_derate.rst)

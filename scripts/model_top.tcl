@@ -74,7 +74,8 @@ proc model_top_netlist {design pin_table model verilog} {
 # moves into the port delay, the forwarded clock is generated at the
 # block's pin from its source pin, through the model's arc, and what names
 # the block's inside is left out. The model carries the block's own
-# variation, so the top's derates stop at the instance. Every port delay
+# variation, its macros' check derate included, so the top's cell and check
+# derates stop at the instance. Every port delay
 # moves by offset (the read-back's second set of top conditions). Returns
 # the kept and the left-out line counts.
 proc model_top_constraints {written references sdc {offset 0.0}} {
@@ -153,7 +154,9 @@ proc model_top_constraints {written references sdc {offset 0.0}} {
     }
   }
   lappend kept "set_timing_derate -cell_delay -early 1.0 \[get_cells u_block\]" \
-    "set_timing_derate -cell_delay -late 1.0 \[get_cells u_block\]"
+    "set_timing_derate -cell_delay -late 1.0 \[get_cells u_block\]" \
+    "set_timing_derate -cell_check -early 1.0 \[get_cells u_block\]" \
+    "set_timing_derate -cell_check -late 1.0 \[get_cells u_block\]"
   write_text $sdc "[join $kept \n]\n"
   return [list [llength $kept] $left_out]
 }

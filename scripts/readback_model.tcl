@@ -38,6 +38,10 @@ lassign [model_top_constraints $written $references $out/$session.sdc $offset] k
 read_sdc $out/$session.sdc
 if {$conditions eq "other"} {
   other_conditions
+
+  # a top that derates every timing check of its own by 10%
+  set_timing_derate -cell_check -early 1.10
+  set_timing_derate -cell_check -late 1.10
 }
 
 # worst slack and timed ports of each interface, then at each port

@@ -140,7 +140,9 @@ Closed:
   timing models for three modes at SS and FF corrected onto the flat
   design's slack at every timed port and edge, written constraints, pin
   table with its order check), read back as a top reads them by
-  `make readback` (`views/README.rst`, `runs/handoff_readback.rst`);
+  `make readback`, with a top's own check derate stopped at the block
+  (`views/README.rst`, `runs/handoff_readback.rst`,
+  `runs/r29_top_check_derate.rst`);
 - the `REVISION` register and 83 spare clusters with the metal revision's
   ties, checked by `make check-spares` in CI and on the final layout;
 - releases 1.0 (commit fbc4b8c, run r18), 1.1 (commit cc993fc, run r19) and
@@ -159,10 +161,6 @@ Open:
   test was written for them;
 - the ECO's whole route runs the detailed router over the whole die twice
   (2,460 s and 1,383 s in r27, 20 GB);
-- the timing models carry the macros' 10% check derate inside their setup
-  and hold arcs; whether a top's own `-cell_check` derate would reach those
-  arcs a second time was not checked, and the integration notes stop only
-  the top's `-cell_delay` derates at the block;
 - the models' corrections are measured at eight input drivers and twelve
   output loads; between them a port can read up to 0.53 ps better than the
   flat design (release 1.1's layout), and the reset pins' arcs follow each
