@@ -204,10 +204,23 @@ if sorted(rail for rail, *_ in bumps) != ["VDD", "VSS"]:
 write("bumps.txt", [["rail", "bumps", "feed_points"], *bumps])
 
 # the sign-off's slack by mode and corner, and what it did not pass
-rows = [["mode", "corner", "setup", "hold"]]
+# from the check's items, since the setup figure is the worse of setup and
+# recovery
+kinds = ("setup", "recovery", "output_setup", "hold", "output_hold")
+
+
+def item_slack(kind, mode, corner):
+    text = item("slack", f"{kind}/{mode}/{corner}")
+    match = re.match(r"(-?[0-9.]+) ns ", text)
+    if not match:
+        fail(f"report.json: slack/{kind}/{mode}/{corner} reads '{text}'")
+    return 1000 * float(match[1])
+
+
+rows = [["mode", "corner", *kinds]]
 for mode in ("func_f1", "func_f2", "scan_shift"):
     for corner in ("SS", "TT", "FF"):
-        rows.append([mode, corner, *(ps(1000 * figures[f"{kind}_slack_{mode}_{corner}_ns"]) for kind in ("setup", "hold"))])
+        rows.append([mode, corner, *(ps(item_slack(kind, mode, corner)) for kind in kinds)])
 notes = [f"verdict {report['verdict']}"]
 for name, check in report["checks"].items():
     if check["status"] not in ("pass", "n/a"):
