@@ -1,5 +1,6 @@
 import glob
 import json
+import math
 import os
 import re
 import statistics
@@ -7,11 +8,8 @@ import sys
 
 import klayout.db as db
 
-# the die in the sign-off's grid of windows, 31 columns by 16 rows
-DIE_X = 309.48
-DIE_Y = 154.74
-COLUMNS = 31
-ROWS = 16
+# the sign-off's grid of windows, about 10 um each
+WINDOW = 10.0
 
 
 def window_cell(path):
@@ -21,6 +19,9 @@ def window_cell(path):
     layout = db.Layout()
     layout.read(path)
     top = layout.top_cell()
+    die = top.dbbox()
+    if die.left != 0 or die.bottom != 0:
+        sys.exit(f"{path}: the die's outline does not start at the origin")
     xs = []
     ys = []
     for index in layout.layer_indexes():
@@ -33,29 +34,36 @@ def window_cell(path):
             ys.append((box.bottom + box.top) / 2)
     if not xs:
         sys.exit(f"{path}: no layer lies within one window")
-    column = int(statistics.median(xs) // (DIE_X / COLUMNS))
-    row = int(statistics.median(ys) // (DIE_Y / ROWS))
-    return column, row
+    grid = (math.ceil(die.right / WINDOW), math.ceil(die.top / WINDOW))
+    column = int(statistics.median(xs) // (die.right / grid[0]))
+    row = int(statistics.median(ys) // (die.top / grid[1]))
+    return grid, (column, row)
 
 
 # usage: drc_windows.py OUT.json RUN=FOLDER ... with each FOLDER a sign-off
 # run's drc folder
 runs = {}
 covered = set()
+grid = None
 for argument in sys.argv[2:]:
     name, folder = argument.split("=", 1)
     paths = glob.glob(os.path.join(folder, "window*.gds"))
     if not paths:
         sys.exit(f"{folder}: no window GDS")
     paths.sort(key=lambda path: int(re.search(r"window(\d+)\.gds$", path)[1]))
-    cells = sorted({window_cell(path) for path in paths})
+    places = [window_cell(path) for path in paths]
+    grids = {grid for grid, _ in places}
+    if len(grids) != 1 or (grid is not None and grids != {grid}):
+        sys.exit(f"{folder}: windows of another die ({sorted(grids)})")
+    grid = grids.pop()
+    cells = sorted({cell for _, cell in places})
     if len(cells) != len(paths):
         sys.exit(f"{folder}: {len(paths)} windows fall on {len(cells)} places of the grid")
     new = set(cells) - covered
     covered |= set(cells)
     runs[name] = {"windows": len(cells), "new": len(new), "covered": len(covered), "cells": cells}
-    print(f"{name}: {len(cells)} windows, {len(new)} not checked before, {len(covered)} of {COLUMNS * ROWS} checked")
-missing = sorted({(column, row) for column in range(COLUMNS) for row in range(ROWS)} - covered)
+    print(f"{name}: {len(cells)} windows, {len(new)} not checked before, {len(covered)} of {grid[0] * grid[1]} checked")
+missing = sorted({(column, row) for column in range(grid[0]) for row in range(grid[1])} - covered)
 with open(sys.argv[1], "w") as output:
     json.dump({"runs": runs, "missing": missing}, output, indent=1)
 print(f"not checked: {len(missing)} windows")
