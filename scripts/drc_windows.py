@@ -3,7 +3,6 @@ import json
 import math
 import os
 import re
-import statistics
 import sys
 
 import klayout.db as db
@@ -13,31 +12,35 @@ WINDOW = 10.0
 
 
 def window_cell(path):
-    # a window's GDS holds the whole die's outline and the shapes near the
-    # window; the median centre of the layers that stay inside a window's
-    # size gives its place in the grid
+    # a window's GDS holds the whole die's outline, the shapes of the window
+    # and some of its neighbours' near the edge; the grid place that the
+    # layers of window size overlap most is the window
     layout = db.Layout()
     layout.read(path)
     top = layout.top_cell()
     die = top.dbbox()
     if die.left != 0 or die.bottom != 0:
         sys.exit(f"{path}: the die's outline does not start at the origin")
-    xs = []
-    ys = []
+    grid = (math.ceil(die.right / WINDOW), math.ceil(die.top / WINDOW))
+    width = die.right / grid[0]
+    height = die.top / grid[1]
+    overlap = {}
     for index in layout.layer_indexes():
         region = db.Region(top.begin_shapes_rec(index))
         if region.is_empty():
             continue
         box = region.bbox().to_dtype(layout.dbu)
-        if box.width() < 16 and box.height() < 16:
-            xs.append((box.left + box.right) / 2)
-            ys.append((box.bottom + box.top) / 2)
-    if not xs:
+        if box.width() >= 16 or box.height() >= 16:
+            continue
+        for column in range(int(box.left // width), min(int(box.right // width), grid[0] - 1) + 1):
+            for row in range(int(box.bottom // height), min(int(box.top // height), grid[1] - 1) + 1):
+                cell = db.DBox(column * width, row * height, (column + 1) * width, (row + 1) * height)
+                common = cell & box
+                if not common.empty():
+                    overlap[column, row] = overlap.get((column, row), 0.0) + common.area()
+    if not overlap:
         sys.exit(f"{path}: no layer lies within one window")
-    grid = (math.ceil(die.right / WINDOW), math.ceil(die.top / WINDOW))
-    column = int(statistics.median(xs) // (die.right / grid[0]))
-    row = int(statistics.median(ys) // (die.top / grid[1]))
-    return grid, (column, row)
+    return grid, max(overlap, key=overlap.get)
 
 
 # usage: drc_windows.py OUT.json RUN=FOLDER ... with each FOLDER a sign-off
