@@ -319,3 +319,12 @@ Runs
      - 
      - 
      - a top-wide -cell_check 1.10 took up to 23.0 ps from the models' input slacks; stopped at the block's instance, every port as in r27 (runs/r29_top_check_derate.rst)
+   * - r30 release bars and DRC draws on r28's build, release 1.4
+     - c813c8d
+     - sign-off run under --release, drc with seeds 1 to 12
+     - +4.8 (sign-off, SS)
+     - 0
+     - +10.3 at FF (sign-off, at a bank pin, estimate)
+     - 
+     - 0 (sign-off DRC, 337 of 496 windows over 13 draws)
+     - SIGNOFF PASS (29 checks, lock not applicable in the clone) under --release (runs/r30_release_bars_drc.rst)

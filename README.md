@@ -29,8 +29,10 @@ scan shift, four-state, SLVT, spare and clock-switch checks, the
 integration figures and the read-back of the hand-off views. r28 rebuilt
 the databases, netlists, GDS and views of run r27, which laid out the same
 stage inputs in the development checkout (`runs/r27_lag_search_repair.rst`),
-byte for byte. Later commits add bench checks and documents only; CI passed
-on e9d97ee, the last commit that changes the bench.
+byte for byte. `signoff run --release` on r28's clone and build also gave
+`SIGNOFF PASS` (run r30, `runs/r30_release_bars_drc.rst`). Later commits
+add bench checks, documents and the read-back's check derate only; CI
+passed on e9d97ee, the last commit that changes the bench.
 
 Release 1.4 repairs three faults of release 1.2 and is laid out anew:
 
@@ -115,7 +117,7 @@ specification.
 | four-state control outputs after reset | none unknown | none, divider starting at 0 and at 1 | `make check-four-state` | none |
 | bench coverage | 90% of lines and branches | 98.3% of lines, 98.0% of branches | sign-off | passes |
 | mutants caught | 85% of all, 70% of control | 93.3% and 95% | sign-off | passes |
-| sign-off in func_f1, func_f2, scan_shift at SS, TT and FF | SIGNOFF PASS | `SIGNOFF PASS`, 29 checks in r27; 28 in r28, whose clone had no lock to compare | r27, r28 | `SIGNOFF PASS`, 29 checks; 30 under `--release` |
+| sign-off in func_f1, func_f2, scan_shift at SS, TT and FF | SIGNOFF PASS | `SIGNOFF PASS`, 29 checks in r27; 28 in r28, whose clone had no lock to compare; 29 under `--release` on r28's build (r30) | r27, r28, r30 | `SIGNOFF PASS`, 29 checks; 30 under `--release` |
 | timing models against the flat design | | every timed port within the bounds at both sets of top conditions | `make readback` in r27 | every timed port within the bounds at both sets of top conditions |
 
 ## What is closed and what is open
@@ -166,8 +168,10 @@ Open:
   flat design (release 1.1's layout), and the reset pins' arcs follow each
   pin's worst arc only;
 - DRC has been run on 100 of the die's 496 windows in each sign-off run;
-  release 1.0's GDS was drawn over 321 windows in eleven runs
-  (`runs/r22_drc_seeds.rst`);
+  release 1.4's GDS was drawn over 337 windows in thirteen runs, all clean,
+  and 32 of the 159 windows left hold no macro
+  (`runs/r30_release_bars_drc.rst`; release 1.0's over 321 in
+  `runs/r22_drc_seeds.rst`);
 - the metal-only change (release 1.3) was made for release 1.2's layout
   and runs at commit dcb9723 only; its weaknesses are in
   `runs/r25_metal_eco_on_r24.rst`;
