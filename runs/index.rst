@@ -311,7 +311,7 @@ Runs
      - 0 (sign-off DRC, 100 windows)
      - 14,477.7 um2 cells; SIGNOFF PASS (28 checks, lock not applicable in the clone); every project step passed; databases, netlists, GDS and views byte-equal to r27's (runs/r28_release.rst)
    * - r29 read-back of r27's views with a top's own check derate
-     - after 3631949 (scripts)
+     - 26fa28d (read-back scripts), views of c813c8d
      - read-back
      - 
      - 
