@@ -162,11 +162,12 @@ a full word). A read of an address not listed returns 0 with OKAY, and a write
 to it, or to a read-only register, is ignored with OKAY. Fields marked
 "signed" read sign-extended to 32 bits.
 
-The slave carries out one transfer at a time. A write takes effect when the
-slave passes it to the register file, before the write's own response. A write
-takes effect one ``axi_aclk`` cycle after the later of the handshake that
-completes its address and data and the taking of the last earlier response. The register file acts on it in the next core cycle, and
-"while busy" in this document refers to ``STATUS.busy`` in that cycle.
+The slave carries out one transfer at a time and passes each write to the
+register file before the write's own response. A write takes effect one
+``axi_aclk`` cycle after the later of the handshake that completes its
+address and data and the taking of the last earlier response. The register
+file acts on it in the next core cycle, and "while busy" in this document
+refers to ``STATUS.busy`` in that cycle.
 
 .. list-table::
    :header-rows: 1
