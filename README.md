@@ -155,7 +155,9 @@ Open:
   macro pin, an estimate);
 - the lag search's rival is chosen among equal scores by the smaller lag,
   and the class bests keep their lags for it, but only the rival's score
-  enters the tests: those 40 flops change no port;
+  enters the tests: those 50 flops (the class bests' and the rival's lags)
+  change no port. A synthesis of a scratch copy of commit d86a6dd without
+  them had 271 fewer cells and 32.5 um2 less area; it was not laid out;
 - three mutants of the sign-off's draw survive: the two that
   `runs/r20_mutant_survivors.rst` explains, and the accumulation's finish
   tag moved three cycles early, which moves only the update's end, a length
